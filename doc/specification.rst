@@ -1,0 +1,257 @@
+Stadel-LL specification
+=======================
+
+Stadel-LL is the link layer of eight 4x HDR InfiniBand switch ports, built in
+ASAP7 at a 1.125 GHz core clock. Each port takes 256-bit beats from its PCS,
+checks the packets and stores them in a receive buffer that the switch's
+crossbar reads, and sends the crossbar's packets to its PCS under credit flow
+control. A 40-port switch carries five of these blocks.
+
+The block is built as eight copies of one hardened port partition,
+``ll_port`` (instances ``u_port0`` to ``u_port7``), under the top
+``stadel_ll``, which holds the sixteen buffer SRAMs, the bank logic, the
+crossbar registers and the start of the configuration ring. The pins,
+formats, registers and rules that you need to use or verify the block are in
+the interface chapter. This chapter gives the structure, the clocking, the
+floorplan and the budgets, and derives the main sizes and margins.
+
+Levels
+------
+
+============= =========== ========================================== =========================
+Level         Module      Contents                                   Planned size
+============= =========== ========================================== =========================
+top           stadel_ll   8 ``rbuf``, ``ring_hub``, clock muxes,     16,000 cells, 16 SRAMs,
+                          reset distribution, crossbar registers     8 partitions
+partition     ll_port     receive path, transmit path, ring node     23,000 cells
+============= =========== ========================================== =========================
+
+The partition is hardened once and placed eight times, so it takes no
+parameter override. Its sizes come from the package ``stadel_pkg``. The
+sizing parameter is ``ARB_TABLE_DEPTH``, the entries in each VL arbitration
+table, set within 16 to 64 after the first synthesis so that ``ll_port``
+comes nearest 23,000 cells.
+
+Data flow
+---------
+
+Receive path in ``ll_port``, in pipeline order:
+
+======== ==========================================================================
+Unit     Function
+======== ==========================================================================
+rx_input Registers the PCS beat at the pins on RX_CLK.
+rx_fifo  Eight-entry asynchronous FIFO with Gray pointers. The core side reads
+         at 1.125 GHz, faster than the 781.25 MHz writer, so the PCS is never
+         stalled.
+rx_lanes Decodes the lane masks, follows open packets across beats and splits
+         each beat into up to three data packet segments and six link packets.
+rx_crc   Checks VCRC-16 and ICRC-32 of each data packet. The per-beat data
+         contribution is computed ahead of the loop, so the loop is one state
+         advance and one XOR.
+rx_link  Checks LPCRC, refreshes the credit limits and resynchronizes ABR.
+rx_align Shifts each data packet to lane 0, reserves its blocks, writes up to
+         two words a cycle to the banks, and sends descriptor and status.
+======== ==========================================================================
+
+Transmit path in ``ll_port``:
+
+======== ==========================================================================
+Unit     Function
+======== ==========================================================================
+tx_queue Queues the crossbar's descriptors per output VL (VL0 to VL7 and VL15).
+tx_arb   Grants by the high- and low-priority weighted tables, VL15 first,
+         checks and charges credit, and re-evaluates the granted VL in the same
+         cycle.
+tx_data  Buffers the crossbar's beats, rewrites the VL, regenerates the VCRC and
+         holds each packet's last lane until its receive status is known.
+tx_pack  Packs data and link packets onto any lane and drives the PCS.
+fc_gen   Builds the flow-control packets at the programmed interval.
+ring_node Holds the port's registers and moves each ring access between RING_CLK
+         and CORE_CLK by handshake.
+======== ==========================================================================
+
+In the top, each port's ``rbuf`` holds two banks, each a ``sram_bank`` wrapper
+around one ``fakeram7_256x256`` (256 words of 256 bits). The two banks give
+the port 16 KB, 256 blocks of 64 bytes. A block's two words lie at the
+block's address in the two banks. The partition writes each word to the bank
+opposite the last word written, so the write stream alternates banks and the
+two write slots of a cycle never meet. ``rbuf`` reads each VL in order for the
+crossbar, gives a write priority over a read of the same bank, and returns
+each freed block to the partition as credit. ``ring_hub`` starts the ring at
+the west edge.
+
+Clocks and modes
+----------------
+
+=============== ============= ============ ==========================================
+Clock           Period        Source       Reaches
+=============== ============= ============ ==========================================
+CORE_CLK        0.88888 ns    core PLL     all core logic, banks, crossbar and PCS transmit ports
+RX_CLK0..7      1.28 ns       each PCS     the port's input register and FIFO write side
+RING_CLK        10 ns         ring master  the ring path and the ring side of each node
+SCAN_CLK        10 ns         tester       every tree in shift mode
+=============== ============= ============ ==========================================
+
+The clocks are asynchronous to each other. Two modes are signed off:
+``func`` (``scan_mode`` 0, ``scan_en`` 0) and ``shift`` (``scan_mode`` 1,
+``scan_en`` 1). The top holds the only test clock muxes, one at each clock
+root, so each partition pin carries its functional clock or SCAN_CLK through
+the same tree. Shift paths across the partition boundary then see the
+functional balance (DR12).
+
+Every crossing is a synchronizer (Gray pointers, the ring handshake and the
+resets) or data that a synchronized signal qualifies (FIFO entries, ring
+data). Each crossing path is bounded to one core period in the constraints.
+
+Throughput
+----------
+
+A port receives one beat per RX_CLK cycle, 256 bits at 781.25 MHz or
+200 Gb/s, and may send one beat per core cycle (288 Gb/s) as the PCS accepts.
+The crossbar reads one word per core cycle.
+
+Each stored packet starts at lane 0 of a block, so its last word is partly
+empty. The banks give 2 x 1,125 M = 2,250 M word accesses a second for writes
+and reads together. A stream of ``n``-byte packets at 200 Gb/s needs
+``2 x ceil(n / 32) x 25e9 / n`` accesses a second. For 26- and 30-byte packets
+that is 1,923 M and 1,667 M, within the banks. For 34-, 38-, 42- and 66-byte
+packets it is 2,941 M, 2,632 M, 2,381 M and 2,273 M, above them, so these
+streams run at about 153, 171, 189 and 198 Gb/s, held back by credit with no
+beat lost (DR3). Mixed traffic averages well inside the banks.
+
+Latency
+-------
+
+The budget from a packet's first beat at the PCS pins to its first word at the
+crossbar pins is 11 core cycles plus two RX_CLK cycles, 12.34 ns, with the
+crossbar's read waiting and no bank conflict. It is counted from the first
+beat for every start lane (DR4).
+
+========================================================= ======== ======
+Stage                                                     Clock    Cycles
+========================================================= ======== ======
+input register, FIFO write                                RX_CLK   2
+next beat, for a packet that starts after lane 0          RX_CLK   1
+write pointer synchronizer, with up to one cycle of phase CORE_CLK 3
+FIFO read and lane decode                                 CORE_CLK 1
+align into the partition output register                  CORE_CLK 1
+bank write, bank read                                     CORE_CLK 2
+bank mux into the crossbar output register                CORE_CLK 1
+total: 3 x 1.28 + 8 x 0.88888                                      10.95 ns
+========================================================= ======== ======
+
+This leaves 1.39 ns, one core cycle and a half, of margin under the budget.
+
+Floorplan
+---------
+
+The eight partitions stand in a row along the top's south edge in port order,
+with each PCS's pins under its partition. Above each partition its port's two
+banks stand upright, side by side, with their pin edges facing outward into
+placement regions for the port's buffer control. A band along the north edge
+holds each port's crossbar registers under that port's crossbar pins. The ring
+hub, the reset synchronizers and the test control lie in a band on the west
+edge, with the ring pins.
+
+The plan laid the banks flat, turned a quarter turn, because that is the only
+orientation that meets both 52% utilization and 1:5 partitions. It made one
+routed flat bank the gate for that choice (DR13). The gate failed: after the
+turn the SRAM's M4 pins lie along an edge that M4 runs parallel to, and the
+via from M5 that reaches each pin pushes M4 metal into the macro's
+obstruction, which gave 1,111 router violations in the probe (see the run
+record of the rotated-bank probe). The banks therefore stand upright, and the
+top's utilization falls to about 39%, a listed miss of the 52% target.
+
+Sizes, from the planned cell counts (about 0.22 um2 a cell after scan, so
+5,000 um2 for a partition):
+
+=============================== ================= ================================================
+Item                            Size              Derivation
+=============================== ================= ================================================
+partition                       224 x 45 um       5,000 um2 of cells at 50% utilization, 5:1
+upright bank                    33.25 x 84 um     ``fakeram7_256x256`` as drawn
+port column                     234 um            224 um partition and a 10 um channel
+bank pair                       78.5 um           two banks and a 12 um channel between them
+bank control regions            155.5 um          the rest of the port column, on both sides of
+                                                  the pair, facing the bank pins
+die                             1,890 x 176 um    8 columns and a west band, and from south to
+                                                  north 5 + 45 + 6 + 84 + 6 + 30 um
+top utilization                 about 39%         cells, SRAMs (44,688 um2) and partitions
+                                                  (80,640 um2) over the core
+=============================== ================= ================================================
+
+Channels between partitions and between a port's two banks are 12 um or
+less. The regions beside each bank pair are placement regions for that port's
+buffer control, not channels (DR14). The partition routes to M6. The top
+routes to M7 and crosses the partitions and banks on M5 to M7.
+
+Port budgets
+------------
+
+Every budget counts from the mean clock arrival at the registers, so each
+crossbar and PCS port has a register near its pin. The top's budgets are the
+requirements': 510 ps into the PCS receive pins, 355 ps both ways at the PCS
+transmit pins, 445 ps both ways at the crossbar and 4.5 ns at the ring.
+
+The partition's budgets follow from the top's floorplan:
+
+=================== ===== ===========================================================
+Partition ports     ps    Derivation
+=================== ===== ===========================================================
+``pcs_rx_*`` in     540   the top's 510 ps and 30 ps of port buffer and wire under the partition
+``pcs_tx_*`` both   405   the top's 355 ps and 50 ps of buffer and wire to the south edge
+``xbar_tx_*`` in,   400   top register, about 100 um of wire from the north band and
+``buf_free_*`` in         repeaters, with 460 ps left inside the partition
+top-bound outputs   400   the same wire back to the north band's registers
+``buf_wr_*`` out    500   the bank write path: wire to the bank inputs, the bank's
+                          address mux and its 50 ps setup, under the 10% SRAM derate
+``ring_*`` both     4500  the ring budget, unchanged
+=================== ===== ===========================================================
+
+Clock tree and skew schedule
+----------------------------
+
+CORE_CLK enters at the middle of the north edge through the top's test clock
+mux. A trunk of SLVT inverters along the north band on a double-width M6 and
+M7 rule feeds each port column at the same delay, and each column feeds the
+top's registers and the partition's CORE_CLK pin. The end columns lie about
+830 um from the root. Insertion figures include the 5% late derate. The
+budget at SS is about 300 ps to each partition pin, the mux included, and
+200 ps inside the partition, which gives (300 + 200) x 1.05 = 525 ps. The
+top's registers are balanced to that, and about 70 ps of the 595 ps cap
+remains.
+
+Skew among unscheduled flops is held to 100 ps across the hierarchy and 80 ps
+within each RX_CLK tree.
+
+Scheduled sinks are planned from placed timing. The bank clock pins are
+scheduled early, so that the bank inputs gain hold margin and the read path
+gains time. An early offset costs no insertion. The CRC state and the VL
+credit registers each feed themselves, so a late offset gains them nothing,
+and those loops are closed in logic (DR11). Port registers are never
+scheduled, because port budgets count from the mean arrival. The skew
+schedule, with each group's planned offset and reason, is kept with the
+clock tree scripts.
+
+Clock gates sit per VL (the transmit descriptor queues) and per bank, behind
+the ``clock_gate`` wrapper, with their test enable on ``scan_en``.
+
+Scan, power and resets
+----------------------
+
+Every flip-flop is a scan flop (SDFH, synchronous reset). Chains never cross a
+clock domain, are stitched by location, and run from the top's west side
+through ``u_port0`` to ``u_port7`` in port order, with a lockup latch where a
+chain passes from one clock tree to another. A chain holds at most 2,500
+flops, so about 100,000 flops need the 48 chains of ``SCAN_CHAINS``.
+
+The static IR limit of 3% per rail is shared: 1% inside the partition and 2%
+in the top, because the drops add, with each SRAM taken at 3.5 mW. Hold
+buffers are at most 8% of cell area in the partition and 10% in the top. SLVT
+cells are at most 25% of cells at each level.
+
+Every register has a synchronous reset. The top synchronizes ``CORE_RST_N``
+and ``RING_RST_N`` once and distributes them through equal register stages,
+so that every level leaves reset in the same cycle (DR18). The interface
+chapter gives what each reset clears and its minimum length.
