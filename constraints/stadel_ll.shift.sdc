@@ -1,0 +1,46 @@
+# Top, scan shift mode
+
+source /opt/signoff/sdc.tcl
+source [file join [file dirname [info script]] stadel_ll.budgets.tcl]
+
+# Clocks
+# Every root mux selects SCAN_CLK, so one clock reaches the top and all partitions through their functional trees.
+create_clock -name SCAN_CLK -period 10000 [get_ports SCAN_CLK]
+set_clock_uncertainty -setup 27 [all_clocks]
+set_clock_uncertainty -hold 8 [all_clocks]
+
+# On-chip variation
+set_timing_derate -early 0.95
+set_timing_derate -late 1.05
+
+# Buffer SRAMs
+# The SRAM has a single timing view, so its delays carry the wider derate for a typical-only model.
+set_timing_derate -cell_delay -early 0.90 [get_lib_cells */fakeram7_256x256]
+set_timing_derate -cell_delay -late 1.10 [get_lib_cells */fakeram7_256x256]
+
+# Mode
+set_case_analysis 1 [get_ports scan_mode]
+set_case_analysis 1 [get_ports scan_en]
+
+# Drivers and loads
+set_driving_cell -lib_cell $budget(driver) -pin Y [all_inputs]
+set_load $budget(load) [all_outputs]
+
+# Scan interface
+set scan [at_mean_arrival SCAN_CLK]
+set_input_delay {*}$scan -max $budget(scan) [get_ports scan_in*]
+set_input_delay {*}$scan -min 0 [get_ports scan_in*]
+set_output_delay {*}$scan -max $budget(scan) [get_ports scan_out*]
+set_output_delay {*}$scan -min 0 [get_ports scan_out*]
+
+# Functional outputs
+# Outputs still toggle while the chains shift; the chip's test setup captures them on SCAN_CLK.
+set functional_out [get_ports {pcs*_tx_valid pcs*_tx_data* pcs*_tx_dstart* pcs*_tx_lstart* pcs*_tx_gend* pcs*_tx_bend* xbar*_rxd_* xbar*_rxs_* xbar*_rd_ready xbar*_rdata* xbar*_sl2vl* xbar*_txd_credit_* xbar*_grant_* xbar*_txb_credit ring_out_*}]
+set_output_delay {*}$scan -max $budget(scan) $functional_out
+set_output_delay {*}$scan -min 0 $functional_out
+
+# Asynchronous resets
+# The resets only feed reset synchronizers.
+set resets [get_ports {CORE_RST_N RING_RST_N RX_RST_N*}]
+set_max_delay $budget(crossing) -ignore_clock_latency -from $resets
+set_false_path -hold -from $resets

@@ -1,0 +1,39 @@
+# Top sign-off
+include = "signoff/stadel_ll.limits.toml"
+design = "design.json"
+patience = 4
+
+[files]
+synth = "build/stadel_ll/synth/stadel_ll.v"
+def = "build/stadel_ll/final/stadel_ll.def"
+gds = "build/stadel_ll/final/stadel_ll.gds"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/stadel_ll.func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/stadel_ll.shift.sdc"]
+
+[[macro]]
+name = "fakeram7_256x256"
+model = ["tb/models/fakeram7_256x256.sv"]
+
+[[macro]]
+name = "ll_port"
+lef = "build/ll_port/views/ll_port.lef"
+gds = "build/ll_port/final/ll_port.gds"
+lib = { slow = "build/ll_port/views/ll_port_slow.lib", typical = "build/ll_port/views/ll_port_typical.lib", fast = "build/ll_port/views/ll_port_fast.lib" }
+
+[[crossing]]
+scheme = "reset"
+from = ["CORE_RST_N", "RING_RST_N", "RX_RST_N*"]
+modes = ["func"]
+reason = "the reset pins are asynchronous and feed only reset synchronizers"
+
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan chains are stitched after global placement"
