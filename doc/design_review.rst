@@ -106,7 +106,9 @@ this folder already carries every fix.
      - Upright banks with 1:3.3 partitions give 43%, not 52%.
      - major
      - The rotated bank is a gate, proved by one routed bank before the
-       partition outline is frozen.
+       partition outline is frozen. The gate failed (1,111 router violations at
+       the M4 pins), so the banks stand upright and the top's utilization miss
+       (about 39% against 52%) is listed with its cause.
      - rotated-bank probe run
    * - DR14
      - The 54 to 66 um gaps between bank pairs would fail a 12 um channel rule.

@@ -1,0 +1,74 @@
+# Technology and libraries
+
+set platform_dir $::env(PLATFORM_DIR)
+set lef_dir $platform_dir/lef
+set lib_dir $platform_dir/lib/NLDM
+
+if {![info exists ::env(FLOW_VT)]} {
+  set ::env(FLOW_VT) "RVT LVT SLVT"
+}
+if {![info exists ::env(FLOW_CORNER)]} {
+  set ::env(FLOW_CORNER) SS
+}
+if {![info exists ::env(FLOW_MACROS)]} {
+  set ::env(FLOW_MACROS) fakeram7_256x256
+}
+set vt_lef_tag {RVT R LVT L SLVT SL}
+
+# Read the technology and cell views
+read_lef $lef_dir/asap7_tech_1x_201209.lef
+foreach vt $::env(FLOW_VT) {
+  read_lef $lef_dir/asap7sc7p5t_28_[dict get $vt_lef_tag $vt]_1x_220121a.lef
+}
+foreach macro $::env(FLOW_MACROS) {
+  read_lef $lef_dir/$macro.lef
+}
+
+# Read the timing views of the corner
+foreach corner $::env(FLOW_CORNER) {
+  foreach vt $::env(FLOW_VT) {
+    foreach group {SEQ INVBUF SIMPLE AO OA} {
+      set pattern [format "asap7sc7p5t_%s_%s_%s_nldm_*.lib*" $group $vt $corner]
+      set found [lsort [glob -nocomplain -directory $lib_dir $pattern]]
+      if {[llength $found] == 0} {
+        error "no Liberty file matches $lib_dir/$pattern"
+      }
+      read_liberty [lindex $found 0]
+    }
+  }
+}
+
+# The SRAM model is typical only, so its timing is an estimate at any corner.
+foreach macro $::env(FLOW_MACROS) {
+  read_liberty $lib_dir/$macro.lib
+}
+
+# Cells that placement and repair must not use
+set dont_use_cells {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4_ASAP7* DFFLQx4_ASAP7* DFFLQN*_ASAP7* DFFASRHQN*_ASAP7*}
+
+# The wire values need a linked design, so each stage sets them after loading.
+proc set_wire_values {} {
+  source $::env(PLATFORM_DIR)/setRC.tcl
+}
+
+proc make_asap7_tracks {} {
+  # Lay the upper tracks a quarter pitch in
+  foreach {layer x_pitch y_pitch} {
+    M1 0.036 0.036
+    M3 0.036 0.036
+    M4 0.036 0.048
+    M5 0.048 0.048
+    M6 0.048 0.064
+    M7 0.064 0.064
+  } {
+    make_tracks $layer -x_offset [expr {$x_pitch / 4.0}] -x_pitch $x_pitch \
+      -y_offset [expr {$y_pitch / 4.0}] -y_pitch $y_pitch
+  }
+
+  # Lay M2 on the seven tracks of each cell row
+  # The row is 0.270 um tall and its pins sit at 0.036 um steps between the
+  # rails, so one pitch cannot describe M2.
+  foreach row_offset {0.045 0.081 0.117 0.153 0.189 0.225 0.270} {
+    make_tracks M2 -x_offset 0.009 -x_pitch 0.036 -y_offset $row_offset -y_pitch 0.270
+  }
+}
