@@ -6,9 +6,9 @@ package stadel_pkg;
   localparam int LANES = 16;
   localparam int BLOCKS = 256;
   localparam int REGIONS = 9;
-  localparam int ARB_TABLE_DEPTH = 32;
+  localparam int ARB_TABLE_DEPTH = 16;
   localparam int TXQ_DEPTH = 8;
-  localparam int TXD_DEPTH = 8;
+  localparam int TXD_DEPTH = 10;
   localparam int SCAN_CHAINS = 48;
 
   localparam int PKTLEN_MIN = 6;

@@ -1,0 +1,293 @@
+// Transmit beat buffer, VL rewrite and VCRC
+
+module tx_data
+  import stadel_pkg::*;
+  import tx_crc_pkg::*;
+#(
+  parameter int DEPTH = TXD_DEPTH,
+  parameter int PACKETS = 16
+) (
+  input  logic         CORE_CLK,
+  input  logic         core_rst_n,
+  input  logic         scan_en,
+
+  input  logic         xbar_tx_beat_valid,
+  input  logic [255:0] xbar_tx_beat_data,
+  input  logic         xbar_tx_beat_last,
+  output logic         xbar_tx_beat_credit,
+  input  logic         xbar_tx_stat_valid,
+  input  logic         xbar_tx_stat_bad,
+
+  input  logic         grant_valid,
+  input  logic [3:0]   grant_vl,
+  input  logic [2:0]   grant_tail,
+  output logic         grant_room,
+
+  output logic         word_valid,
+  output logic [255:0] word_data,
+  output logic         word_first,
+  output logic         word_last,
+  output logic [2:0]   word_tail,
+  output logic [15:0]  word_vcrc,
+  input  logic         word_take,
+
+  output logic [1:0]   status_count,
+  output logic [1:0]   status_bad,
+  input  logic [1:0]   status_pop
+);
+
+  localparam int PACKET_INDEX = $clog2(PACKETS);
+  localparam int BEAT_INDEX = $clog2(DEPTH);
+  localparam int BEAT_COUNT = $clog2(DEPTH + 1);
+
+  // Register the crossbar inputs
+  logic         beat_valid;
+  logic [255:0] beat_data;
+  logic         beat_last;
+  logic         stat_valid;
+  logic         stat_bad;
+
+  always_ff @(posedge CORE_CLK) begin
+    if (!core_rst_n) begin
+      beat_valid <= 1'b0;
+      beat_last <= 1'b0;
+      stat_valid <= 1'b0;
+      stat_bad <= 1'b0;
+    end else begin
+      beat_valid <= xbar_tx_beat_valid;
+      beat_last <= xbar_tx_beat_last;
+      stat_valid <= xbar_tx_stat_valid;
+      stat_bad <= xbar_tx_stat_bad;
+    end
+  end
+
+  always_ff @(posedge CORE_CLK) begin
+    beat_data <= xbar_tx_beat_data;
+  end
+
+  // Record each grant's VL and tail in grant order
+  // The record of the packet being written is held in a register of its own,
+  // so that the CRC of the write path starts from a register.
+  logic [3:0]              record_vl [PACKETS];
+  logic [2:0]              record_tail [PACKETS];
+  logic [PACKET_INDEX-1:0] record_write;
+  logic [PACKET_INDEX-1:0] record_read;
+  logic [PACKET_INDEX:0]   record_fill;
+  logic                    record_pop;
+  logic                    write_ready;
+  logic [3:0]              write_vl;
+  logic [2:0]              write_tail;
+
+  always_ff @(posedge CORE_CLK) begin
+    if (grant_valid) begin
+      record_vl[record_write] <= grant_vl;
+      record_tail[record_write] <= grant_tail;
+    end
+  end
+
+  assign record_pop = record_fill != '0 && (!write_ready || beat_valid && beat_last);
+
+  always_ff @(posedge CORE_CLK) begin
+    if (!core_rst_n) begin
+      record_write <= '0;
+      record_read <= '0;
+      record_fill <= '0;
+      write_ready <= 1'b0;
+      write_vl <= '0;
+      write_tail <= '0;
+    end else begin
+      if (grant_valid) begin
+        record_write <= record_write + 1'b1;
+      end
+      if (record_pop) begin
+        record_read <= record_read + 1'b1;
+      end
+      record_fill <= record_fill + (PACKET_INDEX+1)'(grant_valid) - (PACKET_INDEX+1)'(record_pop);
+      if (record_pop) begin
+        write_ready <= 1'b1;
+        write_vl <= record_vl[record_read];
+        write_tail <= record_tail[record_read];
+      end else if (beat_valid && beat_last) begin
+        write_ready <= 1'b0;
+      end
+    end
+  end
+
+  // Rewrite the VL and mask the word
+  // Bytes past the covered ones in a last word are zeroed, so that the old
+  // VCRC and any undefined bytes neither enter the CRC nor reach the link.
+  logic         in_packet;
+  logic         write_first;
+  logic [255:0] write_data;
+  logic [255:0] write_keep;
+  logic [15:0]  write_crc;
+
+  assign write_first = !in_packet;
+
+  always_comb begin
+    for (int k = 0; k < 8; k++) begin
+      write_keep[32*k +: 32] = (beat_last && 3'(k) >= write_tail) ? 32'h0 : 32'hFFFFFFFF;
+    end
+    write_data = beat_data;
+    if (write_first) begin
+      write_data[7:4] = write_vl;
+    end
+    write_data = write_data & write_keep;
+  end
+
+  assign write_crc = word_contribution(write_data);
+
+  always_ff @(posedge CORE_CLK) begin
+    if (!core_rst_n) begin
+      in_packet <= 1'b0;
+    end else if (beat_valid) begin
+      in_packet <= !beat_last;
+    end
+  end
+
+  // Buffer the beats in a shift register on a gated clock
+  // Entry 0 is the newest and entry count-1 the oldest. Odd entries hold the
+  // inverse of the beat, so that each flop loads from the previous one's
+  // inverted output without an inverter.
+  localparam int SLOT_WIDTH = 256 + 16 + 1 + 1 + 3;
+
+  logic                  buffer_clk;
+  logic [SLOT_WIDTH-1:0] slot [DEPTH];
+  logic [SLOT_WIDTH-1:0] slot_value [DEPTH];
+  logic [BEAT_COUNT-1:0] beat_count;
+  logic [BEAT_INDEX-1:0] head_index;
+
+  clock_gate u_gate (
+    .clk        (CORE_CLK),
+    .enable     (beat_valid),
+    .test_enable(scan_en),
+    .gated_clk  (buffer_clk)
+  );
+
+  always_ff @(posedge buffer_clk) begin
+    slot[0] <= {write_data, write_crc, write_first, beat_last, write_tail};
+    for (int k = 1; k < DEPTH; k++) begin
+      slot[k] <= ~slot[k-1];
+    end
+  end
+
+  for (genvar k = 0; k < DEPTH; k++) begin : g_slot
+    assign slot_value[k] = k % 2 == 1 ? ~slot[k] : slot[k];
+  end
+
+  always_ff @(posedge CORE_CLK) begin
+    if (!core_rst_n) begin
+      beat_count <= '0;
+    end else if (beat_valid && !word_take) begin
+      beat_count <= beat_count + 1'b1;
+    end else if (!beat_valid && word_take) begin
+      beat_count <= beat_count - 1'b1;
+    end
+  end
+
+  // Offer the oldest beat to the packer
+  // The packer takes it straight from the buffer and returns its credit.
+  logic [15:0] word_crc;
+
+  assign head_index = BEAT_INDEX'(beat_count - 1'b1);
+  assign word_valid = beat_count != '0;
+  assign {word_data, word_crc, word_first, word_last, word_tail} = slot_value[head_index];
+
+  always_ff @(posedge CORE_CLK) begin
+    if (!core_rst_n) begin
+      xbar_tx_beat_credit <= 1'b0;
+    end else begin
+      xbar_tx_beat_credit <= word_take;
+    end
+  end
+
+  // Run the VCRC over the words in buffer order
+  logic [15:0] crc_state;
+  logic [15:0] crc_next;
+
+  assign crc_next = (word_first ? WORD_INIT : apply16(WORD_ADVANCE, crc_state)) ^ word_crc;
+  assign word_vcrc = ~trim_tail(word_tail, crc_next);
+
+  always_ff @(posedge CORE_CLK) begin
+    if (!core_rst_n) begin
+      crc_state <= '0;
+    end else if (word_take) begin
+      crc_state <= crc_next;
+    end
+  end
+
+  // Queue the receive statuses in grant order
+  // The packer's pop comes late in the cycle, so every count is prepared for
+  // each number of pops and the pop only picks one.
+  logic                    status_fifo [PACKETS];
+  logic [PACKET_INDEX-1:0] status_write;
+  logic [PACKET_INDEX-1:0] status_read;
+  logic [PACKET_INDEX-1:0] status_read_1;
+  logic [PACKET_INDEX-1:0] status_read_2;
+  logic [PACKET_INDEX:0]   status_fill;
+  logic [PACKET_INDEX:0]   status_fill_0;
+  logic [PACKET_INDEX:0]   status_fill_1;
+  logic [PACKET_INDEX:0]   status_fill_2;
+
+  always_ff @(posedge CORE_CLK) begin
+    if (stat_valid) begin
+      status_fifo[status_write] <= stat_bad;
+    end
+  end
+
+  assign status_read_1 = status_read + 1'b1;
+  assign status_read_2 = status_read + PACKET_INDEX'(2);
+  assign status_fill_0 = status_fill + (PACKET_INDEX+1)'(stat_valid);
+  assign status_fill_1 = status_fill_0 - 1'b1;
+  assign status_fill_2 = status_fill_0 - (PACKET_INDEX+1)'(2);
+  assign status_count = status_fill > (PACKET_INDEX+1)'(1) ? 2'd2 : 2'(status_fill);
+  assign status_bad = {status_fifo[status_read_1], status_fifo[status_read]};
+
+  always_ff @(posedge CORE_CLK) begin
+    if (!core_rst_n) begin
+      status_write <= '0;
+      status_read <= '0;
+      status_fill <= '0;
+    end else begin
+      if (stat_valid) begin
+        status_write <= status_write + 1'b1;
+      end
+      case (status_pop)
+        2'd1: begin
+          status_read <= status_read_1;
+          status_fill <= status_fill_1;
+        end
+        2'd2: begin
+          status_read <= status_read_2;
+          status_fill <= status_fill_2;
+        end
+        default: begin
+          status_fill <= status_fill_0;
+        end
+      endcase
+    end
+  end
+
+  // Limit the packets between grant and end
+  // A grant takes a record entry and a status entry, and both are free again
+  // once the packet's end has left with its status.
+  logic [PACKET_INDEX:0] outstanding;
+  logic [PACKET_INDEX:0] outstanding_0;
+
+  assign outstanding_0 = outstanding + (PACKET_INDEX+1)'(grant_valid);
+
+  always_ff @(posedge CORE_CLK) begin
+    if (!core_rst_n) begin
+      outstanding <= '0;
+    end else begin
+      case (status_pop)
+        2'd1: outstanding <= outstanding_0 - 1'b1;
+        2'd2: outstanding <= outstanding_0 - (PACKET_INDEX+1)'(2);
+        default: outstanding <= outstanding_0;
+      endcase
+    end
+  end
+
+  assign grant_room = outstanding_0 < (PACKET_INDEX+1)'(PACKETS);
+
+endmodule

@@ -1,0 +1,333 @@
+// Transmit lane packer
+
+module tx_pack
+  import stadel_pkg::*;
+(
+  input  logic         CORE_CLK,
+  input  logic         core_rst_n,
+
+  input  logic         word_valid,
+  input  logic [255:0] word_data,
+  input  logic         word_first,
+  input  logic         word_last,
+  input  logic [2:0]   word_tail,
+  input  logic [15:0]  word_vcrc,
+  output logic         word_take,
+
+  input  logic [1:0]   status_count,
+  input  logic [1:0]   status_bad,
+  output logic [1:0]   status_pop,
+
+  input  logic         fc_valid,
+  input  logic [191:0] fc_data,
+  output logic         fc_take,
+
+  output logic         data_start_valid,
+  output logic [2:0]   data_start_vl,
+  output logic [6:0]   data_start_blocks,
+
+  output logic         pcs_tx_valid,
+  output logic [255:0] pcs_tx_data,
+  output logic [15:0]  pcs_tx_dstart,
+  output logic [15:0]  pcs_tx_lstart,
+  output logic [15:0]  pcs_tx_gend,
+  output logic [15:0]  pcs_tx_bend,
+  input  logic         pcs_tx_ready,
+
+  output logic [1:0]   ev_tx_pkt
+);
+
+  // Start the link packets of a half round on lanes 0, 3, 6 and 9
+  localparam logic [15:0] LINK_STARTS = 16'h0249;
+  localparam logic [4:0]  LINK_LANES = 5'd12;
+
+  // Rotate a beat up by a number of lanes
+  function automatic logic [255:0] rotate_lanes(input logic [255:0] data, input logic [3:0] lanes);
+    logic [255:0] result;
+    result = data;
+    for (int bit_index = 0; bit_index < 4; bit_index++) begin
+      if (lanes[bit_index]) begin
+        result = 256'({result, result} >> (256 - (16 << bit_index)));
+      end
+    end
+    return result;
+  endfunction
+
+  function automatic logic [15:0] rotate_mask(input logic [15:0] mask, input logic [3:0] lanes);
+    return 16'({mask, mask} >> (5'd16 - {1'b0, lanes}));
+  endfunction
+
+  // Count the packet ends in a beat
+  // Data packets are at least 13 lanes long, so a beat holds at most two ends,
+  // the first in lanes 0 to 2 and the second in lanes 13 to 15.
+  function automatic logic [1:0] end_count(input logic [15:0] ends);
+    return 2'(|ends[12:0]) + 2'(|ends[15:13]);
+  endfunction
+
+  // Mark the ends whose status is bad
+  function automatic logic [15:0] bad_ends(input logic [15:0] ends, input logic [1:0] bad);
+    logic second_bad;
+    second_bad = |ends[12:0] ? bad[1] : bad[0];
+    return (ends & 16'h1FFF & {16{bad[0]}}) | (ends & 16'hE000 & {16{second_bad}});
+  endfunction
+
+  // Hold up to 15 lanes that wait for a full beat, from lane 0 up
+  // Lanes at and above the residue count are always zero.
+  logic [239:0] residue_data;
+  logic [14:0]  residue_dstart;
+  logic [14:0]  residue_lstart;
+  logic [14:0]  residue_end;
+  logic [3:0]   residue_count;
+  logic         in_packet;
+
+  // Choose the next chunk
+  // A round of link packets goes ahead of any data packet that has not
+  // started.
+  logic         take_link;
+  logic         chunk_valid;
+  logic [255:0] chunk_data;
+  logic [15:0]  chunk_dstart;
+  logic [15:0]  chunk_lstart;
+  logic [15:0]  chunk_end;
+  logic [4:0]   chunk_lanes;
+
+  assign take_link = fc_valid && !in_packet;
+  assign chunk_valid = take_link || word_valid;
+
+  always_comb begin
+    if (take_link) begin
+      chunk_data = {64'h0, fc_data};
+      chunk_dstart = '0;
+      chunk_lstart = LINK_STARTS;
+      chunk_end = '0;
+      chunk_lanes = LINK_LANES;
+    end else begin
+      chunk_data = word_data;
+      chunk_dstart = {15'h0, word_first};
+      chunk_lstart = '0;
+      chunk_end = word_last ? 16'h0001 << {word_tail, 1'b0} : 16'h0000;
+      chunk_lanes = word_last ? {1'b0, word_tail, 1'b1} : 5'd16;
+    end
+  end
+
+  // Place the chunk after the residue
+  // The VCRC joins the data after the rotation, on the lane that the
+  // rotated end mask marks, to keep the CRC off the rotator's path.
+  logic [255:0] rotated_chunk;
+  logic [255:0] rotated_vcrc;
+  logic [255:0] rotated_data;
+  logic [15:0]  rotated_dstart;
+  logic [15:0]  rotated_lstart;
+  logic [15:0]  rotated_end;
+  logic [15:0]  low_lanes;
+  logic [255:0] low_bits;
+  logic [5:0]   total_lanes;
+  logic         full;
+
+  assign rotated_chunk = rotate_lanes(chunk_data, residue_count);
+  assign rotated_data = rotated_chunk | rotated_vcrc;
+  assign rotated_dstart = rotate_mask(chunk_dstart, residue_count);
+  assign rotated_lstart = rotate_mask(chunk_lstart, residue_count);
+  assign rotated_end = rotate_mask(chunk_end, residue_count);
+  assign low_lanes = (16'h0001 << residue_count) - 1'b1;
+  assign total_lanes = {2'b00, residue_count} + {1'b0, chunk_lanes};
+  assign full = total_lanes[5] || total_lanes[4];
+
+  always_comb begin
+    for (int lane = 0; lane < 16; lane++) begin
+      low_bits[16*lane +: 16] = {16{low_lanes[lane]}};
+      rotated_vcrc[16*lane +: 16] = rotated_end[lane] ? word_vcrc : 16'h0000;
+    end
+  end
+
+  // Decide what moves
+  // A staged beat sits between the packer and the output register, so that
+  // the packer can run a beat ahead of the PCS and a beat can wait for its
+  // statuses without holding the output. The PCS ready is used here
+  // unregistered: an offered beat must be replaced in the cycle after it
+  // moves, so its register must see the ready of the cycle in which it moved.
+  logic         stage_valid;
+  logic         stage_pending;
+  logic [255:0] stage_data;
+  logic [15:0]  stage_dstart;
+  logic [15:0]  stage_lstart;
+  logic [15:0]  stage_gend;
+  logic [15:0]  stage_bend;
+  logic         out_free;
+  logic         stage_moves;
+  logic         stage_free;
+  logic         consume;
+  logic         emit_full;
+  logic         emit_flush;
+  logic         emit;
+
+  assign out_free = !pcs_tx_valid || pcs_tx_ready;
+  assign stage_moves = stage_valid && !stage_pending && out_free;
+  assign stage_free = !stage_valid || stage_moves;
+  assign consume = chunk_valid && (!full || stage_free);
+  assign emit_full = chunk_valid && full && stage_free;
+  assign emit_flush = !chunk_valid && residue_count != '0 && stage_free;
+  assign emit = emit_full || emit_flush;
+
+  assign word_take = consume && !take_link;
+  assign fc_take = consume && take_link;
+
+  // Build the beat to emit
+  // It is prepared without the PCS ready, which only decides whether it loads.
+  logic [255:0] emit_data;
+  logic [15:0]  emit_dstart;
+  logic [15:0]  emit_lstart;
+  logic [15:0]  emit_end;
+
+  always_comb begin
+    if (chunk_valid) begin
+      emit_data = {16'h0000, residue_data} | (rotated_data & ~low_bits);
+      emit_dstart = {1'b0, residue_dstart} | (rotated_dstart & ~low_lanes);
+      emit_lstart = {1'b0, residue_lstart} | (rotated_lstart & ~low_lanes);
+      emit_end = {1'b0, residue_end} | (rotated_end & ~low_lanes);
+    end else begin
+      emit_data = {16'h0000, residue_data};
+      emit_dstart = {1'b0, residue_dstart};
+      emit_lstart = {1'b0, residue_lstart};
+      emit_end = {1'b0, residue_end};
+    end
+  end
+
+  // Keep the residue
+  always_ff @(posedge CORE_CLK) begin
+    if (!core_rst_n) begin
+      residue_data <= '0;
+      residue_dstart <= '0;
+      residue_lstart <= '0;
+      residue_end <= '0;
+      residue_count <= '0;
+    end else if (consume && full) begin
+      residue_data <= rotated_data[239:0] & low_bits[239:0];
+      residue_dstart <= rotated_dstart[14:0] & low_lanes[14:0];
+      residue_lstart <= rotated_lstart[14:0] & low_lanes[14:0];
+      residue_end <= rotated_end[14:0] & low_lanes[14:0];
+      residue_count <= 4'(total_lanes - 6'd16);
+    end else if (consume) begin
+      residue_data <= residue_data | rotated_data[239:0];
+      residue_dstart <= residue_dstart | rotated_dstart[14:0];
+      residue_lstart <= residue_lstart | rotated_lstart[14:0];
+      residue_end <= residue_end | rotated_end[14:0];
+      residue_count <= 4'(total_lanes);
+    end else if (emit_flush) begin
+      residue_data <= '0;
+      residue_dstart <= '0;
+      residue_lstart <= '0;
+      residue_end <= '0;
+      residue_count <= '0;
+    end
+  end
+
+  always_ff @(posedge CORE_CLK) begin
+    if (!core_rst_n) begin
+      in_packet <= 1'b0;
+    end else if (word_take) begin
+      in_packet <= !word_last;
+    end
+  end
+
+  // Match the ends of the staged beat with their statuses
+  // Until they are matched, the ends wait in the good-end mask.
+  logic [1:0] emit_ends;
+  logic [1:0] held_ends;
+  logic       resolve_emit;
+  logic       resolve_held;
+
+  assign emit_ends = end_count(emit_end);
+  assign held_ends = end_count(stage_gend);
+  assign resolve_emit = emit_ends <= status_count;
+  assign resolve_held = stage_valid && stage_pending && held_ends <= status_count;
+
+  always_comb begin
+    status_pop = 2'd0;
+    if (emit && resolve_emit) begin
+      status_pop = emit_ends;
+    end else if (resolve_held) begin
+      status_pop = held_ends;
+    end
+  end
+
+  always_ff @(posedge CORE_CLK) begin
+    if (!core_rst_n) begin
+      stage_valid <= 1'b0;
+      stage_pending <= 1'b0;
+      stage_dstart <= '0;
+      stage_lstart <= '0;
+      stage_gend <= '0;
+      stage_bend <= '0;
+    end else if (emit) begin
+      stage_valid <= 1'b1;
+      stage_pending <= !resolve_emit;
+      stage_dstart <= emit_dstart;
+      stage_lstart <= emit_lstart;
+      if (resolve_emit) begin
+        stage_gend <= emit_end & ~bad_ends(emit_end, status_bad);
+        stage_bend <= bad_ends(emit_end, status_bad);
+      end else begin
+        stage_gend <= emit_end;
+        stage_bend <= '0;
+      end
+    end else if (resolve_held) begin
+      stage_pending <= 1'b0;
+      stage_gend <= stage_gend & ~bad_ends(stage_gend, status_bad);
+      stage_bend <= bad_ends(stage_gend, status_bad);
+    end else if (stage_moves) begin
+      stage_valid <= 1'b0;
+    end
+  end
+
+  always_ff @(posedge CORE_CLK) begin
+    if (emit) begin
+      stage_data <= emit_data;
+    end
+  end
+
+  // Offer the staged beat to the PCS
+  always_ff @(posedge CORE_CLK) begin
+    if (!core_rst_n) begin
+      pcs_tx_valid <= 1'b0;
+      pcs_tx_dstart <= '0;
+      pcs_tx_lstart <= '0;
+      pcs_tx_gend <= '0;
+      pcs_tx_bend <= '0;
+    end else if (stage_moves) begin
+      pcs_tx_valid <= 1'b1;
+      pcs_tx_dstart <= stage_dstart;
+      pcs_tx_lstart <= stage_lstart;
+      pcs_tx_gend <= stage_gend;
+      pcs_tx_bend <= stage_bend;
+    end else if (pcs_tx_ready) begin
+      pcs_tx_valid <= 1'b0;
+    end
+  end
+
+  always_ff @(posedge CORE_CLK) begin
+    if (stage_moves) begin
+      pcs_tx_data <= stage_data;
+    end
+  end
+
+  // Report data packet starts for the flow-control counts
+  // VL15 packets carry no credit and are left out.
+  always_comb begin
+    data_start_valid = word_take && word_first && !word_data[7];
+    data_start_vl = word_data[6:4];
+    data_start_blocks = blocks_of({word_data[34:32], word_data[47:40]});
+  end
+
+  // Count sent data packets
+  always_ff @(posedge CORE_CLK) begin
+    if (!core_rst_n) begin
+      ev_tx_pkt <= '0;
+    end else if (pcs_tx_valid && pcs_tx_ready) begin
+      ev_tx_pkt <= end_count(pcs_tx_gend | pcs_tx_bend);
+    end else begin
+      ev_tx_pkt <= '0;
+    end
+  end
+
+endmodule
