@@ -6,6 +6,8 @@
     "rtl/common/clock_mux.sv",
     "rtl/common/sync_bit.sv",
     "rtl/common/reset_sync.sv",
+    "rtl/port/crc_pkg.sv",
+    "rtl/port/tx_crc_pkg.sv",
     "rtl/port/rx_input.sv",
     "rtl/port/rx_fifo.sv",
     "rtl/port/rx_lanes.sv",
@@ -13,6 +15,7 @@
     "rtl/port/rx_link.sv",
     "rtl/port/rx_align.sv",
     "rtl/port/tx_queue.sv",
+    "rtl/port/tx_arb_table.sv",
     "rtl/port/tx_arb.sv",
     "rtl/port/tx_data.sv",
     "rtl/port/tx_pack.sv",
@@ -138,15 +141,19 @@
     "top": "stadel_tb",
     "files": [
       "model/stadel_ref_pkg.sv",
+      "tb/stadel_tb_pkg.sv",
+      "tb/tb_ring_master.sv",
       "tb/stadel_tb.sv"
     ],
     "inc": [],
     "data": [],
+    "timescale": "1ns/1ps",
     "seconds": 40,
     "plusargs": [
       "+test=workload",
       "+test=latency",
       "+test=streams",
+      "+test=bank_balance",
       "+test=errors",
       "+test=credit",
       "+test=arbitration",
