@@ -36,6 +36,15 @@ A packet that starts after lane 0 and does not end in its beat has its first
 aligned word in the next beat, so its count and reservation wait for that
 beat.
 
+The table gives the pipeline as the models were written. In the RTL, ``ABR``
+is held in rx_link, which takes each packet's blocks from rx_lanes with a flag
+for packets that follow a flow-control packet in the same beat, and ``SENT``
+is held in fc_gen, counted from the data starts that tx_pack reports. The
+stage at which each counter moves was not compared cycle by cycle with the
+models. The rules that matter at the pins (wire order for the resync, no
+FCCL that exceeds the free room, FCTBS counting only blocks on the link) are
+checked by the testbench cases listed at the end of this chapter.
+
 Sending
 -------
 
