@@ -21,6 +21,9 @@ set netlist [require_env SYNTH_NETLIST]
 set platform [require_env PLATFORM_DIR]
 set vt_flavours [env_or SYNTH_VT "RVT LVT"]
 set macros [env_or SYNTH_MACROS ""]
+set sdc_dir [env_or SYNTH_SDC_DIR ""]
+set blackboxes [env_or SYNTH_BLACKBOXES ""]
+set stages [env_or SYNTH_STAGES ""]
 
 set_thread_count [env_or SYNTH_THREADS 4]
 
@@ -83,13 +86,32 @@ foreach line [split [string trim $rtl_list] "\n "] {
   }
 }
 puts "synth: [llength $sources] source files, top $top"
-read_rtl -top $top {*}$sources
+set rtl_options {}
+foreach box $blackboxes {
+  puts "synth: $box stays a black box"
+  lappend rtl_options -blackbox $box
+}
+read_rtl -top $top {*}$rtl_options {*}$sources
 link_design $top
-read_sdc $sdc_file
+
+# Read the constraints
+# An SDC that sources the sign-off helpers may read only in the folders named here.
+if {$sdc_dir ne ""} {
+  read_sdc -read_dir $sdc_dir $sdc_file
+} else {
+  read_sdc $sdc_file
+}
 
 # Build the netlist
-synthesize
+# The stages, where asked for, guide the equivalence checker.
+if {$stages ne ""} {
+  file delete -force $stages
+  synthesize -stages $stages
+} else {
+  synthesize
+}
 report_results
+report_estimate -path_count 4
 report_cell_usage -flat
 report_checks -path_count 5
 

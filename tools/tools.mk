@@ -13,9 +13,21 @@ THREADS ?= 4
 ROUTE_CHECK_HOOK ?= $(TOOLS_DIR)/hooks/route_checks.tcl
 export ROUTE_CHECK_HOOK
 
+# Folder that the constraints may source helpers from
+SYNTH_SDC_DIR ?= /opt/signoff
+export SYNTH_SDC_DIR
+
 # Synthesize from SYNTH_* variables in the environment
 # $(1): log file
 run_synth = SYNTH_THREADS=$(THREADS) $(SYNTH) $(TOOLS_DIR)/synth.tcl > $(1) 2>&1 || { tail -40 $(1); exit 1; }
+
+# Prove a layout netlist equal to its RTL
+# $(1): work folder, $(2): top, $(3): netlist, $(4): synthesis stages,
+# $(5): Vt flavours, $(6): clocks, $(7): inputs held (NAME=VALUE),
+# $(8): reset inputs (NAME=LEVEL), $(9): outputs left out of both sides,
+# $(10): RTL files
+run_equiv = THREADS=$(THREADS) PLATFORM_DIR=$(PLATFORM_DIR) SYNTH=$(SYNTH) EQUIV=$(EQUIV) \
+  $(TOOLS_DIR)/equiv.sh $(1) $(2) $(3) $(4) "$(5)" "$(6)" "$(7)" "$(8)" "$(9)" $(10)
 
 # Run one layout script
 # $(1): script, $(2): log file
