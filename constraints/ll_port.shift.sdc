@@ -14,6 +14,7 @@ set_timing_derate -early 0.95
 set_timing_derate -late 1.05
 
 # Mode
+# Shift mode holds the shift enable high, so every scan flop loads its scan input.
 set_case_analysis 1 [get_ports scan_en]
 
 # Drivers and loads
@@ -26,6 +27,12 @@ set_input_delay {*}$scan -max $budget(scan) [get_ports scan_in*]
 set_input_delay {*}$scan -min 0 [get_ports scan_in*]
 set_output_delay {*}$scan -max $budget(scan) [get_ports scan_out*]
 set_output_delay {*}$scan -min 0 [get_ports scan_out*]
+
+# Functional inputs
+# The top's registers keep launching these while the chains shift, and the partition's input registers capture them on the same clock.
+set functional_in [get_ports {pcs_rx_* pcs_tx_ready buf_free_* xbar_tx_desc_valid xbar_tx_desc_vl* xbar_tx_desc_pktlen* xbar_tx_desc_tag* xbar_tx_beat_valid xbar_tx_beat_data* xbar_tx_beat_last xbar_tx_stat_* core_rst_n ring_in_* ring_rst_n}]
+set_input_delay {*}$scan -max $budget(scan) $functional_in
+set_input_delay {*}$scan -min 0 $functional_in
 
 # Functional outputs
 # Outputs still toggle while the chains shift, and the top's registers capture them on the same clock.

@@ -9,6 +9,8 @@ for {set p 0} {$p < 8} {incr p} {
   create_clock -name RX_CLK$p -period 1280 [get_ports RX_CLK$p]
 }
 create_clock -name RING_CLK -period 10000 [get_ports RING_CLK]
+# The test clock is defined here too, so that its port is constrained; scan_mode keeps it off every tree.
+create_clock -name SCAN_CLK -period 10000 [get_ports SCAN_CLK]
 set_clock_uncertainty -setup 27 [all_clocks]
 set_clock_uncertainty -hold 8 [all_clocks]
 
@@ -44,7 +46,7 @@ set_input_delay {*}$core -min 0 [get_ports pcs*_tx_ready]
 set pcs_out [get_ports {pcs*_tx_valid pcs*_tx_data* pcs*_tx_dstart* pcs*_tx_lstart* pcs*_tx_gend* pcs*_tx_bend*}]
 set_output_delay {*}$core -max $budget(pcs_tx) $pcs_out
 set_output_delay {*}$core -min 0 $pcs_out
-set xbar_in [get_ports {xbar*_rd_valid xbar*_rd_vl* xbar*_rd_last xbar*_txd_valid xbar*_txd_vl* xbar*_txd_pktlen* xbar*_txd_tag* xbar*_txb_valid xbar*_txb_data* xbar*_txb_last xbar*_txs_*}]
+set xbar_in [get_ports {xbar*_rd_valid xbar*_rd_vl* xbar*_rd_last xbar*_rd_bank xbar*_txd_valid xbar*_txd_vl* xbar*_txd_pktlen* xbar*_txd_tag* xbar*_txb_valid xbar*_txb_data* xbar*_txb_last xbar*_txs_*}]
 set xbar_out [get_ports {xbar*_rxd_* xbar*_rxs_* xbar*_rd_ready xbar*_rdata* xbar*_sl2vl* xbar*_txd_credit_* xbar*_grant_* xbar*_txb_credit}]
 set_input_delay {*}$core -max $budget(xbar) $xbar_in
 set_input_delay {*}$core -min 0 $xbar_in
@@ -80,3 +82,6 @@ foreach {launch capture} {RING_CLK CORE_CLK CORE_CLK RING_CLK} {
 # Scan ports
 # The chains carry data only in shift mode, so the chain outputs are not timed in this mode.
 set_false_path -to [get_ports scan_out*]
+set scan [at_mean_arrival SCAN_CLK]
+set_input_delay {*}$scan -max $budget(scan) [get_ports scan_in*]
+set_input_delay {*}$scan -min 0 [get_ports scan_in*]

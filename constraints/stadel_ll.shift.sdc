@@ -19,6 +19,7 @@ set_timing_derate -cell_delay -early 0.90 [get_lib_cells */fakeram7_256x256]
 set_timing_derate -cell_delay -late 1.10 [get_lib_cells */fakeram7_256x256]
 
 # Mode
+# Shift mode selects SCAN_CLK at every root mux and holds every scan flop on its scan input.
 set_case_analysis 1 [get_ports scan_mode]
 set_case_analysis 1 [get_ports scan_en]
 
@@ -32,6 +33,12 @@ set_input_delay {*}$scan -max $budget(scan) [get_ports scan_in*]
 set_input_delay {*}$scan -min 0 [get_ports scan_in*]
 set_output_delay {*}$scan -max $budget(scan) [get_ports scan_out*]
 set_output_delay {*}$scan -min 0 [get_ports scan_out*]
+
+# Functional inputs
+# Inputs still toggle while the chains shift, so they keep a budget against the shift clock.
+set functional_in [get_ports {pcs*_rx_* pcs*_tx_ready xbar*_rd_valid xbar*_rd_vl* xbar*_rd_last xbar*_rd_bank xbar*_txd_valid xbar*_txd_vl* xbar*_txd_pktlen* xbar*_txd_tag* xbar*_txb_valid xbar*_txb_data* xbar*_txb_last xbar*_txs_* ring_in_*}]
+set_input_delay {*}$scan -max $budget(scan) $functional_in
+set_input_delay {*}$scan -min 0 $functional_in
 
 # Functional outputs
 # Outputs still toggle while the chains shift; the chip's test setup captures them on SCAN_CLK.

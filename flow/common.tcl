@@ -24,6 +24,13 @@ foreach macro $::env(FLOW_MACROS) {
   read_lef $lef_dir/$macro.lef
 }
 
+# Read the abstracts of hardened blocks
+if {[info exists ::env(FLOW_BLOCK_LEFS)]} {
+  foreach lef $::env(FLOW_BLOCK_LEFS) {
+    read_lef $lef
+  }
+}
+
 # Read the timing views of the corner
 foreach corner $::env(FLOW_CORNER) {
   foreach vt $::env(FLOW_VT) {
@@ -41,6 +48,13 @@ foreach corner $::env(FLOW_CORNER) {
 # The SRAM model is typical only, so its timing is an estimate at any corner.
 foreach macro $::env(FLOW_MACROS) {
   read_liberty $lib_dir/$macro.lib
+}
+
+# Read the timing views of hardened blocks, written for the corner
+if {[info exists ::env(FLOW_BLOCK_LIBS)]} {
+  foreach lib $::env(FLOW_BLOCK_LIBS) {
+    read_liberty $lib
+  }
 }
 
 # Cells that placement and repair must not use

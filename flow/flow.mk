@@ -43,3 +43,171 @@ probe-check: $(PROBE_DIR)/4_route.odb $(PROBE_PICTURE) $(FLOW_DIR)/probe/check.t
 
 probe-clean:
 	rm -rf $(PROBE_DIR)
+
+# Stadel-LL top
+TOP_DIR := $(BUILD_ROOT)/stadel_ll
+TOP_FLOW := $(FLOW_DIR)/stadel_ll
+TOP_SDC := $(ROOT)/constraints/stadel_ll.func.sdc
+TOP_PICTURE := $(ROOT)/doc/images/stadel_ll_placed.png
+TOP_RTL_FILES := $(shell python3 -c "import json; print(' '.join(json.load(open('$(ROOT)/design.json'))['files']))")
+TOP_SYNTH_RTL := $(addprefix $(ROOT)/,$(filter-out rtl/port/%,$(TOP_RTL_FILES)))
+
+# The partition is a black box at the top. Its port list is cut from its RTL,
+# so that a body still being written cannot stop the top.
+PARTITION_RTL := $(ROOT)/rtl/port/ll_port.sv
+PARTITION_BOX := $(TOP_DIR)/ll_port_box.sv
+
+# Place the top on the partition flow's abstract once it exists, and on a
+# stand-in outline until then.
+PARTITION_FLOW_LEF := $(BUILD_ROOT)/ll_port/views/ll_port.lef
+PARTITION_STANDIN_LEF := $(TOP_DIR)/ll_port_standin.lef
+PARTITION_LEF := $(if $(wildcard $(PARTITION_FLOW_LEF)),$(PARTITION_FLOW_LEF),$(PARTITION_STANDIN_LEF))
+
+# Time the partitions by their slow view once the partition flow writes it
+PARTITION_SLOW_LIB := $(wildcard $(BUILD_ROOT)/ll_port/views/ll_port_slow.lib)
+
+top_env = FLOW_DIR=$(FLOW_DIR) BUILD_DIR=$(TOP_DIR) TOP_SDC=$(TOP_SDC) \
+  FLOW_BLOCK_LEFS="$(PARTITION_LEF)" FLOW_BLOCK_LIBS="$(PARTITION_SLOW_LIB)"
+TOP_SCRIPTS := $(FLOW_DIR)/common.tcl $(TOP_FLOW)/config.tcl $(TOP_FLOW)/query.tcl $(TOP_SDC) \
+  $(ROOT)/constraints/stadel_ll.budgets.tcl
+
+.PHONY: synth-top floorplan-top pins-top grid-top place-top picture-top early-top
+.PHONY: check-floorplan-top clean-top
+
+synth-top: $(TOP_DIR)/synth/stadel_ll.v
+floorplan-top: $(TOP_DIR)/1_floorplan.odb
+pins-top: $(TOP_DIR)/2_pins.odb
+grid-top: $(TOP_DIR)/3_grid.odb
+place-top: $(TOP_DIR)/4_place.odb
+picture-top: $(TOP_PICTURE)
+
+$(PARTITION_BOX): $(PARTITION_RTL)
+	mkdir -p $(dir $@)
+	sed -n '/^module ll_port/,/^);/p' $< > $@
+	echo endmodule >> $@
+	grep -q '^);' $@ || { echo "no port list of ll_port in $<"; exit 1; }
+
+$(TOP_DIR)/synth/stadel_ll.v: $(TOP_SYNTH_RTL) $(PARTITION_BOX) $(TOP_SDC) $(TOOLS_DIR)/synth.tcl
+	mkdir -p $(dir $@)
+	SYNTH_TOP=stadel_ll SYNTH_SDC=$(TOP_SDC) SYNTH_NETLIST=$@ \
+	  SYNTH_RTL="$(TOP_SYNTH_RTL) $(PARTITION_BOX)" \
+	  SYNTH_MACROS=fakeram7_256x256 SYNTH_BLACKBOXES=ll_port $(call run_synth,$(TOP_DIR)/synth/synth.log)
+
+$(PARTITION_STANDIN_LEF): $(TOP_DIR)/synth/stadel_ll.v $(PARTITION_BOX) $(TOP_FLOW)/standin_abstract.tcl
+	tclsh $(TOP_FLOW)/standin_abstract.tcl $(TOP_DIR)/synth/stadel_ll.v $(PARTITION_BOX) $@
+
+$(TOP_DIR)/1_floorplan.odb: $(TOP_DIR)/synth/stadel_ll.v $(PARTITION_LEF) $(PARTITION_SLOW_LIB) $(TOP_FLOW)/floorplan.tcl $(TOP_SCRIPTS)
+	$(top_env) $(call run_pnr,$(TOP_FLOW)/floorplan.tcl,$(TOP_DIR)/floorplan.log)
+
+$(TOP_DIR)/2_pins.odb: $(TOP_DIR)/1_floorplan.odb $(TOP_FLOW)/pins.tcl
+	$(top_env) $(call run_pnr,$(TOP_FLOW)/pins.tcl,$(TOP_DIR)/pins.log)
+
+$(TOP_DIR)/3_grid.odb: $(TOP_DIR)/2_pins.odb $(TOP_FLOW)/grid.tcl
+	$(top_env) $(call run_pnr,$(TOP_FLOW)/grid.tcl,$(TOP_DIR)/grid.log)
+
+$(TOP_DIR)/4_place.odb: $(TOP_DIR)/3_grid.odb $(TOP_FLOW)/place.tcl
+	$(top_env) $(call run_pnr,$(TOP_FLOW)/place.tcl,$(TOP_DIR)/place.log)
+
+$(TOP_PICTURE): $(TOP_DIR)/4_place.odb $(TOP_FLOW)/picture.tcl
+	mkdir -p $(dir $@)
+	$(top_env) PICTURE=$@ $(call run_view,$(TOP_FLOW)/picture.tcl,$(TOP_DIR)/picture.log)
+
+# Run the sign-off command's early groups on the netlist and on the placed DEF
+# Both runs go ahead when the first fails, and the target fails if either does.
+early-top: $(TOP_DIR)/synth/stadel_ll.v $(TOP_DIR)/4_place.odb
+	status=0; \
+	$(SIGNOFF) run signoff/stadel_ll.toml --early $(TOP_DIR)/synth/stadel_ll.v --out $(TOP_DIR)/early_synth || status=1; \
+	$(SIGNOFF) run signoff/stadel_ll.toml --early $(TOP_DIR)/4_place.def --out $(TOP_DIR)/early_place || status=1; \
+	exit $$status
+
+# Hold the placed top to its floorplan and scan targets
+check-floorplan-top: $(TOP_DIR)/4_place.odb $(FLOW_DIR)/check_floorplan.tcl $(TOP_FLOW)/targets.tcl $(TOP_FLOW)/config.tcl
+	$(top_env) ROOT=$(ROOT) CHECK_DEF=$(TOP_DIR)/4_place.def CHECK_TARGETS=$(TOP_FLOW)/targets.tcl \
+	  $(call run_pnr,$(FLOW_DIR)/check_floorplan.tcl,$(TOP_DIR)/check_floorplan.log)
+
+clean-top:
+	rm -rf $(TOP_DIR)
+
+# Port partition
+PORT_DIR := $(BUILD_ROOT)/ll_port
+PORT_FLOW := $(FLOW_DIR)/ll_port
+PORT_SDC := $(ROOT)/constraints/ll_port.func.sdc
+PORT_RTL := $(addprefix $(ROOT)/,$(shell python3 -c "import json; print(' '.join(json.load(open('$(ROOT)/designs/ll_port.json'))['files']))"))
+PORT_PKG := $(ROOT)/rtl/common/stadel_pkg.sv
+PORT_VT := RVT LVT SLVT
+PORT_PICTURE := $(ROOT)/doc/images/ll_port_placed.png
+PORT_CONSTRAINTS := $(PORT_SDC) $(ROOT)/constraints/ll_port.budgets.tcl
+PORT_SCRIPTS := $(FLOW_DIR)/common.tcl $(PORT_FLOW)/config.tcl $(PORT_CONSTRAINTS)
+PORT_DEPTHS := 16 32 64
+port_env = ROOT=$(ROOT) FLOW_DIR=$(FLOW_DIR) BUILD_DIR=$(PORT_DIR)
+
+.PHONY: synth-port depth-port floorplan-port scan-port place-port report-port picture-port
+.PHONY: gate-port ci-port equiv-port early-port check-floorplan-port clean-port
+
+synth-port: $(PORT_DIR)/synth/ll_port.v
+floorplan-port: $(PORT_DIR)/1_floorplan.odb
+scan-port: $(PORT_DIR)/2_scan.odb
+place-port: $(PORT_DIR)/3_place.odb
+report-port: $(PORT_DIR)/reports/place.rpt
+picture-port: $(PORT_PICTURE)
+
+$(PORT_DIR)/synth/ll_port.v: $(PORT_RTL) $(PORT_CONSTRAINTS) $(TOOLS_DIR)/synth.tcl
+	mkdir -p $(dir $@)
+	SYNTH_TOP=ll_port SYNTH_RTL="$(PORT_RTL)" SYNTH_SDC=$(PORT_SDC) SYNTH_NETLIST=$@ \
+	  SYNTH_VT="$(PORT_VT)" SYNTH_STAGES=$(PORT_DIR)/synth/stages \
+	  $(call run_synth,$(PORT_DIR)/synth/synth.log)
+	grep -A6 '^cells ' $(PORT_DIR)/synth/synth.log
+
+# Synthesize at other arbitration table depths
+# The package is copied with the depth changed, so the checked-in default
+# stays as it is.
+depth-port: $(foreach depth,$(PORT_DEPTHS),$(PORT_DIR)/depth$(depth)/ll_port.v)
+	for depth in $(PORT_DEPTHS); do \
+	  printf 'ARB_TABLE_DEPTH %s: ' $$depth; grep '^cells ' $(PORT_DIR)/depth$$depth/synth.log; \
+	done
+
+$(PORT_DIR)/depth%/ll_port.v: $(PORT_RTL) $(PORT_CONSTRAINTS) $(TOOLS_DIR)/synth.tcl
+	mkdir -p $(dir $@)
+	sed 's/\(ARB_TABLE_DEPTH *= *\)[0-9][0-9]*/\1$*/' $(PORT_PKG) > $(dir $@)stadel_pkg.sv
+	grep -q 'ARB_TABLE_DEPTH *= *$*;' $(dir $@)stadel_pkg.sv
+	SYNTH_TOP=ll_port SYNTH_RTL="$(patsubst $(PORT_PKG),$(dir $@)stadel_pkg.sv,$(PORT_RTL))" \
+	  SYNTH_SDC=$(PORT_SDC) SYNTH_NETLIST=$@ SYNTH_VT="$(PORT_VT)" \
+	  $(call run_synth,$(dir $@)synth.log)
+
+$(PORT_DIR)/1_floorplan.odb: $(PORT_DIR)/synth/ll_port.v $(PORT_FLOW)/floorplan.tcl $(PORT_FLOW)/grid.tcl $(PORT_SCRIPTS)
+	mkdir -p $(PORT_DIR)/reports
+	$(port_env) $(call run_pnr,$(PORT_FLOW)/floorplan.tcl,$(PORT_DIR)/floorplan.log)
+
+$(PORT_DIR)/2_scan.odb: $(PORT_DIR)/1_floorplan.odb $(PORT_FLOW)/scan_swap.tcl $(PORT_SCRIPTS)
+	$(port_env) $(call run_pnr,$(PORT_FLOW)/scan_swap.tcl,$(PORT_DIR)/scan.log)
+
+$(PORT_DIR)/3_place.odb: $(PORT_DIR)/2_scan.odb $(PORT_FLOW)/place.tcl $(PORT_SCRIPTS)
+	$(port_env) $(call run_pnr,$(PORT_FLOW)/place.tcl,$(PORT_DIR)/place.log)
+
+$(PORT_DIR)/3_place.def $(PORT_DIR)/3_place.v: $(PORT_DIR)/3_place.odb
+
+$(PORT_DIR)/reports/place.rpt: $(PORT_DIR)/3_place.odb $(PORT_FLOW)/report.tcl
+	$(port_env) $(call run_pnr,$(PORT_FLOW)/report.tcl,$(PORT_DIR)/report.log)
+
+$(PORT_PICTURE): $(PORT_DIR)/3_place.def $(PORT_FLOW)/picture.tcl
+	mkdir -p $(dir $@)
+	$(port_env) PICTURE=$@ $(call run_view,$(PORT_FLOW)/picture.tcl,$(PORT_DIR)/picture.log)
+
+# The gate runs on every call, so a failed gate never looks up to date.
+gate-port: $(PORT_DIR)/3_place.odb $(PORT_FLOW)/gate.tcl $(PORT_SCRIPTS)
+	$(port_env) $(call run_pnr,$(PORT_FLOW)/gate.tcl,$(PORT_DIR)/gate.log)
+
+ci-port: gate-port check-floorplan-port
+
+equiv-port: $(PORT_DIR)/3_place.v $(PORT_DIR)/synth/ll_port.v
+	$(call run_equiv,$(PORT_DIR)/equiv,ll_port,$(PORT_DIR)/3_place.v,$(PORT_DIR)/synth/stages,$(PORT_VT),CORE_CLK RX_CLK RING_CLK,scan_en=0,core_rst_n=0 ring_rst_n=0 RX_RST_N=0,scan_out,$(PORT_RTL))
+
+early-port: $(PORT_DIR)/3_place.def
+	$(SIGNOFF) run signoff/ll_port.toml -j $(THREADS) --early $(PORT_DIR)/3_place.def --out $(PORT_DIR)/early
+
+check-floorplan-port: $(PORT_DIR)/3_place.def $(FLOW_DIR)/check_floorplan.tcl $(PORT_FLOW)/targets.tcl $(PORT_SCRIPTS)
+	$(port_env) CHECK_DEF=$(PORT_DIR)/3_place.def CHECK_TARGETS=$(PORT_FLOW)/targets.tcl \
+	  $(call run_pnr,$(FLOW_DIR)/check_floorplan.tcl,$(PORT_DIR)/check_floorplan.log)
+
+clean-port:
+	rm -rf $(PORT_DIR)/synth $(PORT_DIR)/depth* $(PORT_DIR)/[0-9]_* $(PORT_DIR)/reports $(PORT_DIR)/equiv $(PORT_DIR)/early $(PORT_DIR)/*.log

@@ -16,6 +16,12 @@ sdc = ["constraints/ll_port.func.sdc"]
 name = "shift"
 sdc = ["constraints/ll_port.shift.sdc"]
 
+# Drivers and loads of every port, as the constraints set them for the top's port buffers
+[[timing.port]]
+name = ["*"]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 3.0
+
 # Partition budgets, derived from the top's floorplan
 [[timing.port]]
 name = ["pcs_rx_*"]
@@ -38,6 +44,25 @@ name = ["ring_*"]
 modes = ["func"]
 input_ns = [0.0, 4.5]
 output_ns = [0.0, 4.5]
+
+# The crossbar's transmit inputs, the freed-block inputs and the core reset come from the top's north band registers
+[[timing.port]]
+name = ["buf_free_*", "xbar_tx_desc_valid", "xbar_tx_desc_vl*", "xbar_tx_desc_pktlen*", "xbar_tx_desc_tag*", "xbar_tx_beat_valid", "xbar_tx_beat_data*", "xbar_tx_beat_last", "xbar_tx_stat_*", "core_rst_n"]
+modes = ["func"]
+input_ns = [0.0, 0.4]
+
+# Top-bound outputs go back to the same north band registers
+[[timing.port]]
+name = ["buf_wext*", "buf_region_*", "buf_desc_*", "buf_stat_*", "xbar_tx_sl2vl*", "xbar_tx_desc_credit_*", "xbar_tx_grant_*", "xbar_tx_beat_credit"]
+modes = ["func"]
+output_ns = [0.0, 0.4]
+
+# Every port in shift mode, against SCAN_CLK at the top's registers
+[[timing.port]]
+name = ["*"]
+modes = ["shift"]
+input_ns = [0.0, 3.0]
+output_ns = [0.0, 3.0]
 
 [[crossing]]
 scheme = "reset"

@@ -37,3 +37,24 @@ hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan chains are stitched after global placement"
+
+# Port drivers and loads
+# The constraints drive every input with the budget's BUFx4 and load every
+# output with 3 fF, in both modes.
+[[timing.port]]
+name = ["*"]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 3.0
+
+# Scan shift budgets
+# In shift mode the chip's test setup drives the chain inputs and captures
+# every output on SCAN_CLK, with the project's scan budget of 3 ns each way.
+[[timing.port]]
+name = ["scan_in*"]
+modes = ["shift"]
+input_ns = [0.0, 3.0]
+
+[[timing.port]]
+name = ["scan_out*", "pcs*_tx_*", "xbar*", "ring_out_*"]
+modes = ["shift"]
+output_ns = [0.0, 3.0]
