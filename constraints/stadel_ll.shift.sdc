@@ -6,6 +6,12 @@ source [file join [file dirname [info script]] stadel_ll.budgets.tcl]
 # Clocks
 # Every root mux selects SCAN_CLK, so one clock reaches the top and all partitions through their functional trees.
 create_clock -name SCAN_CLK -period 10000 [get_ports SCAN_CLK]
+# The functional clocks are defined here too, so that their ports are constrained; the root muxes keep them off every tree.
+create_clock -name CORE_CLK -period 888.88 [get_ports CORE_CLK]
+for {set p 0} {$p < 8} {incr p} {
+  create_clock -name RX_CLK$p -period 1280 [get_ports RX_CLK$p]
+}
+create_clock -name RING_CLK -period 10000 [get_ports RING_CLK]
 set_clock_uncertainty -setup 27 [all_clocks]
 set_clock_uncertainty -hold 8 [all_clocks]
 

@@ -58,3 +58,15 @@ input_ns = [0.0, 3.0]
 name = ["scan_out*", "pcs*_tx_*", "xbar*", "ring_out_*"]
 modes = ["shift"]
 output_ns = [0.0, 3.0]
+
+[[timing.port]]
+name = ["pcs*_rx_*", "pcs*_tx_ready", "xbar*", "ring_in_*"]
+modes = ["shift"]
+input_ns = [0.0, 3.0]
+
+# Chain inputs in functional mode
+# The chains carry no data in this mode, but their inputs keep the scan budget.
+[[timing.port]]
+name = ["scan_in*"]
+modes = ["func"]
+input_ns = [0.0, 3.0]
