@@ -36,3 +36,7 @@ run_pnr = $(PNR) -threads $(THREADS) -no_splash -log $(2) -exit $(1)
 # Draw a layout picture
 # $(1): script, $(2): log file
 run_view = QT_QPA_PLATFORM=offscreen $(VIEW) -no_init -threads $(THREADS) -log $(2) -exit $(1)
+
+# Run the four-state simulator
+# $(1): sources, $(2): top, $(3): plusargs, $(4): log file
+run_sim = $(SIM) sim $(1) --top $(2) --build-threads $(THREADS) --cache $(TB_BUILD)/four_state/cache $(3) > $(4) 2>&1
