@@ -29,8 +29,9 @@ this folder already carries every fix.
      - 42-byte packets at line rate need 1,190 M words a second against one
        write a cycle, so the receive FIFO overflows after about 150 beats.
      - serious
-     - Two write slots a cycle. Writes win their bank. With DR17, the two words
-       of a cycle always go to different banks, so no word waits.
+     - Two write ports a cycle, one per bank. With DR17, the two words of a
+       cycle always go to different banks. A write that meets a read of its
+       bank waits one cycle in that bank's holding register.
      - bench ``streams`` (34, 42 and 66 bytes)
    * - DR3
      - 34-, 38-, 42- and 66-byte streams need more than 2,250 M word accesses a
@@ -121,7 +122,7 @@ this folder already carries every fix.
        segments and two words lose a header or a word.
      - serious
      - Two starts plus one continuing packet per beat. Lane decode and the CRC
-       take three segments, and a queue ahead of the two write slots takes the
+       take three segments, and a queue ahead of the two write ports takes the
        third word.
      - bench ``streams`` (26-byte back to back) and ``workload``
    * - DR16

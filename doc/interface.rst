@@ -12,17 +12,17 @@ chapter 7 (link layer). Where this document is more precise, it wins.
 
 All sizes below come from the package ``stadel_pkg``:
 
-================== ======= ==================================================
-Parameter          Value   Meaning
-================== ======= ==================================================
-``PORTS``          8       ports, one ``ll_port`` each
-``LANES``          16      16-bit lanes in a 256-bit beat
-``BLOCKS``         256     64-byte credit blocks in a port's receive buffer
-``ARB_TABLE_DEPTH`` 32     entries in each VL arbitration table
-``TXQ_DEPTH``      8       transmit descriptors held per VL (VL0 to VL7, VL15)
-``TXD_DEPTH``      8       transmit beats buffered per port
-``SCAN_CHAINS``    48      scan chains, each through the top and all ports
-================== ======= ==================================================
+=================== ===== ==================================================
+Parameter           Value Meaning
+=================== ===== ==================================================
+``PORTS``           8     ports, one ``ll_port`` each
+``LANES``           16    16-bit lanes in a 256-bit beat
+``BLOCKS``          256   64-byte credit blocks in a port's receive buffer
+``ARB_TABLE_DEPTH`` 16    entries in each VL arbitration table
+``TXQ_DEPTH``       8     transmit descriptors held per VL (VL0 to VL7, VL15)
+``TXD_DEPTH``       10    transmit beats buffered per port
+``SCAN_CHAINS``     48    scan chains, each through the top and all ports
+=================== ===== ==================================================
 
 Conventions
 -----------
@@ -35,7 +35,8 @@ the LRH holds ``DLID[15:8]``.
 
 Lane masks are 16 bits wide, bit ``i`` for lane ``i``. A signal named ``*_n``
 is active low. Every output of a level comes from a register, and every input
-is registered before it reaches logic, except where a table says otherwise.
+is registered before it reaches logic, except ``pcs_tx_ready`` and the
+buffer write ports, as their sections say.
 
 Packets
 -------
@@ -65,15 +66,15 @@ raw packets, which carry no ICRC.
 The ICRC is the 4 bytes before the VCRC. It covers every byte from LRH byte 0
 to the byte before the ICRC, with these variant fields taken as all ones:
 
-================ ======================= ======================
-Field            LNH 2'b10 (byte, bits)  LNH 2'b11 (byte, bits)
-================ ======================= ======================
-LRH ``VL``       0, 7:4                  0, 7:4
-GRH ``TClass``   none                    8 bits 3:0, 9 bits 7:4
-GRH ``FlowLabel`` none                   9 bits 3:0, 10, 11
-GRH ``HopLmt``   none                    15
-BTH ``Resv8a``   12                      52
-================ ======================= ======================
+================= ======================= ======================
+Field             LNH 2'b10 (byte, bits)  LNH 2'b11 (byte, bits)
+================= ======================= ======================
+LRH ``VL``        0, 7:4                  0, 7:4
+GRH ``TClass``    none                    8 bits 3:0, 9 bits 7:4
+GRH ``FlowLabel`` none                    9 bits 3:0, 10, 11
+GRH ``HopLmt``    none                    15
+BTH ``Resv8a``    12                      52
+================= ======================= ======================
 
 The VCRC covers every byte from LRH byte 0 to the last ICRC byte (to the last
 payload byte of a raw packet), with no field masked.
@@ -159,9 +160,12 @@ another. Beats with ``pcs_rx_valid`` low carry nothing and do not break a
 packet.
 
 A beat whose masks break these rules (a start inside an open packet, an end
-with no open packet, a lane in two packets) is a protocol error. The port
-then closes the open packet with bad status, counts ``CNT_LENGTH_ERR`` and
-discards lanes until the next start mask. No other response is specified.
+with no open packet, a lane in two packets, ``gend`` and ``bend`` on one lane,
+a third data start) is a protocol error. The port discards the lanes from the
+first faulty one on, later starts of that beat included, closes the open data
+packet with bad status, drops an open link packet without a count, counts one
+``CNT_LENGTH_ERR`` and discards lanes until the next start mask. No other
+response is specified.
 
 Receive processing
 ~~~~~~~~~~~~~~~~~~
@@ -177,6 +181,11 @@ stored:
    ``CNT_DROP_FULL``. This applies to every VL, VL15 included.
 3. Otherwise the blocks are reserved, the descriptor is sent, and the packet's
    words are written from lane 0 of its first block.
+
+A data packet whose body is shorter than 26 bytes is dropped at its end,
+counted in ``CNT_LENGTH_ERR``, and adds nothing to ABR. A packet that a
+protocol error or an RX reset cuts before its storage is decided is dropped.
+It is counted in ``CNT_LENGTH_ERR`` when a protocol error cut it.
 
 A stored packet whose body runs past its ``PktLen`` has the excess discarded.
 One that ends before its ``PktLen`` has its remaining reserved words left
@@ -207,7 +216,10 @@ Partition port         Dir Width Meaning
 ====================== === ===== ==============================================
 
 At the top these are ``pcs<p>_tx_*`` on ``CORE_CLK``. A beat moves in each
-cycle in which ``pcs_tx_valid`` and ``pcs_tx_ready`` are both high. An offered
+cycle in which ``pcs_tx_valid`` and ``pcs_tx_ready`` are both high. Because
+the handshake completes in the same cycle, ``pcs_tx_ready`` is used without a
+register at either level. It passes a few gates and then loads the offered
+beat's registers. An offered
 beat stays unchanged until it moves. The beats keep the receive rules above:
 at most two data packet starts and six link packet starts per beat. Packets
 are packed onto any lane, so the link can carry 200 Gb/s of packets when the
@@ -221,7 +233,8 @@ with its lane in ``pcs_tx_bend``, and a good one with its lane in
 
 Flow-control packets for VL0 to VL7 are sent as one round of eight link
 packets, VL0 first, every ``FC_INTERVAL`` core cycles, and once within 64
-cycles after the core reset ends. A round is never split by a data packet
+cycles after the core reset ends. A round that falls due while another waits
+is merged into it. A round is never split by a data packet
 longer than it takes to send the round's lanes, because link packets go out
 ahead of any data packet that has not started.
 
@@ -243,6 +256,7 @@ Top port (``xbar<p>_``) Dir Width Meaning
 ``rxd_sl``              out 4     its SL
 ``rxd_dlid``            out 16    its DLID
 ``rxd_pktlen``          out 11    its ``PktLen``
+``rxd_bank``            out 1     the bank of its first word
 ``rxs_valid``           out 1     a stored packet's status
 ``rxs_vl``              out 4     the VL of that packet
 ``rxs_bad``             out 1     the packet is bad
@@ -262,6 +276,7 @@ Top port (``xbar<p>_``) Dir Width Meaning
 ``rd_valid``            in  1     a read request
 ``rd_vl``               in  4     the VL to read from
 ``rd_last``             in  1     this request reads the packet's last word
+``rd_bank``             in  1     the packet's ``rxd_bank``, with every request for it
 ``rd_ready``            out 1     the port takes a request in this cycle
 ``rdata_valid``         out 1     read data
 ``rdata``               out 256   one buffer word
@@ -279,10 +294,15 @@ for a word that is not yet written waits. Word ``k`` of a packet holds bytes
 byte of a word that a short packet left unwritten, are undefined.
 
 The port takes requests while it can hold them (two are held), so
-``rd_ready`` can fall while a request waits for its word, for a buffer write
+``rd_ready`` can fall while a request waits for its word, for a held write
 to the same bank, or for core reset.
 
-When the request with ``rd_last`` has moved, the packet's blocks are freed.
+Word ``k`` of a packet lies in bank ``k[0] XOR rd_bank``, which is why each
+request carries the bank from the packet's descriptor. A request with ``rd_vl``
+of 8 to 14 is a protocol error and reads VL15's region.
+
+Blocks are freed as the reads pass them: a block is freed one cycle after the
+read of its second word, or of the packet's last word, has moved.
 
 Transmit descriptors, grants and beats
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -321,7 +341,10 @@ packet's words on ``txb_*`` in grant order, each packet's words in order, with
 ``txb_last`` on the packet's last word. After the core reset the crossbar
 holds ``TXD_DEPTH`` beat credits, spends one per beat and gets one back with
 each ``txb_credit``. The port grants at most one descriptor a cycle, and can
-grant the same VL in consecutive cycles.
+grant the same VL in consecutive cycles. It stops granting while 16 granted
+packets have not yet left the port with their status. A descriptor that
+arrives for a full queue is a protocol error and is discarded without a
+credit.
 
 For each granted packet, in grant order, the crossbar sends one status on
 ``txs_*``. It may come at any time after the grant, and at most 6 cycles after
@@ -358,7 +381,7 @@ reaches zero or less the next entry becomes current with its full weight.
 The high-priority limit counts the blocks granted from the high table while a
 low-table candidate exists. When the count reaches ``64 * HIGH_LIMIT`` (units
 of 4,096 bytes) the next grant, if a low-table candidate exists, is a
-low-priority grant, and the count restarts at zero. ``HIGH_LIMIT`` 255 means
+low-priority grant. The count restarts at zero at every low-priority grant. ``HIGH_LIMIT`` 255 means
 no limit. ``HIGH_LIMIT`` 0 allows one high-priority packet.
 
 The grant, the credit charge and the new eligibility of the granted VL take
@@ -386,7 +409,12 @@ is sent until a flow-control packet arrives.
 A received flow-control packet for VL ``v`` sets ``CL[v]`` to its FCCL and
 ``ABR[v]`` to its FCTBS. Each data packet received on VL ``v`` adds its blocks
 to ``ABR[v]``. The flow-control packet that the port sends for VL ``v``
-carries ``FCTBS[v]`` and ``FCCL = (ABR[v] + min(FREE[v], 2048)) mod 4096``.
+carries the blocks of the data packets on VL ``v`` that have started on the
+link, and ``FCCL = (ABR[v] + min(FREE[v], 2048)) mod 4096``. The first count
+trails ``FCTBS[v]`` by the packets granted but not yet started: a round of
+flow-control packets goes out ahead of them, and a far end that took
+``FCTBS[v]`` as its ABR would count those packets twice and advertise room
+that it does not have.
 
 ``FREE[v]`` starts at the region's size, falls by a packet's blocks when they
 are reserved, and rises by one for each block freed by the crossbar.
@@ -403,10 +431,9 @@ index and are timed as ``CORE_CLK`` data.
 ========================= === ===== ============================================
 Partition port            Dir Width Meaning
 ========================= === ===== ============================================
-``buf_wr_valid``          out 2     write slot ``k`` holds a word
-``buf_wr_bank``           out 2     bank of slot ``k``
-``buf_wr_block``          out 16    block of slot ``k`` in bits ``8k+7:8k``
-``buf_wr_data``           out 512   word of slot ``k`` in bits ``256k+255:256k``
+``buf_wr_valid``          out 2     bank ``b`` is written
+``buf_wr_block``          out 16    block written in bank ``b``, bits ``8b+7:8b``
+``buf_wr_data``           out 512   word written in bank ``b``, bits ``256b+255:256b``
 ``buf_wext``              out 90    VL ``v``'s written extent, bits ``10v+9:10v``
 ``buf_region_first``      out 72    first block of region ``v``, bits ``8v+7:8v``
 ``buf_region_blocks``     out 81    blocks in region ``v``, bits ``9v+8:9v``
@@ -416,30 +443,40 @@ Partition port            Dir Width Meaning
 ``buf_desc_sl``           out 4
 ``buf_desc_dlid``         out 16
 ``buf_desc_pktlen``       out 11
+``buf_desc_bank``         out 1
 ``buf_stat_valid``        out 1     a status (as ``xbar<p>_rxs_*``)
 ``buf_stat_vl``           out 4
 ``buf_stat_bad``          out 1
 ``buf_free_valid``        in  1     one block freed by the crossbar
 ``buf_free_vl``           in  4     in this VL's region
-``xbar_tx_*``             both      the transmit ports above, registered once in the top
+``xbar_tx_*``             in  many  the transmit ports above, registered once in the top
+``xbar_tx_*``             out many  (the outputs likewise)
 ========================= === ===== ============================================
 
 Region index ``v`` is 0 to 7 for VL0 to VL7 and 8 for VL15. A written extent
 is ``{lap, block[7:0], word}``: the position after the last word written or
 skipped, with a lap bit that toggles each time the position wraps from the
 region's last block to its first. The top reads VL ``v`` at its own read
-position and may read a word when the two positions differ.
+position and may read a word when the two positions differ. The extent
+changes in the same cycle as the write that it reflects. After a packet's last
+word it stands at word 0 of the next block, so the unused half of a packet's
+last block counts as skipped.
 
 The port writes each stored word to the bank opposite the last word that it
 wrote, on any VL. A packet's word ``w`` therefore goes to bank
-``w[0] XOR s``, where ``s`` is the bank of the packet's first word, and the
-two slots of one cycle always name different banks. A block's two words lie
-at the block's address in the two banks. The top records ``s`` for each block
-as it is written, and reads with the same rule.
+``w[0] XOR s``, where ``s`` is the bank of the packet's first word, sent as
+``buf_desc_bank`` and passed to the crossbar as ``rxd_bank``. Two words
+written in one cycle are consecutive, so they always go to different banks,
+and the write ports are indexed by bank. A block's two words lie at the
+block's address in the two banks.
 
-``buf_wr_*`` drive the bank inputs without a register in the top, and a write
-always wins its bank. The top's read of a bank that is being written waits a
-cycle. The top reads a word in the cycle after it is written at the earliest.
+``buf_wr_*`` drive the bank inputs without a register in the top. A crossbar
+read goes ahead of a new write to the same bank, and that write waits in the
+bank's one-word holding register, which writes first in the next cycle and
+holds off reads of its bank until then. The port's write stream can never be
+stalled, and one holding word per bank is enough because a bank takes at most
+one new word a cycle and a full holding register always drains. The top reads a
+word in the cycle after it reaches the bank at the earliest.
 
 Ring
 ----
@@ -485,7 +522,9 @@ completes a few cycles after the frame has passed.
   to 6 and sets bit 0. If that read is still in progress, or no read was
   taken since the ring reset, it sets bit 1 and leaves the data bytes.
 
-Frames that arrive with a status bit set are handled the same way. A ring
+Frames that arrive with a status bit set are handled the same way. The target
+writes the status byte afresh, as 0x01 (done) or 0x02 (busy). An access taken
+just before a core reset stays pending and completes after the reset ends. A ring
 master therefore writes with one frame, reads with a request and then a fetch,
 and repeats a frame that comes back busy. Frames may follow each other with no
 gap. A node never changes bytes of a frame for which it is not the target.
@@ -500,12 +539,12 @@ written value: the hardware update of that cycle is lost.
 
 Top node (``hop`` 0):
 
-======== ========= ====== ======= ==========================================
-Address  Name      Access Reset   Contents
-======== ========= ====== ======= ==========================================
+======== ========= ====== ========== ==========================================
+Address  Name      Access Reset      Contents
+======== ========= ====== ========== ==========================================
 0x0000   ID        RO     0x53544C4C fixed identification
-0x0001   SCRATCH   RW     0       32 bits for the ring master's own use
-======== ========= ====== ======= ==========================================
+0x0001   SCRATCH   RW     0          32 bits for the ring master's own use
+======== ========= ====== ========== ==========================================
 
 Port node (``hop`` ``p + 1``):
 
@@ -547,21 +586,21 @@ after the write.
 Clocks, resets and test
 -----------------------
 
-=============== ============ ============ ========== ===================================
-Top port        Partition    Period       Kind       Notes
-=============== ============ ============ ========== ===================================
-``CORE_CLK``    ``CORE_CLK`` 0.88888 ns   clock      shared with crossbar and PCS
-``RX_CLK<p>``   ``RX_CLK``   1.28 ns      clock      from PCS ``p``, asynchronous to all
-``RING_CLK``    ``RING_CLK`` 10 ns        clock      asynchronous
-``SCAN_CLK``    none         10 ns        clock      shift only
-``CORE_RST_N``  ``core_rst_n`` see below  reset      asynchronous at the top
-``RX_RST_N<p>`` ``RX_RST_N`` see below    reset      asynchronous
-``RING_RST_N``  ``ring_rst_n`` see below  reset      asynchronous at the top
-``scan_mode``   none         static       test       selects SCAN_CLK at every clock root
-``scan_en``     ``scan_en``  static       test       scan shift enable, clock-gate test enable
-``scan_in``     ``scan_in``  48 bits      test       chain inputs
-``scan_out``    ``scan_out`` 48 bits      test       chain outputs
-=============== ============ ============ ========== ===================================
+================ =============== =========== ====== =========================================
+Top port         Partition       Period      Kind   Notes
+================ =============== =========== ====== =========================================
+``CORE_CLK``     ``CORE_CLK``    0.88888 ns  clock  shared with crossbar and PCS
+``RX_CLK<p>``    ``RX_CLK``      1.28 ns     clock  from PCS ``p``, asynchronous to all
+``RING_CLK``     ``RING_CLK``    10 ns       clock  asynchronous
+``SCAN_CLK``     none            10 ns       clock  shift only
+``CORE_RST_N``   ``core_rst_n``  see below   reset  asynchronous at the top
+``RX_RST_N<p>``  ``RX_RST_N``    see below   reset  asynchronous
+``RING_RST_N``   ``ring_rst_n``  see below   reset  asynchronous at the top
+``scan_mode``    none            static      test   selects SCAN_CLK at every clock root
+``scan_en``      ``scan_en``     static      test   scan shift enable, clock-gate test enable
+``scan_in``      ``scan_in``     48 bits     test   chain inputs
+``scan_out``     ``scan_out``    48 bits     test   chain outputs
+================ =============== =========== ====== =========================================
 
 Every register uses a synchronous reset. The top synchronizes
 ``CORE_RST_N`` once and sends it to its own logic and to every partition's
@@ -573,26 +612,31 @@ Each reset must be held low for at least 100 ns. That covers the slowest
 clock that it must reach (RING_CLK, 10 ns, through a two-stage synchronizer
 and the distribution stages) and the handshakes that it must clear.
 
-============== ========================================================================================
-Reset          Effect
-============== ========================================================================================
-``CORE_RST_N`` Clears all core logic of every port and the top, and every ring register. The receive
-               FIFOs discard beats, the buffers' contents become invalid and every credit counter
-               restarts. Crossbar outputs are idle, ``rd_ready`` is low and no credit is returned.
-               ``pcs_tx_valid`` is low. Ring accesses to any node come back busy.
+=============== ========================================================================================
+Reset           Effect
+=============== ========================================================================================
+``CORE_RST_N``  Clears all core logic of every port and the top, and every ring register. The receive
+                FIFOs discard beats, the buffers' contents become invalid and every credit counter
+                restarts. Crossbar outputs are idle, ``rd_ready`` is low and no credit is returned.
+                ``pcs_tx_valid`` is low. Ring accesses to any node come back busy.
 ``RX_RST_N<p>`` Clears port ``p``'s RX_CLK logic. Both sides of its receive FIFO hold their pointers at
-               zero until both have seen both resets released, and beats are discarded. A packet that
-               was being stored is closed with bad status and counted in ``CNT_LENGTH_ERR``, so no
-               reader waits on it. After the release, lanes are discarded until the next start mask.
-               Other ports and port ``p``'s transmit path carry on.
-``RING_RST_N`` Clears the ring path and the ring side of every node's handshake. Frames on the ring are
-               lost. An access in progress completes or is abandoned, and core logic is not reset. A
-               read fetch after the release comes back busy until a new read request completes.
-============== ========================================================================================
+                zero until both have seen both resets released, and beats are discarded. A packet that
+                was being stored is closed with bad status and counted in ``CNT_LENGTH_ERR``, so no
+                reader waits on it. After the release, lanes are discarded until the next start mask.
+                Other ports and port ``p``'s transmit path carry on.
+``RING_RST_N``  Clears the ring path and the ring side of every node's handshake. Frames on the ring are
+                lost. An access in progress completes or is abandoned, and core logic is not reset. A
+                read fetch after the release comes back busy until a new read request completes.
+=============== ========================================================================================
 
-No port takes a transfer while the logic behind it is in reset. In the cycle
-after a reset's release has reached a domain, every port of that domain works
-normally.
+No port takes a transfer while the logic behind it is in reset. A reset's
+release reaches the logic through its synchronizer and the distribution
+stages, so a port works normally from the seventh rising edge of its clock
+after the reset pin rises: CORE_CLK for ``CORE_RST_N`` at the crossbar and PCS
+ports, RX_CLK<p> for ``RX_RST_N<p>`` at the PCS receive port, where lanes are
+then discarded until the next start mask, and RING_CLK for ``RING_RST_N`` at
+the ring. A transfer offered before then may
+be ignored, and the crossbar must not spend a credit on it.
 
 In the ``shift`` mode (``scan_mode`` 1, ``scan_en`` 1) every clock root
 carries ``SCAN_CLK``, and the chains shift. The RTL declares the scan ports,
@@ -605,9 +649,9 @@ Requests that can meet
 =================================================== ===========================================================
 Case                                                Outcome
 =================================================== ===========================================================
-A buffer write and a crossbar read on one bank       The write goes first. The read goes in a later cycle.
+A buffer write and a crossbar read on one bank       The read goes first. The write waits a cycle in a holding register.
 Two words for one bank in one cycle                  Cannot happen: consecutive words alternate banks.
-Three words completed by one beat                    Queued ahead of the two write slots, in wire order.
+Three words completed by one beat                    Queued ahead of the two write ports, in wire order.
 Two packets ending in one beat                       Both checked. Their statuses leave in wire order.
 A ring write and a hardware update of one counter    The written value stays. The update of that cycle is lost.
 A credit update from a flow-control packet and a     Both take effect: ``CL`` takes the new value and ``FCTBS``

@@ -22,7 +22,7 @@ Levels
 Level         Module      Contents                                   Planned size
 ============= =========== ========================================== =========================
 top           stadel_ll   8 ``rbuf``, ``ring_hub``, clock muxes,     16,000 cells, 16 SRAMs,
-                          reset distribution, crossbar registers     8 partitions
+                           reset distribution, crossbar registers     8 partitions
 partition     ll_port     receive path, transmit path, ring node     23,000 cells
 ============= =========== ========================================== =========================
 
@@ -37,47 +37,48 @@ Data flow
 
 Receive path in ``ll_port``, in pipeline order:
 
-======== ==========================================================================
-Unit     Function
-======== ==========================================================================
-rx_input Registers the PCS beat at the pins on RX_CLK.
-rx_fifo  Eight-entry asynchronous FIFO with Gray pointers. The core side reads
-         at 1.125 GHz, faster than the 781.25 MHz writer, so the PCS is never
-         stalled.
-rx_lanes Decodes the lane masks, follows open packets across beats and splits
-         each beat into up to three data packet segments and six link packets.
-rx_crc   Checks VCRC-16 and ICRC-32 of each data packet. The per-beat data
-         contribution is computed ahead of the loop, so the loop is one state
-         advance and one XOR.
-rx_link  Checks LPCRC, refreshes the credit limits and resynchronizes ABR.
-rx_align Shifts each data packet to lane 0, reserves its blocks, writes up to
-         two words a cycle to the banks, and sends descriptor and status.
-======== ==========================================================================
+========= =========================================================================
+Unit      Function
+========= =========================================================================
+rx_input  Registers the PCS beat at the pins on RX_CLK.
+rx_fifo   Eight-entry asynchronous FIFO with Gray pointers. The core side reads
+          at 1.125 GHz, faster than the 781.25 MHz writer, so the PCS is never
+          stalled.
+rx_lanes  Decodes the lane masks, follows open packets across beats and splits
+          each beat into up to three data packet segments and six link packets.
+rx_crc    Checks VCRC-16 and ICRC-32 of each data packet. The per-beat data
+          contribution is computed ahead of the loop, so the loop is one state
+          advance and one XOR.
+rx_link   Checks LPCRC, refreshes the credit limits and resynchronizes ABR.
+rx_align  Shifts each data packet to lane 0, reserves its blocks, writes up to
+          two words a cycle to the banks, and sends descriptor and status.
+========= =========================================================================
 
 Transmit path in ``ll_port``:
 
-======== ==========================================================================
-Unit     Function
-======== ==========================================================================
-tx_queue Queues the crossbar's descriptors per output VL (VL0 to VL7 and VL15).
-tx_arb   Grants by the high- and low-priority weighted tables, VL15 first,
-         checks and charges credit, and re-evaluates the granted VL in the same
-         cycle.
-tx_data  Buffers the crossbar's beats, rewrites the VL, regenerates the VCRC and
-         holds each packet's last lane until its receive status is known.
-tx_pack  Packs data and link packets onto any lane and drives the PCS.
-fc_gen   Builds the flow-control packets at the programmed interval.
+========= =========================================================================
+Unit      Function
+========= =========================================================================
+tx_queue  Queues the crossbar's descriptors per output VL (VL0 to VL7 and VL15).
+tx_arb    Grants by the high- and low-priority weighted tables, VL15 first,
+          checks and charges credit, and re-evaluates the granted VL in the same
+          cycle.
+tx_data   Buffers the crossbar's beats, rewrites the VL, regenerates the VCRC and
+          holds each packet's last lane until its receive status is known.
+tx_pack   Packs data and link packets onto any lane and drives the PCS.
+fc_gen    Builds the flow-control packets at the programmed interval.
 ring_node Holds the port's registers and moves each ring access between RING_CLK
-         and CORE_CLK by handshake.
-======== ==========================================================================
+          and CORE_CLK by handshake.
+========= =========================================================================
 
 In the top, each port's ``rbuf`` holds two banks, each a ``sram_bank`` wrapper
 around one ``fakeram7_256x256`` (256 words of 256 bits). The two banks give
 the port 16 KB, 256 blocks of 64 bytes. A block's two words lie at the
 block's address in the two banks. The partition writes each word to the bank
 opposite the last word written, so the write stream alternates banks and the
-two write slots of a cycle never meet. ``rbuf`` reads each VL in order for the
-crossbar, gives a write priority over a read of the same bank, and returns
+two words written in one cycle never meet. ``rbuf`` reads each VL in order for
+the crossbar, lets a read go ahead of a write to the same bank (the write waits
+a cycle in a one-word holding register), and returns
 each freed block to the partition as credit. ``ring_hub`` starts the ring at
 the west edge.
 
@@ -174,11 +175,11 @@ upright bank                    33.25 x 84 um     ``fakeram7_256x256`` as drawn
 port column                     234 um            224 um partition and a 10 um channel
 bank pair                       78.5 um           two banks and a 12 um channel between them
 bank control regions            155.5 um          the rest of the port column, on both sides of
-                                                  the pair, facing the bank pins
+                                                   the pair, facing the bank pins
 die                             1,890 x 176 um    8 columns and a west band, and from south to
-                                                  north 5 + 45 + 6 + 84 + 6 + 30 um
+                                                   north 5 + 45 + 6 + 84 + 6 + 30 um
 top utilization                 about 39%         cells, SRAMs (44,688 um2) and partitions
-                                                  (80,640 um2) over the core
+                                                   (80,640 um2) over the core
 =============================== ================= ================================================
 
 Channels between partitions and between a port's two banks are 12 um or
@@ -205,7 +206,7 @@ Partition ports     ps    Derivation
 ``buf_free_*`` in         repeaters, with 460 ps left inside the partition
 top-bound outputs   400   the same wire back to the north band's registers
 ``buf_wr_*`` out    500   the bank write path: wire to the bank inputs, the bank's
-                          address mux and its 50 ps setup, under the 10% SRAM derate
+                           address mux and its 50 ps setup, under the 10% SRAM derate
 ``ring_*`` both     4500  the ring budget, unchanged
 =================== ===== ===========================================================
 
