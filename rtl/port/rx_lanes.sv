@@ -374,8 +374,26 @@ module rx_lanes
   assign region1 = candidate_region[whole_start[1:0]];
   assign drop_vl0 = no_region(region0, region_empty) | length_bad(head0_pktlen);
   assign drop_vl1 = candidate_drop_vl[whole_start[1:0]];
+
+  // Drop a packet cut before its first word is complete
+  // The lanes below the start lane complete the carried packet's first word,
+  // so a cut at or above them leaves a packet that is decided as usual and,
+  // if stored, closed bad. Only a start or a lane with both ends can cut an
+  // open packet, so the raw masks stand in for the error scan here to keep
+  // the term short. The assertion below holds that equivalence.
+  logic [15:0] first_word_lanes;
+  logic [15:0] cut_marks;
+  logic        first_word_cut;
+
+  assign first_word_lanes = ~(16'hFFFF << open_phase);
+  assign cut_marks = fifo_dstart | fifo_lstart | (fifo_gend & fifo_bend);
+  assign first_word_cut = fifo_cut | (|(cut_marks & first_word_lanes));
   assign drop_length0 = carried & open_first
-                      & ((carried_ends & ((5'(carried_end) + 5'd4) < 5'(open_phase))) | carried_cut_now);
+                      & ((carried_ends & ((5'(carried_end) + 5'd4) < 5'(open_phase)))
+                         | (~carried_ends & first_word_cut));
+
+  assert property (@(posedge core_clk) disable iff (core_rst_n !== 1'b1)
+                   !(carried & ~carried_ends & first_word_cut & ~carried_cut_now));
 
   // Locate the ICRC variant fields of each packet
   logic [15:0] carried_offset4;
