@@ -1,0 +1,38 @@
+# Stadel-LL build
+
+ROOT := $(abspath .)
+BUILD := $(ROOT)/build
+SIGNOFF ?= signoff
+
+include tools/tools.mk
+include flow/flow.mk
+-include model/model.mk
+-include tb/tb.mk
+
+.PHONY: all lint ci ci-signoff early-top-synth signoff clean
+
+all: ci
+
+# Continuous integration: the sign-off command's source checks, the
+# partition through global placement with its gates, equivalence of its
+# placed netlist, and the early sign-off of both levels
+ci: lint ci-signoff ci-port equiv-port early-port early-top-synth
+	@echo "ci: all checks passed"
+
+# Lint every RTL file with the simulation models
+RTL_FILES := $(shell python3 -c "import json; print(' '.join(json.load(open('design.json'))['files']))")
+lint:
+	verilator --lint-only -Wall -Wno-DECLFILENAME -Wno-UNUSEDSIGNAL -Wno-UNUSEDPARAM --top-module stadel_ll $(RTL_FILES) tb/models/fakeram7_256x256.sv tb/models/ICGx2_ASAP7_75t_R.sv
+
+# Run the sign-off command's checks of the sources
+CI_GROUPS ?= lock,design,bench,mutants
+ci-signoff:
+	$(SIGNOFF) run signoff/stadel_ll.toml -j $(THREADS) --only $(CI_GROUPS) --out $(BUILD)/signoff/ci_top
+	$(SIGNOFF) run signoff/ll_port.toml -j $(THREADS) --only lock,design --out $(BUILD)/signoff/ci_port
+
+# Judge the top's constraints on its synthesized netlist
+early-top-synth: $(TOP_DIR)/synth/stadel_ll.v
+	$(SIGNOFF) run signoff/stadel_ll.toml -j $(THREADS) --early $(TOP_DIR)/synth/stadel_ll.v --out $(TOP_DIR)/early_synth
+
+clean:
+	rm -rf $(BUILD)/*
