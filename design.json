@@ -158,13 +158,15 @@
       "+test=credit",
       "+test=arbitration",
       "+test=ring",
-      "+test=resets"
+      "+test=resets",
+      "+test=credit_protocol"
     ]
   },
   "spec": "doc/interface.rst",
   "model": "model/stadel_ref_pkg.sv",
   "macros": [
-    "fakeram7_256x256"
+    "fakeram7_256x256",
+    "ll_port"
   ],
   "platform": "asap7",
   "flow": {
