@@ -157,17 +157,18 @@ module tx_pack
   logic         stage_moves;
   logic         stage_free;
   logic         consume;
+  logic         emit_ready;
   logic         emit_full;
-  logic         emit_flush;
   logic         emit;
+  logic         bypass;
 
   assign out_free = !pcs_tx_valid || pcs_tx_ready;
   assign stage_moves = stage_valid && !stage_pending && out_free;
   assign stage_free = !stage_valid || stage_moves;
   assign consume = chunk_valid && (!full || stage_free);
+  assign emit_ready = chunk_valid ? full : residue_count != '0;
   assign emit_full = chunk_valid && full && stage_free;
-  assign emit_flush = !chunk_valid && residue_count != '0 && stage_free;
-  assign emit = emit_full || emit_flush;
+  assign emit = emit_full || bypass;
 
   assign word_take = consume && !take_link;
   assign fc_take = consume && take_link;
@@ -213,7 +214,7 @@ module tx_pack
       residue_lstart <= residue_lstart | rotated_lstart[14:0];
       residue_end <= residue_end | rotated_end[14:0];
       residue_count <= 4'(total_lanes);
-    end else if (emit_flush) begin
+    end else if (emit) begin
       residue_data <= '0;
       residue_dstart <= '0;
       residue_lstart <= '0;
@@ -251,6 +252,23 @@ module tx_pack
     end
   end
 
+  // Bypass an empty stage
+  // A beat that passed through an empty stage would reach the PCS a cycle
+  // late, and a short last word would then leave a ready cycle without a beat.
+  // A partial beat leaves only by the bypass, so it keeps filling while the
+  // PCS holds the output. The PCS ready stays out of offer_next and only
+  // enables the load.
+  logic        offer_next;
+  logic        out_load;
+  logic [15:0] emit_gend;
+  logic [15:0] emit_bend;
+
+  assign offer_next = stage_valid ? !stage_pending : emit_ready && resolve_emit;
+  assign out_load = out_free && offer_next;
+  assign bypass = out_load && !stage_valid;
+  assign emit_gend = emit_end & ~bad_ends(emit_end, status_bad);
+  assign emit_bend = bad_ends(emit_end, status_bad);
+
   always_ff @(posedge CORE_CLK) begin
     if (!core_rst_n) begin
       stage_valid <= 1'b0;
@@ -259,14 +277,14 @@ module tx_pack
       stage_lstart <= '0;
       stage_gend <= '0;
       stage_bend <= '0;
-    end else if (emit) begin
+    end else if (emit_full && !bypass) begin
       stage_valid <= 1'b1;
       stage_pending <= !resolve_emit;
       stage_dstart <= emit_dstart;
       stage_lstart <= emit_lstart;
       if (resolve_emit) begin
-        stage_gend <= emit_end & ~bad_ends(emit_end, status_bad);
-        stage_bend <= bad_ends(emit_end, status_bad);
+        stage_gend <= emit_gend;
+        stage_bend <= emit_bend;
       end else begin
         stage_gend <= emit_end;
         stage_bend <= '0;
@@ -281,12 +299,12 @@ module tx_pack
   end
 
   always_ff @(posedge CORE_CLK) begin
-    if (emit) begin
+    if (emit_full) begin
       stage_data <= emit_data;
     end
   end
 
-  // Offer the staged beat to the PCS
+  // Offer the staged beat, or the bypassing one, to the PCS
   always_ff @(posedge CORE_CLK) begin
     if (!core_rst_n) begin
       pcs_tx_valid <= 1'b0;
@@ -294,20 +312,31 @@ module tx_pack
       pcs_tx_lstart <= '0;
       pcs_tx_gend <= '0;
       pcs_tx_bend <= '0;
-    end else if (stage_moves) begin
+    end else if (out_load) begin
       pcs_tx_valid <= 1'b1;
-      pcs_tx_dstart <= stage_dstart;
-      pcs_tx_lstart <= stage_lstart;
-      pcs_tx_gend <= stage_gend;
-      pcs_tx_bend <= stage_bend;
+      if (stage_valid) begin
+        pcs_tx_dstart <= stage_dstart;
+        pcs_tx_lstart <= stage_lstart;
+        pcs_tx_gend <= stage_gend;
+        pcs_tx_bend <= stage_bend;
+      end else begin
+        pcs_tx_dstart <= emit_dstart;
+        pcs_tx_lstart <= emit_lstart;
+        pcs_tx_gend <= emit_gend;
+        pcs_tx_bend <= emit_bend;
+      end
     end else if (pcs_tx_ready) begin
       pcs_tx_valid <= 1'b0;
     end
   end
 
   always_ff @(posedge CORE_CLK) begin
-    if (stage_moves) begin
-      pcs_tx_data <= stage_data;
+    if (out_load) begin
+      if (stage_valid) begin
+        pcs_tx_data <= stage_data;
+      end else begin
+        pcs_tx_data <= emit_data;
+      end
     end
   end
 
