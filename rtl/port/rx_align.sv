@@ -569,8 +569,15 @@ module rx_align (
     for (int region = 0; region < REGIONS; region++) begin
       buf_wext[10*region +: 10] = extent[region];
     end
+  end
+
+  // Export FREE a cycle late
+  // rx_link counts a stored packet into ABR one cycle after its blocks are
+  // reserved here, so the exported FREE waits a cycle too. Otherwise the FCCL
+  // that fc_gen builds from the two would dip by the packet's blocks.
+  always_ff @(posedge core_clk) begin
     for (int region = 0; region < 8; region++) begin
-      rx_free[9*region +: 9] = free_count[region];
+      rx_free[9*region +: 9] <= free_count[region];
     end
   end
 
