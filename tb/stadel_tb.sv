@@ -160,6 +160,7 @@ module stadel_tb;
   realtime watchdog_ns = 60000.0;
   bit core_quiet = 1;
   bit core_idle_check = 0;
+  int reset_descriptor_port = -1;
 
   initial begin
     real value;
@@ -249,6 +250,14 @@ module stadel_tb;
         txb_last[p] = xbar.drive_txb_last[p];
         txs_valid[p] = !core_quiet && xbar.drive_txs_valid[p];
         txs_bad[p] = xbar.drive_txs_bad[p];
+
+        // A VL15 descriptor with tag 63 offered while CORE_RST_N is low
+        if (p == reset_descriptor_port) begin
+          txd_valid[p] = 1;
+          txd_vl[p] = 15;
+          txd_pktlen[p] = 8;
+          txd_tag[p] = 63;
+        end
       end
     end
   end
@@ -422,6 +431,7 @@ module stadel_tb;
       partners[p].window_open = 1;
       partners[p].rx_window_bytes = 0;
       partners[p].tx_window_bits = 0;
+      partners[p].rx_window_bits = 0;
       partners[p].rx_wire_bytes = 0;
       partners[p].rx_idle_lanes = 0;
       partners[p].rx_link_lanes = 0;
@@ -439,8 +449,14 @@ module stadel_tb;
     window_end = $realtime;
   endtask
 
-  // Receive rate: bytes of stored packets as they cross the PCS pins; each one must then reach the crossbar intact
+  // Rates count packets on the link, data and link packets alike, as the transmit direction does
   function automatic real rx_gbps(int port);
+    return partners[port].rx_window_bits / (window_end - window_start);
+  endfunction
+
+  // Stored-data rate, from the bytes of stored packets at the PCS pins, each of which must reach the crossbar
+  // intact
+  function automatic real rx_stored_gbps(int port);
     return partners[port].rx_wire_bytes * 8.0 / (window_end - window_start);
   endfunction
 
@@ -460,18 +476,62 @@ module stadel_tb;
     return window;
   endfunction
 
-  // Pulse CORE_RST_N (with the other resets if asked): the bench forgets everything in flight,
-  // checks that the outputs are idle, and sends a descriptor in the first cycle after the release
+  function automatic tx_packet vl15_descriptor(int port);
+    tx_packet packet = new();
+    packet.port = port;
+    packet.sl = 15;
+    packet.vl = 15;
+    packet.pktlen = 8;
+    packet.words = 2;
+    packet.data = stadel_packet::make(15, 15, LNH_LOCAL, 16'hFFFF, 16'h0000 + port, 8, random_word());
+    packet.data = new[64](packet.data);
+    return packet;
+  endfunction
+
+  // A frame at the seventh RING_CLK edge after RING_RST_N rises must be taken. Call it just after the release,
+  // with the ring master held.
+  task automatic ring_seventh_edge(int hop, int address, logic [31:0] value);
+    int status;
+    logic [31:0] result;
+    bit lost;
+    longint sent_cycle;
+    longint release_cycle = ring.ring_cycle;
+    repeat (5) @(posedge ring_clk);
+    #0.1;
+    ring.hold = 0;
+    ring.access_with(CMD_WRITE, hop, address, value, 8'h00, 1, status, result, lost, sent_cycle);
+    if (sent_cycle != release_cycle + 7) begin
+      fail($sformatf("bench: the frame went out %0d RING_CLK cycles after the release, not 7", sent_cycle - release_cycle));
+    end
+    if (lost || status != STATUS_DONE || breaking("release_ring", 1)) begin
+      fail($sformatf("the ring frame at the seventh RING_CLK edge after the release came back %s, status 0x%02h",
+                     lost ? "lost" : "whole", status));
+    end else begin
+      note("the ring frame at the seventh RING_CLK edge after the release was taken");
+    end
+  endtask
+
+  bit ring_probe_done = 0;
+
+  // Pulse CORE_RST_N (with the other resets if asked): the bench forgets everything in flight and checks that the
+  // outputs are idle and that nothing offered meanwhile is taken. It offers a descriptor in the first cycle after
+  // the release, which may be ignored, and a descriptor and a read request at the seventh CORE_CLK edge, which
+  // must be taken.
   task automatic core_reset_pulse(realtime length, bit with_rx, bit with_ring);
     realtime fall = $realtime;
     realtime rise;
     longint rise_cycle;
     tx_packet probe;
+    tx_packet seventh_descriptor;
+    rx_item seventh_read;
+    rx_item during = null;
+    int stray_before;
     core_rst_n = 0;
     core_reset_active = 1;
     if (with_ring) begin
       ring_rst_n = 0;
       ring.allow_loss = 1;
+      ring.hold = 1;
     end
     for (int p = 0; p < PORTS; p++) begin
       board.reset_log[p].push_back(open_reset(1));
@@ -486,18 +546,24 @@ module stadel_tb;
     board.reset_registers();
     for (int p = 0; p < PORTS; p++) partners[p].link_reset();
     core_idle_check = 1;
+
+    // Offered during the reset: a packet at port 3 and a descriptor with tag 63 at port 4
+    if (!with_rx) begin
+      during = board.new_item(3, good_packet(3, 0, LNH_LOCAL, 6, 3));
+      during.obey_credit = 0;
+      during.forward = 0;
+      partners[3].directed.push_back(during);
+    end
+    stray_before = xbar.stray_grants[4];
+    wait_cycles(4);
+    reset_descriptor_port = 4;
+    wait_cycles(1);
+    reset_descriptor_port = -1;
     while ($realtime < fall + length - 0.5 * core_period) @(posedge core_clk);
     core_idle_check = 0;
 
     // A VL15 descriptor waits for the first cycle after the release
-    probe = new();
-    probe.port = 2;
-    probe.sl = 15;
-    probe.vl = 15;
-    probe.pktlen = 8;
-    probe.words = 2;
-    probe.data = stadel_packet::make(15, 15, LNH_LOCAL, 16'hFFFF, 16'h0002, 8, random_word());
-    probe.data = new[64](probe.data);
+    probe = vl15_descriptor(2);
     xbar.waiting[2][15].push_back(probe);
     @(posedge core_clk);
     #0.1;
@@ -519,12 +585,32 @@ module stadel_tb;
         board.reset_log[p].push_back(window);
       end
     end
+    ring_probe_done = 0;
+    if (with_ring) begin
+      fork
+        begin
+          ring_seventh_edge(HOP_TOP, ADDR_SCRATCH, 32'h0707_C0DE);
+          ring_probe_done = 1;
+        end
+      join_none
+    end
+
+    // At the seventh edge: a VL15 descriptor at port 5, and a read request at port 6 for a VL15 packet that has not
+    // arrived yet. The first bank after a core reset is not specified, so the read names bank 0.
+    seventh_descriptor = vl15_descriptor(5);
+    seventh_read = board.new_item(6, board.routed_packet(6, 15, 15, LNH_LOCAL, 6, 6));
+    seventh_read.forward = 0;
+    repeat (5) @(posedge core_clk);
+    #0.1;
+    xbar.waiting[5][15].push_back(seventh_descriptor);
+    xbar.post_guess(seventh_read, 0);
     note($sformatf("reset held %0.1f ns and released", rise - fall));
-    #40.0;
+    #(40.0 - ($realtime - rise));
     for (int p = 0; p < PORTS; p++) begin
       partners[p].muted = 0;
       if (!partners[p].silent) partners[p].send_fc_round(OP_INIT);
     end
+    partners[6].directed.push_back(seventh_read);
     if (with_ring) begin
       ring.allow_loss = 0;
       ring.latency = -1;
@@ -539,6 +625,29 @@ module stadel_tb;
     end else begin
       fail("the bench did not send its descriptor in the first cycle after the release");
     end
+
+    // Both accesses at the seventh edge were taken
+    if (seventh_descriptor.offer_cycle != rise_cycle + 7) begin
+      fail($sformatf("bench: the descriptor went out at %0d cycles after the release, not 7",
+                     seventh_descriptor.offer_cycle - rise_cycle));
+    end
+    if (!seventh_descriptor.granted || breaking("release_descriptor", 1)) begin
+      fail("the descriptor offered at the seventh CORE_CLK edge after the release was not taken");
+    end
+    if (seventh_read.first_offer_cycle != rise_cycle + 7) begin
+      fail($sformatf("bench: the read request went out %0d cycles after the release, not 7",
+                     seventh_read.first_offer_cycle - rise_cycle));
+    end
+    if (seventh_read.first_request_cycle != rise_cycle + 7 || breaking("release_read", 1)) begin
+      fail($sformatf("the read request offered at the seventh CORE_CLK edge after the release moved %0d cycles after it",
+                     seventh_read.first_request_cycle - rise_cycle));
+    end
+    note("the descriptor and the read request at the seventh CORE_CLK edge after the release were taken");
+
+    // Nothing offered during the reset was taken
+    if (xbar.stray_grants[4] != stray_before || breaking("reset_descriptor", 1)) begin
+      fail("port 4 granted the descriptor offered during the core reset");
+    end
     for (int p = 0; p < PORTS; p++) begin
       if (partners[p].first_fc_cycle < 0 || partners[p].first_fc_cycle - rise_cycle > FC_AFTER_RESET_CYCLES + 32) begin
         fail($sformatf("port %0d sent no flow-control round within %0d cycles of the core reset's end", p,
@@ -546,10 +655,14 @@ module stadel_tb;
       end
     end
     note($sformatf("first flow-control packet %0d cycles after the release", partners[0].first_fc_cycle - rise_cycle));
+    while (with_ring && !ring_probe_done) #10.0;
   endtask
 
-  // Pulse one port's RX_RST_N in mid-traffic. With a probe, the release follows an RX_CLK edge and a packet
-  // starts in the first cycle after it.
+  // Pulse one port's RX_RST_N in mid-traffic. With a probe, the release follows an RX_CLK edge, a packet starts in
+  // the first cycle after it, which may be ignored, and a VL15 packet starts at the seventh RX_CLK edge, which
+  // must be stored.
+  rx_item rx_seventh = null;
+
   task automatic rx_reset_pulse(int port, realtime length, bit probe);
     realtime fall = $realtime;
     int guard = 0;
@@ -557,7 +670,10 @@ module stadel_tb;
     board.reset_log[port].push_back(open_reset(0));
     if (probe) begin
       #(length - 20.0);
+
+      // Hold the far end's own flow-control packets back, so that they cannot fill the beat of the probe
       partners[port].muted = 1;
+      partners[port].in_order = 1;
       while (partners[port].current != null && guard < 400) begin
         @(posedge rx_clk[port]);
         guard++;
@@ -571,14 +687,68 @@ module stadel_tb;
       end
       @(posedge rx_clk[port]);
       #0.05;
+      rx_rst_n[port] = 1;
+      board.reset_log[port][board.reset_log[port].size() - 1].rise = $realtime;
+
+      // Built at the sixth edge, so the port samples its start at the seventh
+      repeat (5) @(posedge rx_clk[port]);
+      #0.05;
+      rx_seventh = board.new_item(port, board.routed_packet(port, 15, 15, LNH_LOCAL, 10, port));
+      rx_seventh.forward = 0;
+      partners[port].directed.push_back(rx_seventh);
+      #30.0;
+      begin
+        realtime after = rx_seventh.t_first - board.reset_log[port][board.reset_log[port].size() - 1].rise;
+        if (after <= 6 * 1.28 || after > 7 * 1.28) begin
+          fail($sformatf("bench: the packet started %0.2f ns after the release, not at the seventh RX_CLK edge", after));
+        end
+      end
+      partners[port].in_order = 0;
     end else begin
       #(length);
+      rx_rst_n[port] = 1;
+      board.reset_log[port][board.reset_log[port].size() - 1].rise = $realtime;
+      #30.0;
     end
-    rx_rst_n[port] = 1;
-    board.reset_log[port][board.reset_log[port].size() - 1].rise = $realtime;
-    #40.0;
+    #10.0;
     partners[port].muted = 0;
     partners[port].send_fc_round();
+  endtask
+
+  // Pulse RING_RST_N alone. Without a probe at the seventh edge, a read request goes out in the first ring cycle
+  // after the release and may be lost. With it, a write offered during the reset must not be taken, and a write
+  // of SCRATCH at the seventh RING_CLK edge must be.
+  task automatic ring_reset_pulse(bit seventh);
+    int status;
+    logic [31:0] value;
+    bit lost;
+    while (seventh && !ring.idle()) @(posedge ring_clk);
+    ring.allow_loss = 1;
+    ring_rst_n = 0;
+    if (seventh) begin
+      fork
+        ring.access(CMD_WRITE, 5, ADDR_FC_INTERVAL, 999, status, value, lost);
+      join_none
+      while (ring.send_q.size() != 0) @(posedge ring_clk);
+      #0.1;
+      ring.hold = 1;
+    end
+    #90.0;
+    @(posedge ring_clk);
+    #0.1;
+    if (!seventh) begin
+      fork
+        ring.access(CMD_READ, 5, ADDR_FC_INTERVAL, 0, status, value, lost);
+      join_none
+      @(posedge ring_clk);
+      #0.1;
+      ring_rst_n = 1;
+    end else begin
+      ring_rst_n = 1;
+      ring_seventh_edge(HOP_TOP, ADDR_SCRATCH, 32'h7E1E_A5E7);
+    end
+    #400.0;
+    ring.allow_loss = 0;
   endtask
 
   // All RX resets fall together and rise one after another, 1 ns apart, so that over four rounds the releases
@@ -614,6 +784,9 @@ module stadel_tb;
 
   task automatic run_workload();
     real lowest = 1.0e9;
+    real rx_lowest = 1.0e9;
+    real tx_lowest = 1.0e9;
+    real stored_lowest = 1.0e9;
     watchdog_ns = 40000.0;
     power_up();
 
@@ -652,20 +825,26 @@ module stadel_tb;
     #5000.0;
     close_window();
     for (int p = 0; p < PORTS; p++) begin
-      note($sformatf("port %0d receive %0.1f Gb/s (%0.1f read by the crossbar in the window), transmit %0.1f Gb/s", p,
-                     rx_gbps(p), rx_read_gbps(p), tx_gbps(p)));
-      note($sformatf({"port %0d receive link: %0d idle lanes, %0d link-packet lanes; ",
-                      "transmit link: %0d idle lanes, %0d ready cycles unused, crossbar empty %0d cycles"},
-                     p, partners[p].rx_idle_lanes, partners[p].rx_link_lanes, partners[p].tx_idle_lanes,
-                     partners[p].tx_ready_unused, partners[p].tx_starved));
-      if (rx_gbps(p) < lowest) lowest = rx_gbps(p);
-      if (tx_gbps(p) < lowest) lowest = tx_gbps(p);
+      note($sformatf("port %0d receive %0.1f Gb/s of packets, %0.1f of stored data, %0.1f read by the crossbar", p,
+                     rx_gbps(p), rx_stored_gbps(p), rx_read_gbps(p)));
+      note($sformatf("port %0d transmit %0.1f Gb/s of packets", p, tx_gbps(p)));
+      note($sformatf("port %0d receive link: %0d idle lanes, %0d link-packet lanes", p, partners[p].rx_idle_lanes,
+                     partners[p].rx_link_lanes));
+      note($sformatf("port %0d transmit link: %0d idle lanes, %0d ready cycles unused, crossbar empty %0d cycles", p,
+                     partners[p].tx_idle_lanes, partners[p].tx_ready_unused, partners[p].tx_starved));
+      if (rx_gbps(p) < rx_lowest) rx_lowest = rx_gbps(p);
+      if (tx_gbps(p) < tx_lowest) tx_lowest = tx_gbps(p);
+      if (rx_stored_gbps(p) < stored_lowest) stored_lowest = rx_stored_gbps(p);
     end
+    lowest = (rx_lowest < tx_lowest) ? rx_lowest : tx_lowest;
     note($sformatf("%0d packets sent, %0d to %0d bytes, %0d with a GRH, %0d raw, %0d on VL15", board.sent_packets,
                    board.sent_min_bytes, board.sent_max_bytes, board.sent_global, board.sent_raw, board.sent_vl15));
     $display("FIGURE window_start_ns %0.1f", window_start);
     $display("FIGURE window_end_ns %0.1f", window_end);
     $display("FIGURE port_gbps_min %0.1f", lowest);
+    $display("FIGURE rx_gbps_min %0.1f", rx_lowest);
+    $display("FIGURE tx_gbps_min %0.1f", tx_lowest);
+    $display("FIGURE rx_stored_gbps_min %0.1f", stored_lowest);
     drain(8000.0);
     check_quiet_credit(0);
     check_all_counters('{0});
@@ -679,6 +858,7 @@ module stadel_tb;
     power_up();
     xbar.latency_probe = 1;
     xbar.bank_check = 1;
+    xbar.vl15_alias[5] = 1;
     for (int p = 0; p < PORTS; p++) begin
       fork
         automatic int port = p;
@@ -740,7 +920,7 @@ module stadel_tb;
       if (lengths[p] == 0) continue;
       note($sformatf("port %0d, %0d-byte stream: %0d idle lanes on the link; %0d reads moved, %0d cycles a read waited",
                      p, lengths[p], partners[p].rx_idle_lanes, partners[p].reads_moved, partners[p].reads_waiting));
-      $display("FIGURE %s_%0d_gbps %0.1f", prefix, lengths[p], rx_gbps(p));
+      $display("FIGURE %s_%0d_gbps %0.1f", prefix, lengths[p], rx_stored_gbps(p));
     end
     drain(4000.0);
     begin
@@ -758,6 +938,105 @@ module stadel_tb;
     return board.new_item(port, body);
   endfunction
 
+  function automatic rx_item local_item(int port, byte_array_t body);
+    rx_item item = board.new_item(port, body);
+    item.forward = 0;
+    return item;
+  endfunction
+
+  // One lane whose masks break the receive rules
+  function automatic rx_item fault_item(int port, bit dstart, bit lstart, bit gend, bit bend, bit counted);
+    rx_item item = new();
+    item.kind = ITEM_FAULT;
+    item.port = port;
+    item.lanes = 1;
+    item.fault_dstart = dstart;
+    item.fault_lstart = lstart;
+    item.fault_gend = gend;
+    item.fault_bend = bend;
+    item.fault_counted = counted;
+    return item;
+  endfunction
+
+  // An open packet whose last lane is the faulty one: the port stores it bad, without that lane
+  function automatic rx_item open_before_fault(int port, int vl, int pktlen);
+    byte_array_t body = good_packet(port, vl, LNH_LOCAL, pktlen, port);
+    byte_array_t other = new[body.size() - 2](body);
+    rx_item item = local_item(port, other);
+    item.cut = 1;
+    item.start_lane = 0;
+    return item;
+  endfunction
+
+  // Protocol errors at port 6, each followed by a good packet in a later beat
+  task automatic protocol_errors(int port);
+    rx_item item;
+    byte_array_t body;
+    byte_array_t runt;
+    logic [31:0] value;
+    int cl_before = partners[port].fccl_sent[5];
+    partners[port].in_order = 1;
+
+    // A lane in two packets, a data and a link start with nothing open: the data packet that starts after it in
+    // the beat is discarded, and so is its rest in the next beats
+    item = fault_item(port, 1, 1, 0, 0, 1);
+    item.start_lane = 5;
+    partners[port].directed.push_back(item);
+    item = local_item(port, good_packet(port, 1, LNH_LOCAL, 20, port));
+    item.obey_credit = 0;
+    partners[port].directed.push_back(item);
+    partners[port].directed.push_back(local_item(port, good_packet(port, 1, LNH_LOCAL, 8, port)));
+
+    // gend and bend on the last lane of an open packet, then a good link packet later in the beat, which must be
+    // discarded with the rest of the beat
+    partners[port].directed.push_back(open_before_fault(port, 2, 30));
+    partners[port].directed.push_back(fault_item(port, 0, 0, 1, 1, 0));
+    item = new();
+    item.kind = ITEM_LINK;
+    item.port = port;
+    item.fc_fixed = 1;
+    item.lanes = 3;
+    item.body = stadel_packet::make_link(OP_NORMAL, partners[port].fctbs_sent[5], 5, credit_add(cl_before, 50), 0);
+    partners[port].directed.push_back(item);
+    item = local_item(port, good_packet(port, 2, LNH_LOCAL, 8, port));
+    item.start_lane = 0;
+    partners[port].directed.push_back(item);
+
+    // A lane in two packets, the end of an open packet and a data start
+    partners[port].directed.push_back(open_before_fault(port, 3, 26));
+    partners[port].directed.push_back(fault_item(port, 1, 0, 1, 0, 0));
+    item = local_item(port, good_packet(port, 3, LNH_LOCAL, 8, port));
+    item.start_lane = 0;
+    partners[port].directed.push_back(item);
+
+    // A third data start, after a 4-byte runt and a whole 26-byte packet in the same beat
+    body = good_packet(port, 1, LNH_LOCAL, 6, port);
+    runt = new[4](body);
+    item = local_item(port, runt);
+    item.start_lane = 0;
+    item.obey_credit = 0;
+    partners[port].directed.push_back(item);
+    item = local_item(port, good_packet(port, 1, LNH_LOCAL, 6, port));
+    item.obey_credit = 0;
+    partners[port].directed.push_back(item);
+    item = local_item(port, good_packet(port, 2, LNH_LOCAL, 8, port));
+    item.obey_credit = 0;
+    item.force_start = 1;
+    item.outcome = OUT_DISCARD;
+    item.counter = CNT_LENGTH_ERR;
+    partners[port].directed.push_back(item);
+    partners[port].directed.push_back(local_item(port, good_packet(port, 2, LNH_LOCAL, 8, port)));
+
+    while (partners[port].directed.size() != 0) #50.0;
+    partners[port].in_order = 0;
+    #300.0;
+    ring.read(port + 1, ADDR_TX_CREDIT + 5, value);
+    if (value[27:16] != cl_before || breaking("fault_link", 1)) begin
+      fail($sformatf("port %0d CL of VL5 is %0d after a link packet that followed a faulty lane, expected %0d", port,
+                     value[27:16], cl_before));
+    end
+  endtask
+
   // Receive errors at port 0, link-packet errors at port 2, bad packets from port 3 across the switch
   task automatic run_errors();
     byte_array_t body;
@@ -766,6 +1045,23 @@ module stadel_tb;
     watchdog_ns = 20000.0;
     power_up();
     configure_intervals(256, 4);
+
+    // Port 5: a packet on a VL whose region has no blocks is dropped and counted
+    note("zero-block region at port 5");
+    setup.set_region(5, 3, 84, 0);
+    item = local_item(5, good_packet(5, 3, LNH_LOCAL, 10, 5));
+    item.obey_credit = 0;
+    partners[5].directed.push_back(item);
+    partners[5].directed.push_back(local_item(5, good_packet(5, 2, LNH_LOCAL, 10, 5)));
+
+    // Port 6: protocol errors of the other kinds
+    note("protocol errors at port 6");
+    fork
+      begin
+        protocol_errors(6);
+        forks_done++;
+      end
+    join_none
 
     note("receive errors at port 0");
     partners[0].directed.push_back(item_of(0, good_packet(0, 1, LNH_GLOBAL, 30, 1)));
@@ -890,9 +1186,11 @@ module stadel_tb;
     end
 
     while (partners[0].directed.size() != 0 || partners[3].directed.size() != 0) #50.0;
+    wait_forks(1);
     drain(6000.0);
-    check_all_counters('{0, 3});
+    check_all_counters('{0, 3, 6});
     check_counters('{2}, '{CNT_LINK_ERR, CNT_RX_PKTS});
+    check_counters('{5}, '{CNT_DROP_VL, CNT_RX_PKTS});
     check_counters('{1, 4}, '{CNT_TX_PKTS});
   endtask
 
@@ -907,6 +1205,12 @@ module stadel_tb;
     partners[0].fctbs_offset = 4000;
     partners[3].silent = 1;
     partners[7].set_capacity(1, 0);
+
+    // Port 2 reads VL15 as VL8 to VL14; port 6's corrupted VL field moves its ABR of VL2 back at the next
+    // flow-control packet, so that FCCL may fall there
+    xbar.vl15_alias[2] = 1;
+    partners[6].fccl_floor_off[2] = 1;
+    xbar.trace_grants[1] = 1;
     power_up();
     configure_intervals(256, PORTS);
 
@@ -966,6 +1270,20 @@ module stadel_tb;
     xbar.inject[3].limit = 8;
 
     #1500.0;
+
+    // Nothing is granted on a VL before its first FCCL
+    if (xbar.grant_blocks[3][0] != 0 || breaking("no_credit_after_reset", 1)) begin
+      fail($sformatf("port 3 granted %0d VL0 blocks before its far end sent any FCCL", xbar.grant_blocks[3][0]));
+    end
+    if (xbar.grant_blocks[7][1] != 0) fail("port 7 granted VL1 packets before it had credit");
+
+    // A descriptor for port 7's full VL1 queue is discarded without a credit
+    if (xbar.descriptor_credit[7][1] != 0 || xbar.ungranted[7][1].size() != TXQ_DEPTH) begin
+      fail("bench: port 7's VL1 queue is not full");
+    end
+    xbar.full_queue_vl[7] = 1;
+    xbar.full_queue_request[7] = 1;
+    wait_cycles(40);
     if (partners[7].tx_data_vl[1] != 0) fail("port 7 sent VL1 packets before it had credit");
     if (xbar.descriptor_credit[7][1] != 0 && xbar.inject[7].limit > TXQ_DEPTH) begin
       note($sformatf("port 7 holds %0d VL1 descriptors", TXQ_DEPTH - xbar.descriptor_credit[7][1]));
@@ -993,11 +1311,46 @@ module stadel_tb;
       partners[2].directed.push_back(item);
     end
 
-    // Run port 1 past the wrap
+    // Run port 1 past the wrap: CL wraps first, and grants go on across both wraps
     while (xbar.grant_blocks[1][0] < 4300 && $realtime < 30000.0) #200.0;
     note($sformatf("port 1 granted %0d blocks on VL0", xbar.grant_blocks[1][0]));
     if (xbar.grant_blocks[1][0] <= 4096) fail("port 1 never passed the credit wrap");
+    begin
+      longint cl_wrap = partners[1].fccl_wrap_cycle[0];
+      longint fctbs_wrap = xbar.fctbs_wrap_cycle[1][0];
+      longint gap_max = 0;
+      longint previous = -1;
+      for (int k = 0; k < xbar.grant_trace[1].size(); k++) begin
+        longint cycle = xbar.grant_trace[1][k].cycle;
+        if (xbar.grant_trace[1][k].vl != 0) continue;
+        if (previous >= 0 && cycle >= cl_wrap && previous <= fctbs_wrap + 200 && cycle - previous > gap_max) begin
+          gap_max = cycle - previous;
+        end
+        previous = cycle;
+      end
+      xbar.trace_grants[1] = 0;
+      note($sformatf("port 1 VL0: CL wrapped at cycle %0d, FCTBS at cycle %0d; longest gap between grants %0d cycles",
+                     cl_wrap, fctbs_wrap, gap_max));
+      if (cl_wrap < 0 || fctbs_wrap < 0 || cl_wrap >= fctbs_wrap || breaking("wrap_order", 1)) begin
+        fail("port 1 VL0: CL did not pass 4,095 before FCTBS did");
+      end
+      if (gap_max > 600 || breaking("wrap_gap", 1)) begin
+        fail($sformatf("port 1 VL0 stalled for %0d cycles between grants across the credit wrap", gap_max));
+      end
+    end
     drain(8000.0);
+
+    // The descriptor sent to the full queue was never granted and never credited
+    if (xbar.full_queue_packet[7] == null) begin
+      fail("bench: no descriptor went to port 7's full VL1 queue");
+    end else begin
+      if (xbar.full_queue_packet[7].granted) fail("port 7 granted the descriptor sent to its full VL1 queue");
+      if (xbar.descriptor_credit[7][1] != TXQ_DEPTH || breaking("full_queue", 1)) begin
+        fail($sformatf("port 7 VL1 descriptor credits ended at %0d, expected %0d", xbar.descriptor_credit[7][1],
+                       TXQ_DEPTH));
+      end
+      xbar.by_tag[7][xbar.full_queue_packet[7].tag] = null;
+    end
 
     // Registers after the wrap, once the last flow-control packets have landed
     partners[1].fc_auto = 0;
@@ -1076,6 +1429,14 @@ module stadel_tb;
     xbar.inject[4].sl_list = '{1, 2, 3};
     xbar.inject[4].pktlen_max = 30;
 
+    // Port 5: the crossbar holds every beat, so granting stops at 16 packets not yet sent
+    xbar.beat_hold[5] = 1;
+    xbar.inject[5].enable = 1;
+    xbar.inject[5].sl_list = '{0, 1, 2, 3};
+    xbar.inject[5].pktlen_max = 20;
+    xbar.inject[5].waiting_max = 8;
+    partners[5].ready_mode = READY_ALWAYS;
+
     note("weights, high-priority limit, back-to-back grants, table changes, blocked VL");
     #400.0;
     for (int p = 0; p < 3; p++) begin
@@ -1121,9 +1482,9 @@ module stadel_tb;
         int vl = model.grant(eligible, blocks, from_high);
         expected[vl] += 1;
       end
-      note($sformatf({"port 0 granted blocks VL0 %0d, VL1 %0d, VL2 %0d of %0d; ",
-                      "the reference arbiter gives %0d, %0d, %0d"},
-                     shares[0], shares[1], shares[2], total, expected[0], expected[1], expected[2]));
+      note($sformatf("port 0 granted blocks VL0 %0d, VL1 %0d, VL2 %0d of %0d", shares[0], shares[1], shares[2],
+                     total));
+      note($sformatf("the reference arbiter gives VL0 %0d, VL1 %0d, VL2 %0d", expected[0], expected[1], expected[2]));
       for (int v = 0; v < 3; v++) begin
         int want = expected[v] + (breaking("share") ? 100 : 0);
         if (total < 200 || shares[v] > want + 24 || shares[v] + 24 < want) begin
@@ -1182,6 +1543,19 @@ module stadel_tb;
     partners[4].set_capacity(1, 512);
     partners[4].send_fc(1);
 
+    // Port 5 granted exactly 16 packets and then stopped, with descriptors still queued
+    begin
+      int queued = 0;
+      for (int v = 0; v < 16; v++) queued += xbar.ungranted[5][v].size();
+      note($sformatf("port 5: %0d granted packets not sent with the beats held, at most %0d; %0d descriptors queued",
+                     xbar.in_flight[5], xbar.in_flight_max[5], queued));
+      if (queued == 0) fail("bench: port 5 had no descriptor left to grant");
+      if (xbar.in_flight[5] != 16 || xbar.in_flight_max[5] != 16 || breaking("grant_stall", 1)) begin
+        fail($sformatf("port 5 stopped granting at %0d packets not yet sent, not 16", xbar.in_flight[5]));
+      end
+    end
+    xbar.beat_hold[5] = 0;
+
     // Port 3's sl2vl now shows the written table
     if (xbar.sl2vl_seen[3][31:0] != 32'h01234567) fail($sformatf("port 3 sl2vl reads 0x%08h after the write",
                                                                    xbar.sl2vl_seen[3][31:0]));
@@ -1208,10 +1582,13 @@ module stadel_tb;
       if (runs < 5) fail("port 1 made too few grants with HIGH_LIMIT 0");
     end
     drain(6000.0);
-    check_counters('{0, 1, 2, 3, 4}, '{CNT_TX_PKTS});
+    check_counters('{0, 1, 2, 3, 4, 5}, '{CNT_TX_PKTS});
   endtask
 
   // Register kinds through the ring
+  int sl2vl_status[7];
+  longint sl2vl_sent[7];
+
   task automatic run_ring();
     logic [31:0] value;
     int status;
@@ -1253,11 +1630,68 @@ module stadel_tb;
     note("port 2 registers");
     ring.write(3, ADDR_FC_INTERVAL, 32'hFFFF_1234);
     ring.write(3, ADDR_HIGH_LIMIT, 32'h0000_01A5);
-    ring.write(3, ADDR_SL2VL_HIGH, 32'hF0123456);
+
+    // The new SL2VL_HIGH reaches the pins in one step. Read requests follow the write back to back, and the first
+    // one that the node takes shows that the write had completed when that frame's status byte left the node, ring
+    // cycle sent + 11 for port 2, the fourth node. sl2vl must change by two core cycles after that.
+    begin
+      logic [63:0] old_table = xbar.sl2vl_seen[2];
+      int first_done = -1;
+      realtime latest;
+      realtime earliest;
+      xbar.sl2vl_change_cycle[2].delete();
+      xbar.sl2vl_change_value[2].delete();
+      xbar.sl2vl_change_time[2].delete();
+      fork
+        begin
+          ring.access_with(CMD_WRITE, 3, ADDR_SL2VL_HIGH, 32'hF0123456, 8'h00, 0, sl2vl_status[0], value_sink, lost_sink,
+                           sl2vl_sent[0]);
+          forks_done++;
+        end
+      join_none
+      #0.01;
+      for (int k = 1; k < 7; k++) begin
+        fork
+          automatic int index = k;
+          begin
+            ring.access_with(CMD_READ, 3, ADDR_SL2VL_HIGH, 0, 8'h00, 0, sl2vl_status[index], value_sink, lost_sink,
+                             sl2vl_sent[index]);
+            forks_done++;
+          end
+        join_none
+        #0.01;
+      end
+      wait_forks(7);
+      wait_cycles(8);
+      for (int k = 6; k >= 1; k--) if (sl2vl_status[k] == STATUS_DONE) first_done = k;
+      if (sl2vl_status[0] != STATUS_DONE || first_done < 0) begin
+        fail("bench: the SL2VL_HIGH write or every read request after it was not taken");
+      end else if (xbar.sl2vl_change_cycle[2].size() != 1) begin
+        fail($sformatf("port 2 sl2vl changed %0d times after one SL2VL_HIGH write", xbar.sl2vl_change_cycle[2].size()));
+      end else begin
+        realtime changed = xbar.sl2vl_change_time[2][0];
+        bit break_value = breaking("sl2vl", 1);
+        bit break_time = breaking("sl2vl", 2);
+        earliest = 10.0 * (sl2vl_sent[0] + 9) - 5.0;
+        latest = 10.0 * (sl2vl_sent[first_done] + 11) - 5.0 + 2 * core_period + 0.01;
+        note($sformatf("port 2 sl2vl changed %0.1f ns after the write's data reached the node", changed - earliest));
+        note($sformatf("read request %0d after the write was the first taken, %0.1f ns after the change", first_done,
+                       latest - changed - 2 * core_period));
+        if (break_time) latest = changed - 1.0;
+        if (xbar.sl2vl_change_value[2][0] != {32'hF0123456, old_table[31:0]} || break_value) begin
+          fail($sformatf("port 2 sl2vl first changed to 0x%016h, not to the written table", xbar.sl2vl_change_value[2][0]));
+        end
+        if (changed <= earliest || changed > latest) begin
+          fail($sformatf("port 2 sl2vl changed at %0.3f ns, outside %0.3f to %0.3f ns", changed, earliest, latest));
+        end
+      end
+    end
     ring.write(3, ADDR_LOW_TABLE + stadel_pkg::ARB_TABLE_DEPTH - 1, 32'hFFFF_FFFF);
     ring.write(3, ADDR_HIGH_TABLE + 5, table_value(7, 200));
     ring.write(3, ADDR_LOW_TABLE + stadel_pkg::ARB_TABLE_DEPTH, 32'h0000_0321);
+    partners[2].region_written(5, 1 << 30);
     ring.write(3, ADDR_REGION + 5, region_value(140, 20));
+    partners[2].region_written(5, 300);
     ring.write(3, ADDR_TX_CREDIT + 1, 32'h0FFF_0FFF);
     ring.write(3, ADDR_RX_CREDIT + 1, 32'h01FF_0FFF);
     ring.write(3, 16'h0005, 32'hFFFF_FFFF);
@@ -1298,6 +1732,30 @@ module stadel_tb;
     join
     ring.expect_read(4, ADDR_COUNTER + CNT_ICRC_ERR, 32'h4321, 32'hFFFFFFFF, "port 3 CNT_ICRC_ERR");
     note($sformatf("%0d busy frames so far", ring.busy_seen));
+
+    // Frames that arrive with status bits set are handled as usual and get a fresh status
+    note("frames with status bits already set");
+    begin
+      longint sent_cycle;
+      int tries = 0;
+      ring.access_with(CMD_WRITE, HOP_TOP, ADDR_SCRATCH, 32'h5A5A_0303, 8'h03, 0, status, value, lost, sent_cycle);
+      if (lost || status != STATUS_DONE || breaking("status_bits", 1)) begin
+        fail($sformatf("a write that arrived with status 0x03 came back with status 0x%02h", status));
+      end
+      ring.access_with(CMD_READ, 7, ADDR_FC_INTERVAL, 0, 8'h02, 0, status, value, lost, sent_cycle);
+      if (lost || status != STATUS_DONE || breaking("status_bits", 2)) begin
+        fail($sformatf("a read request that arrived with status 0x02 came back with status 0x%02h", status));
+      end
+      do begin
+        ring.access_with(CMD_FETCH, 7, ADDR_FC_INTERVAL, 32'hFFFF_FFFF, 8'h01, 0, status, value, lost, sent_cycle);
+        tries++;
+      end while (!lost && status == STATUS_BUSY && tries < 20);
+      if (lost || status != STATUS_DONE || value != RESET_FC_INTERVAL || breaking("status_bits", 3)) begin
+        fail($sformatf("a fetch that arrived with status 0x01 came back with status 0x%02h and 0x%08h", status, value));
+      end
+      ring.access_with(CMD_WRITE, 12, ADDR_FC_INTERVAL, 32'h1, 8'h03, 0, status, value, lost, sent_cycle);
+      ring.expect_read(HOP_TOP, ADDR_SCRATCH, 32'h5A5A_0303, 32'hFFFFFFFF, "SCRATCH written with status bits set");
+    end
 
     // A counter write racing packet events: the written value stands and later events add to it
     note("counter write under traffic at port 5");
@@ -1346,10 +1804,16 @@ module stadel_tb;
     start_traffic(10);
     #800.0;
 
-    // RX_RST_N of port 2 alone, 100 ns, with a packet in the first cycle after it
+    // RX_RST_N of port 2 alone, 100 ns, with packets in the first cycle and at the seventh edge after it
     note("RX_RST_N2 alone");
     rx_reset_pulse(2, 100.0, 1);
     #600.0;
+    while (!rx_seventh.completed && $realtime < 4000.0) #20.0;
+    if (!rx_seventh.completed || breaking("release_rx", 1)) begin
+      fail("the packet that started at the seventh RX_CLK edge after RX_RST_N2 rose was not stored");
+    end else begin
+      note("the packet that started at the seventh RX_CLK edge after the release was stored");
+    end
 
     // Releases stepped through the RX/core phase pattern, all ports at once
     note("RX releases stepped over 32 ns");
@@ -1365,24 +1829,22 @@ module stadel_tb;
       ring.read(4, ADDR_FC_INTERVAL, value);
     join_none
     #30.0;
-    ring.allow_loss = 1;
-    ring_rst_n = 0;
-    #90.0;
-    @(posedge ring_clk);
-    #0.1;
-    fork
-      ring.access(CMD_READ, 5, ADDR_FC_INTERVAL, 0, status, value, lost);
-    join_none
-    @(posedge ring_clk);
-    #0.1;
-    ring_rst_n = 1;
-    #400.0;
-    ring.allow_loss = 0;
+    ring_reset_pulse(0);
     ring.access(CMD_FETCH, 6, ADDR_FC_INTERVAL, 0, status, value, lost);
     if (lost || status != STATUS_BUSY) begin
       fail($sformatf("a fetch after the ring reset came back with status %0d", status));
     end
     ring.expect_read(6, ADDR_FC_INTERVAL, 256, 32'hFFFFFFFF, "port 5 FC_INTERVAL kept over the ring reset");
+    #300.0;
+
+    // RING_RST_N alone again: a write offered during the reset is not taken, and one at the seventh edge is
+    note("RING_RST_N alone, with a write at the seventh RING_CLK edge");
+    ring_reset_pulse(1);
+    ring.expect_read(HOP_TOP, ADDR_SCRATCH, 32'h7E1E_A5E7, 32'hFFFFFFFF, "SCRATCH written at the seventh RING_CLK edge");
+    ring.read(5, ADDR_FC_INTERVAL, value);
+    if (value != 256 || breaking("reset_ring", 1)) begin
+      fail($sformatf("port 4 FC_INTERVAL reads %0d: it took a ring write offered during RING_RST_N", value));
+    end
     #300.0;
 
     // CORE_RST_N alone: idle outputs, registers back to reset values, and a ring write that comes back busy
@@ -1410,12 +1872,507 @@ module stadel_tb;
     #(random_range(0, 200) * 1.0);
     core_reset_pulse(100.0, 1, 1);
     ring.access(CMD_EMPTY, HOP_PASSED, 0, 0, status, value, lost);
+    ring.expect_read(HOP_TOP, ADDR_SCRATCH, 32'h0707_C0DE, 32'hFFFFFFFF,
+                     "SCRATCH written at the seventh RING_CLK edge after all resets");
     configure_intervals(256, PORTS);
     start_traffic(10);
     #1000.0;
     drain(8000.0);
     check_all_counters('{2});
     check_counters('{5}, '{CNT_RX_PKTS, CNT_LENGTH_ERR});
+  endtask
+
+  // Credit-protocol cases
+
+  function automatic tx_packet queue_tx(int port, int vl, int pktlen);
+    tx_packet packet = new();
+    byte_array_t image = stadel_packet::make(vl, vl, LNH_LOCAL, 16'h4000 | (xbar.injected[port] & 16'h0FFF),
+                                             16'h0300 + port, pktlen, random_word());
+    xbar.injected[port]++;
+    packet.port = port;
+    packet.sl = vl;
+    packet.vl = vl;
+    packet.pktlen = pktlen;
+    packet.words = words_of_pktlen(pktlen);
+    packet.data = new[packet.words * WORD_BYTES];
+    foreach (packet.data[k]) packet.data[k] = (k < image.size()) ? image[k] : 8'(random_word());
+    xbar.waiting[port][vl].push_back(packet);
+    return packet;
+  endfunction
+
+  // The port's next flow-control packet for a VL after a given cycle
+  task automatic next_port_fc(int port, int vl, longint after, output int fccl, output int fctbs);
+    realtime start = $realtime;
+    while (partners[port].fc_seen_cycle[vl] <= after && $realtime - start < 2000.0) #5.0;
+    fccl = partners[port].fc_seen_fccl[vl];
+    fctbs = partners[port].fc_seen_fctbs[vl];
+    if (partners[port].fc_seen_cycle[vl] <= after) begin
+      fail($sformatf("port %0d sent no flow-control packet for VL%0d", port, vl));
+      fccl = -1;
+      fctbs = -1;
+    end
+  endtask
+
+  // Receive counters of a VL, from RX_CREDIT and from the FCCL of the port's next flow-control packet
+  task automatic expect_receive_credit(string name, int port, int vl, int free, int abr);
+    logic [31:0] value;
+    int fccl;
+    int fctbs;
+    int want_abr = abr;
+    int want_fccl = credit_fccl(abr, free);
+    string register_check = {name, "_rx_credit"};
+    string fccl_check = {name, "_fccl"};
+    if (breaking(register_check, 1)) want_abr = credit_add(abr, 1);
+    if (breaking(fccl_check, 1)) want_fccl = credit_add(want_fccl, 1);
+    ring.read(port + 1, ADDR_RX_CREDIT + vl, value);
+    if (value[24:16] != free || value[11:0] != want_abr) begin
+      fail($sformatf("%s: port %0d RX_CREDIT[%0d] reads FREE %0d and ABR %0d, expected %0d and %0d", name, port, vl,
+                     value[24:16], value[11:0], free, want_abr));
+    end
+    next_port_fc(port, vl, core_cycle, fccl, fctbs);
+    if (fccl >= 0 && fccl != want_fccl) begin
+      fail($sformatf("%s: port %0d advertised FCCL %0d for VL%0d, expected %0d", name, port, fccl, vl, want_fccl));
+    end
+  endtask
+
+  // Transmit counters of a VL from TX_CREDIT: CL and the blocks granted
+  task automatic expect_transmit_credit(string name, int port, int vl, int cl, int fctbs);
+    logic [31:0] value;
+    int want_fctbs = fctbs;
+    string register_check = {name, "_tx_credit"};
+    if (breaking(register_check, 1)) want_fctbs = credit_add(fctbs, 1);
+    ring.read(port + 1, ADDR_TX_CREDIT + vl, value);
+    if (value[27:16] != cl || value[11:0] != want_fctbs) begin
+      fail($sformatf("%s: port %0d TX_CREDIT[%0d] reads CL %0d and FCTBS %0d, expected %0d and %0d", name, port, vl,
+                     value[27:16], value[11:0], cl, want_fctbs));
+    end
+  endtask
+
+  task automatic wait_completed(string name, rx_item items[$], realtime limit);
+    realtime start = $realtime;
+    bit all = 0;
+    while (!all && $realtime - start < limit) begin
+      all = 1;
+      foreach (items[k]) all &= items[k].completed;
+      if (!all) #20.0;
+    end
+    if (!all) fail($sformatf("%s: packets were never read whole", name));
+  endtask
+
+  task automatic wait_sent(string name, int port, int vl, realtime limit);
+    realtime start = $realtime;
+    while ((xbar.waiting[port][vl].size() + xbar.ungranted[port][vl].size() + partners[port].sink_expect[vl].size()) != 0
+           && $realtime - start < limit) #20.0;
+    if (partners[port].sink_expect[vl].size() != 0) fail($sformatf("%s: port %0d never sent its VL%0d packets", name, port, vl));
+  endtask
+
+  // A flow-control packet and data packets on VL1, placed on exact lanes, after five blocks lost on the link, so that
+  // the resynchronization must move ABR. ABR must then equal the far end's count.
+  task automatic case_resync(int port, int kind, string name);
+    int vl = 1;
+    int region = board.region_blocks[port][vl];
+    pcs_partner partner = partners[port];
+    rx_item data[$];
+    rx_item links[$];
+    rx_item order[$];
+    rx_item item;
+    partner.fc_hold[vl] = 1;
+    partner.in_order = 1;
+    while (partner.current != null || partner.links.size() != 0 || partner.directed.size() != 0) begin
+      @(posedge rx_clk[port]);
+    end
+    partner.fctbs_sent[vl] = credit_add(partner.fctbs_sent[vl], 5);
+    for (int k = 0; k < 3; k++) begin
+      item = local_item(port, good_packet(port, vl, LNH_LOCAL, (kind == 1) ? 20 : 6, port));
+      item.obey_credit = 0;
+      data.push_back(item);
+      links.push_back(partner.fc_item(vl));
+    end
+    case (kind)
+      // Lanes 0 to 2 and 3 to 15 of one beat
+      0: begin
+        links[0].start_lane = 0;
+        order = '{links[0], data[0]};
+      end
+      // The flow-control packet in one beat, a two-block packet from lane 0 of the next
+      1: begin
+        links[0].start_lane = 0;
+        data[0].start_lane = 0;
+        order = '{links[0], data[0]};
+      end
+      // The packet starts on lane 15, ends on lane 11 of the next beat, and the flow-control packet follows
+      2: begin
+        data[0].start_lane = 15;
+        order = '{data[0], links[0]};
+      end
+      // Packet and flow-control packet in two consecutive beats, and a packet in the third
+      default: begin
+        data[0].start_lane = 0;
+        data[1].start_lane = 0;
+        data[2].start_lane = 0;
+        order = '{data[0], links[0], data[1], links[1], data[2]};
+      end
+    endcase
+    @(posedge rx_clk[port]);
+    #0.05;
+    foreach (order[k]) partner.directed.push_back(order[k]);
+    while (partner.directed.size() != 0) #5.0;
+    for (int k = data.size() - 1; k >= 0; k--) if (data[k].t_first < 0 && kind != 3) data.delete(k);
+    wait_completed(name, data, 3000.0);
+
+    // Check that the beats came out as the case describes
+    begin
+      realtime beat = 1.28;
+      bit laid_out = 1;
+      case (kind)
+        0: laid_out = data[0].t_first == links[0].t_first;
+        1: laid_out = data[0].t_first - links[0].t_first > 0.5 * beat && data[0].t_first - links[0].t_first < 1.5 * beat;
+        2: laid_out = links[0].t_first - data[0].t_first > 0.5 * beat && links[0].t_first - data[0].t_first < 1.5 * beat;
+        default: laid_out = data[0].t_first == links[0].t_first && data[1].t_first == links[1].t_first &&
+                            data[1].t_first - data[0].t_first < 1.5 * beat && data[2].t_first - data[1].t_first < 1.5 * beat;
+      endcase
+      if (!laid_out) fail($sformatf("bench: %s did not come out on the lanes it describes", name));
+    end
+    wait_cycles(60);
+    expect_receive_credit(name, port, vl, region, partner.fctbs_sent[vl]);
+    partner.fc_hold[vl] = 0;
+    partner.in_order = 0;
+    note($sformatf("%s done", name));
+  endtask
+
+  // A two-block packet is granted and its beats held: FC packets meanwhile leave it out of FCTBS, while TX_CREDIT
+  // counts it
+  task automatic case_fctbs_counts_sent_only(int port);
+    string name = "fctbs_counts_sent_only";
+    int vl = 2;
+    int fccl;
+    int fctbs;
+    realtime start;
+    tx_packet packet;
+    xbar.beat_hold[port] = 1;
+    packet = queue_tx(port, vl, 20);
+    start = $realtime;
+    while (!packet.granted && $realtime - start < 2000.0) #10.0;
+    if (!packet.granted) fail($sformatf("%s: port %0d never granted the packet", name, port));
+    next_port_fc(port, vl, core_cycle + 2, fccl, fctbs);
+    if (fctbs != partners[port].rx_blocks[vl] || breaking(name, 1)) begin
+      fail($sformatf("%s: port %0d sent FCTBS %0d for VL%0d with a two-block packet granted and held, after %0d blocks",
+                     name, port, fctbs, vl, partners[port].rx_blocks[vl]));
+    end
+    expect_transmit_credit(name, port, vl, partners[port].fccl_sent[vl], credit_add(partners[port].rx_blocks[vl], 2));
+    xbar.beat_hold[port] = 0;
+    wait_sent(name, port, vl, 2000.0);
+    next_port_fc(port, vl, core_cycle, fccl, fctbs);
+    if (fctbs != partners[port].rx_blocks[vl] || breaking(name, 2)) begin
+      fail($sformatf("%s: port %0d sent FCTBS %0d for VL%0d after %0d blocks", name, port, fctbs, vl,
+                     partners[port].rx_blocks[vl]));
+    end
+    note($sformatf("%s done", name));
+  endtask
+
+  // Credit for one two-block packet and two queued: the second waits for the next FCCL
+  task automatic case_back_to_back_one_credit(int port);
+    string name = "back_to_back_one_credit";
+    int vl = 4;
+    realtime start;
+    tx_packet first;
+    tx_packet second;
+    partners[port].fc_hold[vl] = 1;
+    partners[port].release_hold = 1;
+    first = queue_tx(port, vl, 20);
+    second = queue_tx(port, vl, 20);
+    #600.0;
+    if (!first.granted) fail($sformatf("%s: port %0d did not grant the first packet", name, port));
+    if (second.granted || breaking(name, 1)) begin
+      fail($sformatf("%s: port %0d granted the second packet on one packet's credit", name, port));
+    end
+    partners[port].release_hold = 0;
+    wait_cycles(2);
+    partners[port].send_fc(vl);
+    start = $realtime;
+    while (!second.granted && $realtime - start < 1000.0) #10.0;
+    if (!second.granted) begin
+      fail($sformatf("%s: port %0d never granted the second packet after the next FCCL", name, port));
+    end else if (second.grant_cycle <= partners[port].fccl_sent_cycle[vl] || breaking(name, 2)) begin
+      fail($sformatf("%s: port %0d granted the second packet before the next FCCL was sent", name, port));
+    end
+    wait_sent(name, port, vl, 1000.0);
+    partners[port].fc_hold[vl] = 0;
+    note($sformatf("%s done", name));
+  endtask
+
+  // The far end's 8-block region fills with a fifth two-block packet waiting, then drains
+  task automatic case_region_full_transmit(int port);
+    string name = "region_full_recovers_transmit";
+    int vl = 5;
+    realtime start;
+    tx_packet packets[$];
+    partners[port].release_hold = 1;
+    for (int k = 0; k < 5; k++) packets.push_back(queue_tx(port, vl, 20));
+    #800.0;
+    if (partners[port].free_blocks[vl] != 0) fail($sformatf("bench: %s did not fill the far end", name));
+    if (partners[port].tx_data_vl[vl] != 4 || packets[4].granted || breaking(name, 1)) begin
+      fail($sformatf("%s: port %0d sent %0d two-block packets into an 8-block region, and the fifth was %s", name,
+                     port, partners[port].tx_data_vl[vl], packets[4].granted ? "granted" : "not granted"));
+    end
+    partners[port].release_hold = 0;
+    wait_sent(name, port, vl, 3000.0);
+    start = $realtime;
+    while (partners[port].fccl_sent[vl] != credit_fccl(partners[port].abr[vl], 8) && $realtime - start < 2000.0) #20.0;
+    wait_cycles(100);
+    if (((partners[port].fccl_sent[vl] - xbar.granted_fctbs[port][vl]) & (CREDIT_MODULUS - 1)) != 8 ||
+        breaking(name, 2)) begin
+      fail($sformatf("%s: the far end's full credit did not come back", name));
+    end
+    expect_transmit_credit(name, port, vl, partners[port].fccl_sent[vl], xbar.granted_fctbs[port][vl]);
+    note($sformatf("%s done", name));
+  endtask
+
+  // One of the port's flow-control packets for VL6 is lost on the wire; the next one restores the far end
+  task automatic case_lost_fc_transmit(int port);
+    string name = "lost_flow_control_transmit";
+    int vl = 6;
+    int fccl;
+    int fctbs;
+    longint lost_cycle;
+    realtime start;
+    partners[port].fc_ignore[vl] = 1;
+    for (int k = 0; k < 3; k++) void'(queue_tx(port, vl, 10));
+    start = $realtime;
+    while (partners[port].fc_ignore[vl] != 0 && $realtime - start < 2000.0) #5.0;
+    lost_cycle = core_cycle;
+    next_port_fc(port, vl, lost_cycle, fccl, fctbs);
+    if (partners[port].fc_seen_cycle[vl] - lost_cycle > 2 * 64 + 32 || breaking(name, 1)) begin
+      fail($sformatf("%s: port %0d sent its next VL%0d flow-control packet %0d cycles after the lost one", name, port,
+                     vl, partners[port].fc_seen_cycle[vl] - lost_cycle));
+    end
+    wait_sent(name, port, vl, 2000.0);
+    next_port_fc(port, vl, core_cycle, fccl, fctbs);
+    if (fctbs != partners[port].rx_blocks[vl] || partners[port].credit_limit[vl] != fccl || breaking(name, 2)) begin
+      fail($sformatf("%s: the far end did not recover at the next flow-control packet", name));
+    end
+    note($sformatf("%s done", name));
+  endtask
+
+  // The far end sends FCCL for VL3 in every beat while the port grants one-block packets that its credit limits
+  task automatic case_cl_write_with_grant(int port);
+    string name = "cl_write_with_grant";
+    int vl = 3;
+    longint blocks_before = xbar.grant_blocks[port][vl];
+    realtime start;
+    partners[port].release_delay = 24;
+    partners[port].ready_mode = READY_ALWAYS;
+    partners[port].fc_flood[vl] = 1;
+    xbar.inject[port].enable = 1;
+    xbar.inject[port].sl_list = '{vl};
+    xbar.inject[port].pktlen_max = 14;
+    xbar.inject[port].waiting_max = 16;
+    #1500.0;
+    xbar.inject[port].enable = 0;
+    partners[port].fc_flood[vl] = 0;
+    wait_sent(name, port, vl, 2000.0);
+    start = $realtime;
+    while (partners[port].releases.size() != 0 && $realtime - start < 1000.0) #20.0;
+    wait_cycles(400);
+    note($sformatf("%s: port %0d granted %0d blocks on VL%0d while the far end sent FCCL in every beat", name, port,
+                   xbar.grant_blocks[port][vl] - blocks_before, vl));
+    if (xbar.grant_blocks[port][vl] - blocks_before < 200) fail($sformatf("bench: %s granted too little", name));
+    expect_transmit_credit(name, port, vl, partners[port].fccl_sent[vl], xbar.granted_fctbs[port][vl]);
+    note($sformatf("%s done", name));
+  endtask
+
+  // Reservations and freed blocks meet on VL2 while packets stream in and the crossbar reads them
+  task automatic case_reserve_with_return(int port);
+    string name = "reserve_with_return";
+    int vl = 2;
+    int region = board.region_blocks[port][vl];
+    realtime start;
+    rx_item stored[$];
+    xbar.read_stall[port][vl] = 1;
+    for (int k = 0; k < 3; k++) begin
+      rx_item item = local_item(port, good_packet(port, vl, LNH_LOCAL, 20, port));
+      stored.push_back(item);
+      partners[port].directed.push_back(item);
+    end
+    start = $realtime;
+    while (!(stored[0].seen_desc && stored[1].seen_desc && stored[2].seen_desc) && $realtime - start < 2000.0) #10.0;
+    wait_cycles(20);
+    expect_receive_credit({name, "_stored"}, port, vl, region - 6, partners[port].fctbs_sent[vl]);
+    xbar.read_stall[port][vl] = 0;
+    partners[port].profile.vl_list = '{vl};
+    partners[port].profile.fixed_pktlen = 20;
+    partners[port].profile.forward = 0;
+    partners[port].profile.enable = 1;
+    #1000.0;
+    partners[port].profile.enable = 0;
+    start = $realtime;
+    while ((partners[port].current != null || board.expect_q[port][vl].size() != 0 ||
+            xbar.status_wait[port][vl].size() != 0 || xbar.issue_q[port][vl].size() != 0) && $realtime - start < 2000.0) begin
+      #20.0;
+    end
+    wait_cycles(60);
+    expect_receive_credit(name, port, vl, region, partners[port].fctbs_sent[vl]);
+    note($sformatf("%s done", name));
+  endtask
+
+  // The shortest flow-control interval, data arriving on VL3 and no crossbar reads: FCCL never falls, and with
+  // nothing read or resynchronized it stays where it is
+  task automatic case_fccl_never_falls(int port);
+    string name = "fccl_never_falls";
+    int vl = 3;
+    int count_before;
+    int changes_before;
+    int started_before;
+    realtime start;
+    setup.set_fc_interval(port, 1);
+    xbar.read_stall[port][vl] = 1;
+    wait_cycles(100);
+    count_before = partners[port].fc_count[vl];
+    changes_before = partners[port].fc_changes[vl];
+    started_before = partners[port].rx_started[vl];
+    partners[port].profile.vl_list = '{vl};
+    partners[port].profile.pktlen_max = 40;
+    partners[port].profile.forward = 0;
+    partners[port].profile.enable = 1;
+    #1200.0;
+    partners[port].profile.enable = 0;
+    note($sformatf("%s: %0d packets started on VL%0d, %0d flow-control packets, %0d FCCL changes", name,
+                   partners[port].rx_started[vl] - started_before, vl, partners[port].fc_count[vl] - count_before,
+                   partners[port].fc_changes[vl] - changes_before));
+    if (partners[port].fc_count[vl] - count_before < 100 || partners[port].rx_started[vl] - started_before < 5) begin
+      fail($sformatf("bench: %s saw too few packets", name));
+    end
+    if (partners[port].fc_changes[vl] != changes_before || breaking(name, 1)) begin
+      fail($sformatf("%s: port %0d FCCL of VL%0d moved %0d times with nothing read", name, port, vl,
+                     partners[port].fc_changes[vl] - changes_before));
+    end
+    xbar.read_stall[port][vl] = 0;
+    start = $realtime;
+    while ((partners[port].current != null || board.expect_q[port][vl].size() != 0 ||
+            xbar.status_wait[port][vl].size() != 0) && $realtime - start < 2000.0) #20.0;
+    setup.set_fc_interval(port, 64);
+    note($sformatf("%s done", name));
+  endtask
+
+  // A flow-control packet for VL4 with a bad LPCRC, after three blocks lost on the link: ABR and CL stay, and
+  // the next good packet restores both
+  task automatic case_lost_fc_receive(int port);
+    string name = "lost_flow_control";
+    int vl = 4;
+    int region = board.region_blocks[port][vl];
+    pcs_partner partner = partners[port];
+    int abr_before;
+    int cl_before;
+    partner.fc_hold[vl] = 1;
+    abr_before = partner.fctbs_sent[vl];
+    cl_before = partner.fccl_sent[vl];
+    partner.fctbs_sent[vl] = credit_add(abr_before, 3);
+    partner.send_link_raw(OP_NORMAL, partner.fctbs_sent[vl], vl, credit_add(cl_before, 100), 1);
+    #200.0;
+    expect_receive_credit({name, "_discarded"}, port, vl, region, abr_before);
+    expect_transmit_credit({name, "_discarded"}, port, vl, cl_before, xbar.granted_fctbs[port][vl]);
+    partner.send_fc(vl);
+    #200.0;
+    expect_receive_credit(name, port, vl, region, partner.fctbs_sent[vl]);
+    expect_transmit_credit(name, port, vl, partner.fccl_sent[vl], xbar.granted_fctbs[port][vl]);
+    partner.fc_hold[vl] = 0;
+    note($sformatf("%s done", name));
+  endtask
+
+  // VL5's region fills with a packet waiting at the far end, then the crossbar drains it
+  task automatic case_region_full_receive(int port);
+    string name = "region_full_recovers";
+    int vl = 5;
+    int region = board.region_blocks[port][vl];
+    int started = 0;
+    rx_item items[$];
+    xbar.read_stall[port][vl] = 1;
+    for (int k = 0; k < region / 2 + 1; k++) begin
+      rx_item item = local_item(port, good_packet(port, vl, LNH_LOCAL, 20, port));
+      items.push_back(item);
+      partners[port].directed.push_back(item);
+    end
+    #800.0;
+    foreach (items[k]) started += items[k].t_first >= 0;
+    if (started != region / 2 || breaking(name, 1)) begin
+      fail($sformatf("%s: the far end sent %0d two-block packets into a %0d-block region, expected %0d and one waiting",
+                     name, started, region, region / 2));
+    end
+    expect_receive_credit({name, "_full"}, port, vl, 0, partners[port].fctbs_sent[vl]);
+    xbar.read_stall[port][vl] = 0;
+    wait_completed(name, items, 3000.0);
+    wait_cycles(60);
+    expect_receive_credit(name, port, vl, region, partners[port].fctbs_sent[vl]);
+    note($sformatf("%s done", name));
+  endtask
+
+  task automatic run_credit_protocol();
+    watchdog_ns = 20000.0;
+    partners[1].set_capacity(4, 2);
+    partners[2].set_capacity(5, 8);
+    partners[4].set_capacity(3, 12);
+    power_up();
+    configure_intervals(64, PORTS);
+    note("credit-protocol cases, one receive and one transmit case a port");
+    fork
+      begin
+        case_resync(0, 0, "resync_then_data_same_beat");
+        forks_done++;
+      end
+      begin
+        case_resync(1, 1, "resync_then_data_next_beat");
+        forks_done++;
+      end
+      begin
+        case_resync(2, 2, "data_then_resync_same_beat");
+        forks_done++;
+      end
+      begin
+        case_resync(3, 3, "resync_consecutive_beats");
+        forks_done++;
+      end
+      begin
+        case_fctbs_counts_sent_only(0);
+        forks_done++;
+      end
+      begin
+        case_back_to_back_one_credit(1);
+        forks_done++;
+      end
+      begin
+        case_region_full_transmit(2);
+        forks_done++;
+      end
+      begin
+        case_lost_fc_transmit(3);
+        forks_done++;
+      end
+      begin
+        case_cl_write_with_grant(4);
+        forks_done++;
+      end
+      begin
+        case_reserve_with_return(4);
+        forks_done++;
+      end
+      begin
+        case_fccl_never_falls(5);
+        forks_done++;
+      end
+      begin
+        case_lost_fc_receive(6);
+        forks_done++;
+      end
+      begin
+        case_region_full_receive(7);
+        forks_done++;
+      end
+    join_none
+    wait_forks(13);
+    note("cases done");
+    drain(6000.0);
+    check_counters('{6}, '{CNT_LINK_ERR, CNT_RX_PKTS});
+    check_counters('{0, 1, 2, 3, 4}, '{CNT_TX_PKTS});
   endtask
 
   // Run selection
@@ -1438,6 +2395,7 @@ module stadel_tb;
       "arbitration": run_arbitration();
       "ring": run_ring();
       "resets": run_resets();
+      "credit_protocol": run_credit_protocol();
       default: fail($sformatf("unknown test %s", test_name));
     endcase
     note($sformatf("done, %0d errors", errors));

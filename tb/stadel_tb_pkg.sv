@@ -18,9 +18,10 @@ package stadel_tb_pkg;
   // not a power of two, so the nine regions get 16 slots.
   localparam int SLOTS = 16;
 
-  // Margins around a reset, for packets whose fate the specification leaves open
+  // Margins around a reset, for packets whose fate the specification leaves open. A port takes a start from
+  // the seventh RX_CLK edge after RX_RST_N rises, and that edge lies more than six periods after the rise.
   realtime cut_before = 25.0;
-  realtime rx_cut_after = 12.0;
+  realtime rx_cut_after = 6 * 1.28;
   realtime core_cut_after = 30.0;
 
   function automatic void fail(string message);
@@ -53,10 +54,10 @@ package stadel_tb_pkg;
   // Turn one check's expectation wrong once, to show that the check can fail
   int broken_uses = 0;
 
-  function automatic bit breaking(string name);
+  function automatic bit breaking(string name, int on_use = 3);
     if (broken_check != name) return 0;
     broken_uses++;
-    return broken_uses == 3;
+    return broken_uses == on_use;
   endfunction
 
   // Random numbers, the same sequence in every simulator
@@ -76,7 +77,7 @@ package stadel_tb_pkg;
     return int'(random_word() % 100) < percent;
   endfunction
 
-  typedef enum int {ITEM_DATA, ITEM_LINK, ITEM_STRAY_END} item_kind_t;
+  typedef enum int {ITEM_DATA, ITEM_LINK, ITEM_STRAY_END, ITEM_FAULT} item_kind_t;
   typedef enum int {OUT_STORE, OUT_DROP_VL, OUT_DROP_FULL, OUT_DISCARD} outcome_t;
   typedef enum int {CERTAIN, UNCERTAIN, VOID} certainty_t;
   typedef enum int {READY_PATTERN, READY_ALWAYS, READY_NEVER, READY_RANDOM} ready_mode_t;
@@ -98,6 +99,14 @@ package stadel_tb_pkg;
     bit cut = 0;
     int start_lane = -1;
     bit obey_credit = 1;
+    bit force_start = 0;
+
+    // Masks of a lane that breaks the receive rules
+    bit fault_dstart = 0;
+    bit fault_lstart = 0;
+    bit fault_gend = 0;
+    bit fault_bend = 0;
+    bit fault_counted = 0;
 
     // Link packet fields, built when the packet goes out
     int fc_vl = -1;
@@ -123,6 +132,8 @@ package stadel_tb_pkg;
     bit prepared = 0;
     int bank = -1;
     bit preposted = 0;
+    bit posted = 0;
+    bit bank_guessed = 0;
     bit forward = 1;
     longint serial = 0;
 
@@ -137,6 +148,8 @@ package stadel_tb_pkg;
     int words_issued = 0;
     bit read_done = 0;
     bit completed = 0;
+    longint first_offer_cycle = -1;
+    longint first_request_cycle = -1;
     certainty_t fate = CERTAIN;
     byte_array_t read_bytes;
   endclass
@@ -158,6 +171,8 @@ package stadel_tb_pkg;
     longint last_beat_cycle = -1;
     int status_lag = 0;
     bit protocol_error = 0;
+    bit full_queue = 0;
+    longint offer_cycle = -1;
   endclass
 
   // Receive traffic of one port
@@ -174,6 +189,7 @@ package stadel_tb_pkg;
     int dest = -1;
     int gap_percent = 0;
     int vl15_percent;
+    bit forward = 1;
   endclass
 
   // Transmit traffic that the crossbar adds for one port
@@ -374,9 +390,16 @@ package stadel_tb_pkg;
     int fctbs_offset = 0;
     bit muted = 0;
     bit silent = 0;
+    bit fc_hold[8];
+    bit fc_flood[8];
+    bit in_order = 0;
+    longint fccl_sent_cycle[8];
+    longint fc_first_sent[8];
+    longint fccl_wrap_cycle[8];
     rx_item current;
     int offset = 0;
     bit follow_cut = 0;
+    bit fault_in_beat = 0;
     rx_item beat_first[$];
     rx_item beat_last[$];
     logic out_valid = 0;
@@ -391,7 +414,11 @@ package stadel_tb_pkg;
     int free_blocks[8];
     int capacity[8];
     int fccl_sent[8];
+    int rx_blocks[8];
+    int rx_started[16];
     int release_delay = 0;
+    bit release_hold = 0;
+    int fc_ignore[8];
     int fc_threshold = 1024;
     longint fc_period = 8192;
     longint fc_last[8];
@@ -427,10 +454,21 @@ package stadel_tb_pkg;
     bit quiet_fc_seen[8];
     int quiet_fc_fccl[8];
 
+    // Every flow-control packet from our port: the last one per VL, and the FCCL floor
+    longint fc_seen_cycle[8];
+    int fc_seen_fccl[8];
+    int fc_seen_fctbs[8];
+    int fc_count[8];
+    int fc_changes[8];
+    int fccl_floor[8];
+    bit fccl_floor_off[8];
+    longint fccl_settle_until[8];
+
     // Rates, and where the receive link's lanes went in the window
     bit window_open = 0;
     longint rx_window_bytes = 0;
     longint tx_window_bits = 0;
+    longint rx_window_bits = 0;
     longint rx_wire_bytes = 0;
     longint rx_idle_lanes = 0;
     longint rx_link_lanes = 0;
@@ -447,8 +485,17 @@ package stadel_tb_pkg;
         capacity[v] = 2048;
         quiet_fc_seen[v] = 0;
         quiet_fc_fccl[v] = 0;
+        fc_hold[v] = 0;
+        fc_flood[v] = 0;
+        fc_ignore[v] = 0;
+        fccl_floor_off[v] = 0;
+        fc_count[v] = 0;
+        fc_changes[v] = 0;
       end
-      for (int v = 0; v < 16; v++) tx_data_vl[v] = 0;
+      for (int v = 0; v < 16; v++) begin
+        tx_data_vl[v] = 0;
+        rx_started[v] = 0;
+      end
       link_reset();
       out_valid = 0;
       out_data = '0;
@@ -469,6 +516,12 @@ package stadel_tb_pkg;
         abr[v] = 0;
         free_blocks[v] = capacity[v];
         fccl_sent[v] = 0;
+        fccl_sent_cycle[v] = -1;
+        fc_first_sent[v] = -1;
+        fccl_wrap_cycle[v] = -1;
+        rx_blocks[v] = 0;
+        fc_seen_cycle[v] = -1;
+        fccl_settle_until[v] = 0;
         fc_last[v] = core_cycle;
       end
       releases.delete();
@@ -495,8 +548,13 @@ package stadel_tb_pkg;
       return credit_fccl(abr[vl], free_blocks[vl]);
     endfunction
 
-    // Queue a flow-control packet for our receive path
-    function void send_fc(int vl, bit corrupt = 0, int op = OP_NORMAL);
+    // A region write may lower FCCL, so the floor restarts once the write has settled
+    function void region_written(int vl, int cycles);
+      if (vl < 8) fccl_settle_until[vl] = core_cycle + cycles;
+    endfunction
+
+    // A flow-control packet for our receive path, filled in when it goes out
+    function rx_item fc_item(int vl, bit corrupt = 0, int op = OP_NORMAL);
       rx_item item = new();
       item.kind = ITEM_LINK;
       item.port = port;
@@ -504,9 +562,26 @@ package stadel_tb_pkg;
       item.fc_corrupt = corrupt;
       item.fc_op = op;
       item.lanes = 3;
-      links.push_back(item);
       if (!corrupt) fc_last[vl] = core_cycle;
       if (corrupt) board.count_event(port, CNT_LINK_ERR);
+      return item;
+    endfunction
+
+    function void send_fc(int vl, bit corrupt = 0, int op = OP_NORMAL);
+      links.push_back(fc_item(vl, corrupt, op));
+    endfunction
+
+    // Fill in a flow-control packet from the counters at the moment it is placed on the link
+    function void build_link(rx_item item);
+      int fccl;
+      if (item.fc_fixed) return;
+      fccl = fccl_now(item.fc_vl);
+      item.body = stadel_packet::make_link(item.fc_op, fctbs_sent[item.fc_vl], item.fc_vl, fccl, item.fc_corrupt);
+      if (item.fc_corrupt) return;
+      if (fccl < fccl_sent[item.fc_vl] && fccl_wrap_cycle[item.fc_vl] < 0) fccl_wrap_cycle[item.fc_vl] = core_cycle;
+      if (fc_first_sent[item.fc_vl] < 0) fc_first_sent[item.fc_vl] = core_cycle;
+      fccl_sent[item.fc_vl] = fccl;
+      fccl_sent_cycle[item.fc_vl] = core_cycle;
     endfunction
 
     function void send_fc_round(int op = OP_NORMAL);
@@ -569,30 +644,33 @@ package stadel_tb_pkg;
       if (lnh == LNH_GLOBAL && pktlen < 16) lnh = LNH_LOCAL;
       item = board.new_item(port, board.routed_packet(port, vl, vl, lnh, pktlen,
                                                       (profile.dest >= 0) ? profile.dest : (port + 1) % PORTS));
+      item.forward = profile.forward;
       return item;
     endfunction
 
     // Choose what starts on this lane
     function rx_item pick(int lane, int data_starts, int link_starts);
       rx_item item;
-      if (links.size() != 0 && link_starts < 6 && !follow_cut) begin
+      if (links.size() != 0 && link_starts < 6 && !follow_cut && !fault_in_beat &&
+          !(in_order && directed.size() != 0)) begin
         item = links.pop_front();
-        if (!item.fc_fixed) begin
-          item.body = stadel_packet::make_link(item.fc_op, fctbs_sent[item.fc_vl], item.fc_vl,
-                                               fccl_now(item.fc_vl), item.fc_corrupt);
-          if (!item.fc_corrupt) fccl_sent[item.fc_vl] = fccl_now(item.fc_vl);
-        end
+        build_link(item);
         return item;
       end
-      if (data_starts >= 2) return null;
+
+      // Directed items go out in order, links among them; a forced start may break the two-start rule
       if (directed.size() != 0) begin
         item = directed[0];
         if (item.start_lane >= 0 && item.start_lane != lane) return null;
+        if (item.kind == ITEM_DATA && data_starts >= 2 && !item.force_start) return null;
+        if (item.kind == ITEM_LINK && link_starts >= 6) return null;
         if (item.kind == ITEM_DATA && (!credit_ok(item) || !vl15_room(item)) && !follow_cut) return null;
         void'(directed.pop_front());
         follow_cut = 0;
+        if (item.kind == ITEM_LINK) build_link(item);
         return item;
       end
+      if (data_starts >= 2) return null;
       if (!profile.enable || muted) return null;
       if (profile.vl15_percent != 0 && candidate[8] == null && random_percent(profile.vl15_percent)) begin
         candidate[8] = generate_packet(8);
@@ -620,6 +698,7 @@ package stadel_tb_pkg;
     function void on_start(rx_item item);
       if (!item.prepared) board.prepare_data(item);
       if (item.charge) fctbs_sent[item.credit_vl] = credit_add(fctbs_sent[item.credit_vl], item.blocks);
+      if (item.vl >= 0 && item.vl < 16) rx_started[item.vl]++;
       if (item.vl == 15 && item.outcome == OUT_STORE) board.vl15_inflight[port] += item.blocks;
       if (item.outcome == OUT_STORE) begin
         board.count_sent(item);
@@ -627,7 +706,7 @@ package stadel_tb_pkg;
       end else begin
         board.count_event(port, item.counter);
       end
-      if (item.preposted) xbar.prepost(item);
+      if (item.preposted && !item.posted) xbar.prepost(item);
     endfunction
 
     // Build the beat that the port samples at the next RX_CLK edge
@@ -644,8 +723,15 @@ package stadel_tb_pkg;
       out_lstart = '0;
       out_gend = '0;
       out_bend = '0;
+      fault_in_beat = 0;
       if (profile.gap_percent != 0 && random_percent(profile.gap_percent)) return;
       out_valid = 1;
+      for (int v = 0; v < 8; v++) begin
+        bit pending = 0;
+        if (!fc_flood[v]) continue;
+        foreach (links[k]) if (links[k].fc_vl == v) pending = 1;
+        if (!pending) send_fc(v);
+      end
       for (int lane = 0; lane < LANES; lane++) begin
         if (current == null) begin
           current = pick(lane, data_starts, link_starts);
@@ -661,7 +747,28 @@ package stadel_tb_pkg;
             current = null;
             break;
           end
+
+          // The port discards this lane and every later one of the beat, starts included
+          if (current.kind == ITEM_FAULT) begin
+            out_dstart[lane] = current.fault_dstart;
+            out_lstart[lane] = current.fault_lstart;
+            out_gend[lane] = current.fault_gend;
+            out_bend[lane] = current.fault_bend;
+            data_starts += current.fault_dstart;
+            link_starts += current.fault_lstart;
+            if (current.fault_counted) board.count_event(port, CNT_LENGTH_ERR);
+            fault_in_beat = 1;
+            follow_cut = 1;
+            beat_last.push_back(current);
+            current = null;
+            continue;
+          end
           if (current.kind == ITEM_DATA) begin
+            if (fault_in_beat) begin
+              if (!current.prepared) board.prepare_data(current);
+              current.outcome = OUT_DISCARD;
+              current.counter = -1;
+            end
             out_dstart[lane] = 1;
             data_starts++;
             on_start(current);
@@ -671,6 +778,7 @@ package stadel_tb_pkg;
           end
         end
         if (window_open && current.kind == ITEM_LINK) rx_link_lanes++;
+        if (window_open) rx_window_bits += 16;
         if (window_open && current.kind == ITEM_DATA && current.outcome == OUT_STORE) rx_wire_bytes += 2;
         out_data[16*lane +: 16] = {current.body[2*offset + 1], current.body[2*offset]};
         offset++;
@@ -706,7 +814,7 @@ package stadel_tb_pkg;
 
     // Partner's buffer drains, and its flow-control policy
     function void partner_edge();
-      while (releases.size() != 0 && releases[0].due <= core_cycle) begin
+      while (!release_hold && releases.size() != 0 && releases[0].due <= core_cycle) begin
         free_blocks[releases[0].vl] += releases[0].blocks;
         void'(releases.pop_front());
       end
@@ -716,6 +824,7 @@ package stadel_tb_pkg;
         int threshold = (capacity[v] / 4 < fc_threshold) ? capacity[v] / 4 + 1 : fc_threshold;
         int gain = (fccl_now(v) - fccl_sent[v]) & 4095;
         int room = (fccl_sent[v] - abr[v]) & 4095;
+        if (fc_hold[v]) continue;
         foreach (links[k]) if (links[k].fc_vl == v) pending = 1;
         if (pending) continue;
         if (gain >= threshold || (gain != 0 && room < 80 && core_cycle - fc_last[v] >= 200) ||
@@ -805,6 +914,7 @@ package stadel_tb_pkg;
       image = new[open_data_count];
       foreach (image[k]) image[k] = open_data[k];
       tx_data_packets++;
+      if (xbar.in_flight[port] > 0) xbar.in_flight[port]--;
       trace_line($sformatf("port %0d transmitted %0d bytes, %s end", port, image.size(), good_or_bad(bad)));
       board.count_event(port, CNT_TX_PKTS);
       vl = field_vl(image);
@@ -847,6 +957,7 @@ package stadel_tb_pkg;
                          blocks, vl, limit, abr[vl]));
         end
         abr[vl] = credit_add(abr[vl], blocks);
+        rx_blocks[vl] = credit_add(rx_blocks[vl], blocks);
         free_blocks[vl] -= blocks;
         if (breaking("overrun")) free_blocks[vl] = -1;
         if (free_blocks[vl] < 0) begin
@@ -881,6 +992,32 @@ package stadel_tb_pkg;
                        (fc_sequence + 7) % 8));
       end
       fc_sequence = (fields.vl + 1) % 8;
+
+      // A packet lost on the wire: this far end never sees it
+      if (fc_ignore[fields.vl] > 0) begin
+        fc_ignore[fields.vl]--;
+        trace_line($sformatf("port %0d flow control VL%0d lost on the wire", port, fields.vl));
+        return;
+      end
+
+      // FCCL never falls once this far end's own first flow-control packet has landed, except after a region
+      // write
+      if (fc_seen_cycle[fields.vl] >= 0 && fields.fccl != fc_seen_fccl[fields.vl]) fc_changes[fields.vl]++;
+      if (!fccl_floor_off[fields.vl] && fc_first_sent[fields.vl] >= 0 &&
+          fc_seen_cycle[fields.vl] > fc_first_sent[fields.vl] + 100 &&
+          fc_seen_cycle[fields.vl] > fccl_settle_until[fields.vl]) begin
+        int rise = (fields.fccl - fccl_floor[fields.vl]) & (CREDIT_MODULUS - 1);
+        if (breaking("fccl_falls")) rise = CREDIT_MODULUS - 1;
+        if (rise >= CREDIT_WINDOW) begin
+          fail($sformatf("port %0d FCCL of VL%0d fell from %0d to %0d", port, fields.vl, fccl_floor[fields.vl],
+                         fields.fccl));
+        end
+      end
+      fccl_floor[fields.vl] = fields.fccl;
+      fc_seen_cycle[fields.vl] = core_cycle;
+      fc_seen_fccl[fields.vl] = fields.fccl;
+      fc_seen_fctbs[fields.vl] = fields.fctbs;
+      fc_count[fields.vl]++;
       want_fctbs = abr[fields.vl];
       if (breaking("fctbs")) want_fctbs = credit_add(want_fctbs, 1);
       if (fc_check_fctbs && fields.fctbs != want_fctbs) begin
@@ -925,6 +1062,7 @@ package stadel_tb_pkg;
       rx_item item;
       int word;
       bit last;
+      bit aliased;
       longint moved;
     } read_request_t;
     read_request_t pending_reads[PORTS][$];
@@ -957,6 +1095,19 @@ package stadel_tb_pkg;
     longint back_to_back[PORTS];
     logic [63:0] sl2vl_seen[PORTS];
     bit forward_enable = 1;
+    bit beat_hold[PORTS];
+    bit vl15_alias[PORTS];
+    int in_flight[PORTS];
+    int in_flight_max[PORTS];
+    int stray_grants[PORTS];
+    int granted_fctbs[PORTS][8];
+    longint fctbs_wrap_cycle[PORTS][8];
+    bit full_queue_request[PORTS];
+    int full_queue_vl[PORTS];
+    tx_packet full_queue_packet[PORTS];
+    longint sl2vl_change_cycle[PORTS][$];
+    realtime sl2vl_change_time[PORTS][$];
+    logic [63:0] sl2vl_change_value[PORTS][$];
     inject_profile inject[PORTS];
     int injected[PORTS];
     int status_lag_max = 3;
@@ -996,6 +1147,11 @@ package stadel_tb_pkg;
         injected[p] = 0;
         trace_grants[p] = 0;
         last_grant_vl[p] = 0;
+        beat_hold[p] = 0;
+        vl15_alias[p] = 0;
+        in_flight_max[p] = 0;
+        stray_grants[p] = 0;
+        full_queue_packet[p] = null;
         for (int r = 0; r < REGIONS; r++) read_stall[p][r] = 0;
         for (int v = 0; v < 16; v++) grant_blocks[p][v] = 0;
       end
@@ -1022,6 +1178,12 @@ package stadel_tb_pkg;
         beat_credit[p] = TXD_DEPTH;
         protocol_descriptor_request[p] = 0;
         protocol_descriptor_open[p] = 0;
+        full_queue_request[p] = 0;
+        in_flight[p] = 0;
+        for (int v = 0; v < 8; v++) begin
+          granted_fctbs[p][v] = 0;
+          fctbs_wrap_cycle[p][v] = -1;
+        end
         drive_rd_valid[p] = 0;
         drive_rd_vl[p] = 0;
         drive_rd_last[p] = 0;
@@ -1049,6 +1211,17 @@ package stadel_tb_pkg;
         return;
       end
       item.bank = next_bank[item.port];
+      item.read_bytes = new[words_of_pktlen(item.pktlen) * WORD_BYTES];
+      issue_q[item.port][item.region].push_back(item);
+    endfunction
+
+    // Post the reads of a packet that has not arrived yet, on a bank that the specification does not give
+    function void post_guess(rx_item item, int bank);
+      if (!item.prepared) board.prepare_data(item);
+      item.preposted = 1;
+      item.posted = 1;
+      item.bank_guessed = 1;
+      item.bank = bank;
       item.read_bytes = new[words_of_pktlen(item.pktlen) * WORD_BYTES];
       issue_q[item.port][item.region].push_back(item);
     endfunction
@@ -1103,7 +1276,11 @@ package stadel_tb_pkg;
         fail($sformatf("port %0d DLID 0x%04h starts in bank %0d, not opposite the last word written", port, dlid,
                        bank));
       end
-      if (item.preposted && bank != item.bank) begin
+      if (item.preposted && item.bank_guessed && bank != item.bank) begin
+        note($sformatf("port %0d DLID 0x%04h starts in bank %0d; its reads were posted for bank %0d, so its data is not checked",
+                       port, dlid, bank, item.bank));
+        item.known = 0;
+      end else if (item.preposted && bank != item.bank) begin
         fail($sformatf("port %0d DLID 0x%04h starts in bank %0d; its reads were posted for bank %0d", port, dlid, bank,
                        item.bank));
       end
@@ -1210,6 +1387,7 @@ package stadel_tb_pkg;
           if (index >= item.known) break;
           want = item.image[index];
           if (index == 3 && breaking("rx_word")) want = want ^ 8'h01;
+          if (index == 3 && entry.aliased && breaking("alias", 1)) want = want ^ 8'h02;
           if (data[8*k +: 8] != want) begin
             fail($sformatf("port %0d packet DLID 0x%04h word %0d byte %0d is 0x%02h, expected 0x%02h", port,
                            item.dlid, entry.word, k, data[8*k +: 8], want));
@@ -1244,6 +1422,9 @@ package stadel_tb_pkg;
         trace_line($sformatf("port %0d read request VL%0d word %0d%s", port, request[port].item.vl, request[port].word,
                              request[port].last ? string'(" last") : string'("")));
         request[port].moved = core_cycle;
+        if (request[port].word == 0 && request[port].item.first_request_cycle < 0) begin
+          request[port].item.first_request_cycle = core_cycle;
+        end
         pending_reads[port].push_back(request[port]);
         if (request[port].last && request[port].item.vl == 15) board.vl15_freed(port, request[port].item.blocks);
         request_valid[port] = 0;
@@ -1259,6 +1440,8 @@ package stadel_tb_pkg;
           request[port].item = item;
           request[port].word = item.words_issued;
           request[port].last = item.words_issued == words_of_pktlen(item.pktlen) - 1;
+          request[port].aliased = vl15_alias[port] && item.vl == 15;
+          if (item.words_issued == 0 && item.first_offer_cycle < 0) item.first_offer_cycle = core_cycle + 1;
           item.words_issued++;
           if (request[port].last) void'(issue_q[port][region].pop_front());
           request_valid[port] = 1;
@@ -1268,6 +1451,9 @@ package stadel_tb_pkg;
       end
       drive_rd_valid[port] = request_valid[port];
       drive_rd_vl[port] = request_valid[port] ? 4'(request[port].item.vl) : 4'd0;
+
+      // VL8 to VL14 read VL15's region
+      if (request_valid[port] && request[port].aliased) drive_rd_vl[port] = 4'(8 + (request[port].word + port) % 7);
       drive_rd_last[port] = request_valid[port] && request[port].last;
       drive_rd_bank[port] = request_valid[port] && request[port].item.bank == 1;
     endfunction
@@ -1332,6 +1518,11 @@ package stadel_tb_pkg;
                           logic grant_valid, logic [5:0] grant_tag, logic beat_credit_return);
       tx_packet packet;
       int tag = 0;
+      if (sl2vl !== sl2vl_seen[port]) begin
+        sl2vl_change_cycle[port].push_back(core_cycle);
+        sl2vl_change_time[port].push_back($realtime);
+        sl2vl_change_value[port].push_back(sl2vl);
+      end
       sl2vl_seen[port] = sl2vl;
 
       // Descriptor credit back
@@ -1342,7 +1533,9 @@ package stadel_tb_pkg;
           end
           protocol_descriptor_open[port] = 0;
           for (int t = 0; t < TAGS; t++) begin
-            if (by_tag[port][t] != null && by_tag[port][t].protocol_error) by_tag[port][t] = null;
+            if (by_tag[port][t] != null && by_tag[port][t].protocol_error && !by_tag[port][t].full_queue) begin
+              by_tag[port][t] = null;
+            end
           end
         end else begin
           descriptor_credit[port][credit_vl]++;
@@ -1358,7 +1551,11 @@ package stadel_tb_pkg;
         trace_line($sformatf("port %0d grant tag %0d", port, grant_tag));
         packet = by_tag[port][grant_tag];
         if (packet == null || packet.granted) begin
+          stray_grants[port]++;
           fail($sformatf("port %0d granted tag %0d, which is not queued", port, grant_tag));
+        end else if (packet.full_queue) begin
+          fail($sformatf("port %0d granted tag %0d, a descriptor that arrived for a full VL%0d queue", port, grant_tag,
+                         packet.vl));
         end else if (packet.protocol_error) begin
           fail($sformatf("port %0d granted tag %0d, a descriptor on VL%0d", port, grant_tag, packet.vl));
         end else begin
@@ -1375,6 +1572,29 @@ package stadel_tb_pkg;
           end
           packet.granted = 1;
           packet.grant_cycle = core_cycle;
+
+          // The grant must fit the last FCCL that the far end had placed on the link, the most that the port can
+          // know of
+          if (packet.vl < 8) begin
+            int blocks = blocks_of_pktlen(packet.pktlen);
+            int limit = partners[port].fccl_sent[packet.vl];
+            if (breaking("grant_limit")) limit = granted_fctbs[port][packet.vl];
+            if (!credit_allows(limit, granted_fctbs[port][packet.vl], blocks)) begin
+              fail($sformatf("port %0d granted %0d blocks on VL%0d at FCTBS %0d, beyond the far end's FCCL %0d", port,
+                             blocks, packet.vl, granted_fctbs[port][packet.vl], limit));
+            end
+            if (granted_fctbs[port][packet.vl] + blocks >= CREDIT_MODULUS && fctbs_wrap_cycle[port][packet.vl] < 0) begin
+              fctbs_wrap_cycle[port][packet.vl] = core_cycle;
+            end
+            granted_fctbs[port][packet.vl] = credit_add(granted_fctbs[port][packet.vl], blocks);
+          end
+
+          // At most 16 granted packets have not yet left on the link
+          in_flight[port]++;
+          if (in_flight[port] > in_flight_max[port]) in_flight_max[port] = in_flight[port];
+          if (in_flight[port] > 16 || breaking("in_flight")) begin
+            fail($sformatf("port %0d has %0d granted packets that have not left on the link", port, in_flight[port]));
+          end
           beat_q[port].push_back(packet);
           status_q[port].push_back(packet);
           grants[port]++;
@@ -1409,7 +1629,22 @@ package stadel_tb_pkg;
       // Next descriptor
       drive_txd_valid[port] = 0;
       tag = free_tag(port);
-      if (protocol_descriptor_request[port] && tag >= 0) begin
+      if (full_queue_request[port] && tag >= 0) begin
+        packet = new();
+        packet.port = port;
+        packet.vl = full_queue_vl[port];
+        packet.pktlen = 6;
+        packet.tag = tag;
+        packet.protocol_error = 1;
+        packet.full_queue = 1;
+        by_tag[port][tag] = packet;
+        full_queue_packet[port] = packet;
+        drive_txd_valid[port] = 1;
+        drive_txd_vl[port] = 4'(packet.vl);
+        drive_txd_pktlen[port] = 6;
+        drive_txd_tag[port] = 6'(tag);
+        full_queue_request[port] = 0;
+      end else if (protocol_descriptor_request[port] && tag >= 0) begin
         packet = new();
         packet.port = port;
         packet.vl = 9;
@@ -1434,6 +1669,7 @@ package stadel_tb_pkg;
           descriptor_credit[port][v]--;
           ungranted[port][v].push_back(packet);
           partners[port].sink_expect[v].push_back(packet);
+          packet.offer_cycle = core_cycle + 1;
           drive_txd_valid[port] = 1;
           drive_txd_vl[port] = 4'(v);
           drive_txd_pktlen[port] = 11'(packet.pktlen);
@@ -1445,7 +1681,7 @@ package stadel_tb_pkg;
       // Next beat
       drive_txb_valid[port] = 0;
       drive_txb_last[port] = 0;
-      if (beat_q[port].size() != 0 && beat_credit[port] > 0) begin
+      if (beat_q[port].size() != 0 && beat_credit[port] > 0 && !beat_hold[port]) begin
         packet = beat_q[port][0];
         for (int k = 0; k < WORD_BYTES; k++) begin
           drive_txb_data[port][8*k +: 8] = packet.data[WORD_BYTES*packet.beats_sent + k];
@@ -1540,6 +1776,7 @@ package stadel_tb_pkg;
     longint ring_cycle = 0;
     int latency = -1;
     bit allow_loss = 0;
+    bit hold = 0;
     int frames_lost = 0;
     int busy_seen = 0;
     int retries_max = 4000;
@@ -1643,11 +1880,16 @@ package stadel_tb_pkg;
       end
       next_frame = 0;
       next_data = 0;
-      if (sending == null && send_q.size() != 0) begin
-        sending = send_q.pop_front();
-        send_index = 0;
-        sending.sent_cycle = ring_cycle + 1;
-        flight_q.push_back(sending);
+
+      // Keep the hold as an outer test. As a third term of the condition below it was miscompiled by the
+      // simulator (Verilator 5.046), which then sent a frame every cycle.
+      if (!hold) begin
+        if (sending == null && send_q.size() != 0) begin
+          sending = send_q.pop_front();
+          send_index = 0;
+          sending.sent_cycle = ring_cycle + 1;
+          flight_q.push_back(sending);
+        end
       end
       if (sending != null) begin
         next_frame = send_index == 0;
@@ -1657,9 +1899,14 @@ package stadel_tb_pkg;
       end
     endfunction
 
-    // One frame round trip
-    task access(input int cmd, input int hop, input int address, input logic [31:0] data, output int status,
-                output logic [31:0] result, output bit lost);
+    function bit idle();
+      return sending == null && send_q.size() == 0;
+    endfunction
+
+    // One frame round trip, with a status byte already set if asked, and ahead of every queued frame if asked
+    task access_with(input int cmd, input int hop, input int address, input logic [31:0] data,
+                     input logic [7:0] sent_status, input bit front, output int status, output logic [31:0] result,
+                     output bit lost, output longint sent_cycle);
       ring_frame frame = new();
       frame.sent[0] = {2'(cmd), 2'b00, 4'(hop)};
       frame.sent[1] = 8'(address >> 8);
@@ -1668,12 +1915,20 @@ package stadel_tb_pkg;
       frame.sent[4] = data[23:16];
       frame.sent[5] = data[15:8];
       frame.sent[6] = data[7:0];
-      frame.sent[7] = 0;
-      send_q.push_back(frame);
+      frame.sent[7] = sent_status;
+      if (front) send_q.push_front(frame);
+      else send_q.push_back(frame);
       wait (frame.done);
       lost = frame.lost;
       status = frame.returned[7];
       result = {frame.returned[3], frame.returned[4], frame.returned[5], frame.returned[6]};
+      sent_cycle = frame.sent_cycle;
+    endtask
+
+    task access(input int cmd, input int hop, input int address, input logic [31:0] data, output int status,
+                output logic [31:0] result, output bit lost);
+      longint sent_cycle;
+      access_with(cmd, hop, address, data, 8'h00, 0, status, result, lost, sent_cycle);
     endtask
 
     task lock_node(int hop);
@@ -1742,7 +1997,9 @@ package stadel_tb_pkg;
   class port_setup;
     task set_region(int port, int vl, int first, int blocks);
       int region = region_of_vl(vl);
+      partners[port].region_written(vl, 1 << 30);
       ring.write(port + 1, ADDR_REGION + region, region_value(first, blocks));
+      partners[port].region_written(vl, 300);
       board.region_first[port][region] = first;
       board.region_blocks[port][region] = blocks;
     endtask
