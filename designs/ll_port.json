@@ -83,7 +83,8 @@
       "+test=credit",
       "+test=arbitration",
       "+test=ring",
-      "+test=resets"
+      "+test=resets",
+      "+test=credit_protocol"
     ],
     "instance": "dut.u_port0"
   },
