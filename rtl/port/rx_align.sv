@@ -70,6 +70,10 @@ module rx_align (
   localparam int REGIONS = 9;
 
   // Region bounds from the configuration
+  // Each region's last block is registered so that no reservation adds
+  // through the configuration. The register trails a region write by a
+  // cycle, which is never seen because a region is written only while its
+  // VL is idle.
   logic [7:0] region_first [REGIONS];
   logic [8:0] region_size [REGIONS];
   logic [7:0] region_last [REGIONS];
@@ -77,21 +81,34 @@ module rx_align (
   for (genvar region = 0; region < REGIONS; region++) begin : g_region
     assign region_first[region] = cfg_region_first[8*region +: 8];
     assign region_size[region] = cfg_region_blocks[9*region +: 9];
-    assign region_last[region] = region_first[region] + region_size[region][7:0] - 8'd1;
+
+    always_ff @(posedge core_clk) begin
+      region_last[region] <= region_first[region] + region_size[region][7:0] - 8'd1;
+    end
   end
 
   // Add blocks to a position inside a region, with the lap bit
+  // The region's last block lies ahead of the position modulo 256. The wrap
+  // is read from the carries of two sums that run in parallel with both
+  // candidate positions, so no subtraction comes first.
   function automatic logic [8:0] region_add(
     input logic [8:0] position,
     input logic [7:0] blocks,
+    input logic [7:0] more_blocks,
     input logic [7:0] size,
     input logic [7:0] last
   );
-    logic [7:0] room;
+    logic [8:0] beyond_last;
+    logic [9:0] past_last;
+    logic [7:0] ahead;
+    logic [7:0] wrapped;
     logic       wrap;
-    room = last - position[7:0];
-    wrap = blocks > room;
-    return {position[8] ^ wrap, position[7:0] + blocks - (wrap ? size : 8'd0)};
+    beyond_last = {1'b0, position[7:0]} + {1'b0, ~last};
+    past_last = {2'b00, position[7:0]} + {2'b00, blocks} + {2'b00, more_blocks} + {2'b00, ~last};
+    wrap = beyond_last[8] ? past_last[9] : (past_last[9] | past_last[8]);
+    ahead = position[7:0] + blocks + more_blocks;
+    wrapped = position[7:0] + blocks + more_blocks - size;
+    return {position[8] ^ wrap, wrap ? wrapped : ahead};
   endfunction
 
   // Keep the last beat for words that span two beats
@@ -136,11 +153,18 @@ module rx_align (
   logic [9:0] extent [REGIONS];
 
   // Decide storage at each first word
+  // Both comparisons of the second packet, alone and behind the first, and
+  // every next free count are formed before the decisions, which then only
+  // steer selects.
   logic       decide0;
   logic       decide1;
   logic       same_region;
+  logic [8:0] select0;
+  logic [8:0] select1;
   logic [8:0] free0;
   logic [8:0] free1;
+  logic       returned0;
+  logic       returned1;
   logic [8:0] alloc0;
   logic [8:0] alloc1;
   logic [7:0] size0;
@@ -152,9 +176,14 @@ module rx_align (
   logic       ok1;
   logic       full0;
   logic       full1;
+  logic       full1_alone;
+  logic       full1_both;
+  logic [10:0] room1_both;
   logic       store0;
   logic       store1;
-  logic [7:0] need_both;
+  logic [8:0] left0;
+  logic [8:0] left1;
+  logic [8:0] left_both;
 
   function automatic logic [3:0] region_index(input logic [3:0] region);
     return (region > 4'd8) ? 4'd8 : region;
@@ -163,22 +192,51 @@ module rx_align (
   assign decide0 = word0_valid & word0_first;
   assign decide1 = whole_valid;
   assign same_region = (first0_region == first1_region);
-  assign free0 = free_count[region_index(first0_region)];
-  assign free1 = free_count[region_index(first1_region)];
-  assign alloc0 = alloc_position[region_index(first0_region)];
-  assign alloc1 = alloc_position[region_index(first1_region)];
-  assign size0 = region_size[region_index(first0_region)][7:0];
-  assign size1 = region_size[region_index(first1_region)][7:0];
-  assign last0 = region_last[region_index(first0_region)];
-  assign last1 = region_last[region_index(first1_region)];
-  assign first_block0 = region_first[region_index(first0_region)];
-  assign need_both = {1'b0, first0_blocks} + {1'b0, first1_blocks};
+
+  always_comb begin
+    for (int region = 0; region < REGIONS; region++) begin
+      select0[region] = (region_index(first0_region) == 4'(region));
+      select1[region] = (region_index(first1_region) == 4'(region));
+    end
+    free0 = '0;
+    free1 = '0;
+    returned0 = 1'b0;
+    returned1 = 1'b0;
+    alloc0 = '0;
+    alloc1 = '0;
+    size0 = '0;
+    size1 = '0;
+    last0 = '0;
+    last1 = '0;
+    first_block0 = '0;
+    for (int region = 0; region < REGIONS; region++) begin
+      free0 |= free_count[region] & {9{select0[region]}};
+      free1 |= free_count[region] & {9{select1[region]}};
+      returned0 |= free_return[region] & select0[region];
+      returned1 |= free_return[region] & select1[region];
+      alloc0 |= alloc_position[region] & {9{select0[region]}};
+      alloc1 |= alloc_position[region] & {9{select1[region]}};
+      size0 |= region_size[region][7:0] & {8{select0[region]}};
+      size1 |= region_size[region][7:0] & {8{select1[region]}};
+      last0 |= region_last[region] & {8{select0[region]}};
+      last1 |= region_last[region] & {8{select1[region]}};
+      first_block0 |= region_first[region] & {8{select0[region]}};
+    end
+  end
+
   assign ok0 = decide0 & ~first0_drop_vl & ~first0_drop_length;
   assign ok1 = decide1 & ~first1_drop_vl;
   assign full0 = free0 < {2'b00, first0_blocks};
-  assign full1 = (same_region & store0) ? (free1 < {1'b0, need_both}) : (free1 < {2'b00, first1_blocks});
+  assign full1_alone = free1 < {2'b00, first1_blocks};
+  assign room1_both = {2'b00, free1} - {4'd0, first0_blocks} - {4'd0, first1_blocks};
+  assign full1_both = room1_both[10];
+  assign full1 = (same_region & store0) ? full1_both : full1_alone;
   assign store0 = ok0 & ~full0;
   assign store1 = ok1 & ~full1;
+
+  assign left0 = free0 + {8'd0, returned0} - {2'b00, first0_blocks};
+  assign left1 = free1 + {8'd0, returned1} - {2'b00, first1_blocks};
+  assign left_both = free0 + {8'd0, returned0} - {2'b00, first0_blocks} - {2'b00, first1_blocks};
 
   // Reserve the blocks
   logic [8:0] end0;
@@ -187,9 +245,9 @@ module rx_align (
   logic [7:0] base1_block;
   logic [8:0] end1;
 
-  assign end0 = region_add(alloc0, {1'b0, first0_blocks}, size0, last0);
-  assign end_both = region_add(alloc0, need_both, size0, last0);
-  assign end1_alone = region_add(alloc1, {1'b0, first1_blocks}, size1, last1);
+  assign end0 = region_add(alloc0, {1'b0, first0_blocks}, 8'd0, size0, last0);
+  assign end_both = region_add(alloc0, {1'b0, first0_blocks}, {1'b0, first1_blocks}, size0, last0);
+  assign end1_alone = region_add(alloc1, {1'b0, first1_blocks}, 8'd0, size1, last1);
   assign base1_block = (same_region & store0) ? end0[7:0] : alloc1[7:0];
   assign end1 = (same_region & store0) ? end_both : end1_alone;
 
@@ -474,6 +532,7 @@ module rx_align (
   logic       bank0;
   logic       bank1;
   logic [1:0] take_slot0;
+  logic       steer_slot0;
   logic [1:0] pick_queue;
   logic [1:0] pick_funnel;
   logic [1:0] bank_write;
@@ -487,11 +546,16 @@ module rx_align (
   // Steer the sources to the bank ports
   // Each bank picks its word straight from the queue, the funnel or the
   // rotation, so the bank choice adds no select stage behind the slots.
+  // A rotated word in slot 0 is steered as if it were written, because no
+  // other word can reach that bank then. This keeps the second decision out
+  // of the word selects.
+  assign steer_slot0 = slot0_from_queue ? queue_write : (slot0_from_funnel ? write0 : 1'b1);
+
   always_comb begin
     for (int bank = 0; bank < 2; bank++) begin
       take_slot0[bank] = write_slot0 & (bank0 == 1'(bank));
-      pick_queue[bank] = take_slot0[bank] & slot0_from_queue;
-      pick_funnel[bank] = take_slot0[bank] ? slot0_from_funnel : slot1_from_funnel;
+      pick_queue[bank] = steer_slot0 & (bank0 == 1'(bank)) & slot0_from_queue;
+      pick_funnel[bank] = (steer_slot0 & (bank0 == 1'(bank))) ? slot0_from_funnel : slot1_from_funnel;
       bank_write[bank] = take_slot0[bank] | (write_slot1 & (bank1 == 1'(bank)));
     end
   end
@@ -548,13 +612,14 @@ module rx_align (
         alloc_position[region] <= {1'b0, region_first[region]};
         extent[region] <= {1'b0, region_first[region], 1'b0};
       end else begin
-        free_count[region] <= free_count[region] + {8'd0, free_return[region]}
-                            - ((store0 && first0_region == 4'(region)) ? {2'b00, first0_blocks} : 9'd0)
-                            - ((store1 && first1_region == 4'(region)) ? {2'b00, first1_blocks} : 9'd0);
         if (store1 && first1_region == 4'(region)) begin
+          free_count[region] <= (same_region & store0) ? left_both : left1;
           alloc_position[region] <= end1;
         end else if (store0 && first0_region == 4'(region)) begin
+          free_count[region] <= left0;
           alloc_position[region] <= end0;
+        end else begin
+          free_count[region] <= free_count[region] + {8'd0, free_return[region]};
         end
         if (use_slot1 && slot1_region == 4'(region)) begin
           extent[region] <= slot1_extent;

@@ -43,20 +43,22 @@ module rx_crc
   // ICRC's coverage. VCRC lanes are kept whole, because the link packet
   // checks use the same lane terms.
   logic [15:0] icrc_in [16];
+  logic [15:0] icrc_flip;
   logic [15:0] vcrc_in [16];
 
   always_comb begin
-    logic [15:0] lane;
     logic [15:0] mask;
     for (int i = 0; i < 16; i++) begin
-      lane = lane_data[16*i +: 16];
       mask = {{8{crc_mask_high[i]}}, {4{crc_mask_vl[i]}}, {4{crc_mask_low[i]}}};
-      icrc_in[i] = ((lane | mask) ^ {16{crc_invert32[i]}}) & {16{crc_lane[i] & ~crc_vcrc_lane[i]}};
-      vcrc_in[i] = lane ^ {16{crc_invert16[i]}};
+      icrc_in[i] = (lane_data[16*i +: 16] | mask) & {16{crc_lane[i] & ~crc_vcrc_lane[i]}};
+      icrc_flip[i] = crc_invert32[i] & crc_lane[i] & ~crc_vcrc_lane[i];
+      vcrc_in[i] = lane_data[16*i +: 16];
     end
   end
 
   // Take each lane to the beat end
+  // An inverted lane adds the image of an all-ones lane, so the inversion
+  // is applied behind the matrix rather than ahead of it.
   logic [31:0] icrc_term [16];
   logic [15:0] vcrc_term [16];
   logic [15:0] vcrc_data [16];
@@ -64,9 +66,11 @@ module rx_crc
   for (genvar i = 0; i < 16; i++) begin : g_lane
     localparam logic [511:0] ICRC_LANE = icrc_lane_matrix(i);
     localparam logic [255:0] VCRC_LANE = vcrc_lane_matrix(i);
+    localparam logic [31:0]  ICRC_ONES = icrc_apply_lane(ICRC_LANE, 16'hFFFF);
+    localparam logic [15:0]  VCRC_ONES = vcrc_apply_lane(VCRC_LANE, 16'hFFFF);
 
-    assign icrc_term[i] = icrc_apply_lane(ICRC_LANE, icrc_in[i]);
-    assign vcrc_term[i] = vcrc_apply_lane(VCRC_LANE, vcrc_in[i]);
+    assign icrc_term[i] = icrc_apply_lane(ICRC_LANE, icrc_in[i]) ^ (ICRC_ONES & {32{icrc_flip[i]}});
+    assign vcrc_term[i] = vcrc_apply_lane(VCRC_LANE, vcrc_in[i]) ^ (VCRC_ONES & {16{crc_invert16[i]}});
     assign vcrc_data[i] = vcrc_term[i] & {16{crc_lane[i]}};
   end
 

@@ -144,8 +144,11 @@ module rx_fifo (
   logic [1:0] read_run_length;
   logic       read_enable;
 
+  logic       read_ready;
+
   assign read_pointer_next = read_pointer + 4'd1;
-  assign read_enable = read_run & (read_gray != write_gray_core) & (read_run_length != 2'd3);
+  assign read_ready = rx_rst_n_core & (read_gray != write_gray_core) & (read_run_length != 2'd3);
+  assign read_enable = core_rst_n & read_ready;
 
   always_ff @(posedge core_clk) begin
     if (!read_run) begin
@@ -196,8 +199,11 @@ module rx_fifo (
 
   // Clear the masks in a cycle without a beat, so that no decode needs
   // fifo_valid to qualify them
+  // The core reset is applied last, because it arrives late at the port.
   always_ff @(posedge core_clk) begin
-    if (!read_enable) begin
+    if (!core_rst_n) begin
+      {fifo_bend, fifo_gend, fifo_lstart, fifo_dstart} <= '0;
+    end else if (!read_ready) begin
       {fifo_bend, fifo_gend, fifo_lstart, fifo_dstart} <= '0;
     end else begin
       {fifo_bend, fifo_gend, fifo_lstart, fifo_dstart} <= read_word[319:256];

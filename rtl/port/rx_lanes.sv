@@ -66,9 +66,19 @@ module rx_lanes
   output logic [1:0]   link_span
 );
 
+  // Lanes at or above the set bits of a mask
+  function automatic logic [15:0] at_or_above(input logic [15:0] mask);
+    logic [15:0] result;
+    result = mask;
+    for (int distance = 1; distance < 16; distance = 2 * distance) begin
+      result = result | (result << distance);
+    end
+    return result;
+  endfunction
+
   // Lowest set bit of a lane mask
   function automatic logic [15:0] lowest(input logic [15:0] mask);
-    return mask & (~mask + 16'd1);
+    return mask & ~(at_or_above(mask) << 1);
   endfunction
 
   // Lane number of a one-hot mask
@@ -81,18 +91,6 @@ module rx_lanes
     return lane;
   endfunction
 
-  // Lanes at or above the set bits of a mask
-  function automatic logic [15:0] at_or_above(input logic [15:0] mask);
-    logic [15:0] result;
-    logic seen;
-    seen = 1'b0;
-    for (int i = 0; i < 16; i++) begin
-      seen = seen | mask[i];
-      result[i] = seen;
-    end
-    return result;
-  endfunction
-
   // Pick the LNH field of the lane in a one-hot mask
   function automatic logic [1:0] lnh_pick(input logic [255:0] data, input logic [15:0] onehot);
     logic [1:0] value;
@@ -103,26 +101,41 @@ module rx_lanes
     return value;
   endfunction
 
-  // Open packet state
+  // Find where a data packet is open ahead of each lane
+  // Bit i covers the lanes below lane i and bit 16 the whole beat. The scan
+  // is written as a parallel prefix to keep it shallow.
+  function automatic logic [16:0] open_ahead(input logic open_in, input logic [15:0] opens,
+                                             input logic [15:0] closes);
+    logic [15:0] open_out;
+    logic [15:0] pass;
+    logic [16:0] result;
+    open_out = opens & ~closes;
+    pass = ~closes;
+    for (int distance = 1; distance < 16; distance = 2 * distance) begin
+      for (int i = 15; i >= distance; i--) begin
+        open_out[i] = open_out[i] | (pass[i] & open_out[i - distance]);
+        pass[i] = pass[i] & pass[i - distance];
+      end
+    end
+    result[0] = open_in;
+    for (int i = 0; i < 16; i++) begin
+      result[i + 1] = open_out[i] | (pass[i] & open_in);
+    end
+    return result;
+  endfunction
+
+  // Error check stage
+  // Only the protocol error check and the state that it feeds back (open
+  // packets and the discard window) close in the cycle of the FIFO read.
+  // The decode stage works on its registers a cycle later.
   logic        open_data;
-  logic [3:0]  open_phase;
-  logic        open_first;
-  logic [1:0]  open_lnh;
   logic        open_link;
   logic        open_link_late;
   logic        discard;
-  logic [15:0] pending_offset1;
-  logic [15:0] pending_offset4;
-  logic [15:0] pending_offset5;
-  logic [15:0] pending_offset6;
-  logic [15:0] pending_offset7;
-  logic [15:0] pending_offset26;
-  logic [15:0] later_offset26;
 
   // Apply the discard window
   // The FIFO clears the masks in a cycle without a beat, so a cut arrives
   // with all masks zero.
-  logic        beat;
   logic        step;
   logic [15:0] window;
   logic [15:0] data_starts;
@@ -132,7 +145,6 @@ module rx_lanes
   logic [15:0] ends;
   logic        any_start;
 
-  assign beat = fifo_valid;
   assign step = fifo_valid | fifo_cut;
   assign window = discard ? at_or_above(fifo_dstart | fifo_lstart) : 16'hFFFF;
   assign data_starts = fifo_dstart & window;
@@ -142,59 +154,157 @@ module rx_lanes
   assign ends = good_ends | bad_ends;
   assign any_start = |(fifo_dstart | fifo_lstart);
 
+  // Find the first two starts and the end of each packet
+  // The kept lanes lie below the first error, so the lowest bit of a mask
+  // among them is the mask's lowest bit if that bit is kept. These are
+  // therefore found without the kept mask, which the decode applies.
+  logic [15:0] above_first;
+  logic [15:0] above_second;
+  logic [15:0] first_start;
+  logic [15:0] second_start;
+  logic [15:0] first_end;
+  logic [15:0] second_end;
+  logic [15:0] lowest_end;
+
+  assign above_first = at_or_above(data_starts);
+  assign above_second = at_or_above(data_starts & (above_first << 1));
+  assign first_start = data_starts & ~(above_first << 1);
+  assign second_start = above_second & ~(above_second << 1);
+  assign first_end = lowest(ends & above_first & ~above_second);
+  assign second_end = lowest(ends & above_second);
+  assign lowest_end = lowest(ends);
+
   // Find protocol errors
   logic [15:0] link_cover;
+  logic [16:0] open_ahead_of;
   logic [15:0] error_lane;
   logic [15:0] kept;
   logic        error_any;
 
-  always_comb begin
-    logic open;
-    logic open_here;
-    logic [1:0] starts_seen;
-    for (int i = 0; i < 16; i++) begin
-      link_cover[i] = 1'b0;
-      if (i >= 1) begin
-        link_cover[i] = link_cover[i] | link_starts[i-1];
-      end
-      if (i >= 2) begin
-        link_cover[i] = link_cover[i] | link_starts[i-2];
-      end
-    end
-    link_cover[0] = link_cover[0] | open_link;
-    link_cover[1] = link_cover[1] | (open_link & open_link_late);
+  assign link_cover = (link_starts << 1) | (link_starts << 2)
+                    | {14'h0, open_link & open_link_late, open_link};
+  assign open_ahead_of = open_ahead(open_data, data_starts, ends);
 
-    open = open_data;
-    starts_seen = 2'd0;
+  always_comb begin
+    logic open_here;
+    logic two_starts_below;
     for (int i = 0; i < 16; i++) begin
-      open_here = data_starts[i] | open;
-      error_lane[i] = (data_starts[i] & (open | link_cover[i] | link_starts[i] | starts_seen[1]))
-                    | (link_starts[i] & (open | link_cover[i]))
+      open_here = data_starts[i] | open_ahead_of[i];
+      two_starts_below = (i > 0) ? above_second[(i + 15) % 16] : 1'b0;
+      error_lane[i] = (data_starts[i] & (open_ahead_of[i] | link_cover[i] | link_starts[i] | two_starts_below))
+                    | (link_starts[i] & (open_ahead_of[i] | link_cover[i]))
                     | (ends[i] & ~open_here)
                     | (good_ends[i] & bad_ends[i]);
-      open = open_here & ~ends[i];
-      if (data_starts[i]) begin
-        starts_seen = {starts_seen[0], 1'b1};
-      end
     end
   end
 
   assign kept = ~at_or_above(error_lane);
   assign error_any = |error_lane;
 
+  // Update the error check state
+  // Without an error every lane is kept, so the packet left open at the
+  // beat end is the one that the prefix carries out of lane 15.
+  always_ff @(posedge core_clk) begin
+    if (!core_rst_n) begin
+      open_data <= 1'b0;
+      open_link <= 1'b0;
+      open_link_late <= 1'b0;
+      discard <= 1'b1;
+    end else if (step) begin
+      open_data <= open_ahead_of[16] & ~error_any & ~fifo_cut;
+      open_link <= (link_starts[14] | link_starts[15]) & ~error_any;
+      open_link_late <= link_starts[15] & kept[15];
+      discard <= fifo_cut | error_any | (discard & ~any_start);
+    end
+  end
+
+  // Register the checked beat for the decode stage
+  logic         checked_beat;
+  logic         checked_step;
+  logic         checked_cut;
+  logic         checked_error;
+  logic         checked_carried;
+  logic         checked_link;
+  logic         checked_link_late;
+  logic [15:0]  checked_kept;
+  logic [15:0]  checked_ends;
+  logic [15:0]  checked_link_starts;
+  logic [15:0]  checked_bad_ends;
+  logic [15:0]  checked_cut_marks;
+  logic [15:0]  checked_first_start;
+  logic [15:0]  checked_second_start;
+  logic [15:0]  checked_first_end;
+  logic [15:0]  checked_second_end;
+  logic [15:0]  checked_lowest_end;
+  logic [255:0] checked_data;
+
+  always_ff @(posedge core_clk) begin
+    if (!core_rst_n) begin
+      checked_beat <= 1'b0;
+      checked_step <= 1'b0;
+      checked_cut <= 1'b0;
+      checked_error <= 1'b0;
+    end else begin
+      checked_beat <= fifo_valid;
+      checked_step <= step;
+      checked_cut <= fifo_cut;
+      checked_error <= error_any;
+    end
+  end
+
+  always_ff @(posedge core_clk) begin
+    checked_carried <= open_data;
+    checked_link <= open_link;
+    checked_link_late <= open_link_late;
+    checked_kept <= kept;
+    checked_ends <= ends & kept;
+    checked_link_starts <= link_starts & kept;
+    checked_bad_ends <= bad_ends;
+    checked_cut_marks <= fifo_dstart | fifo_lstart | (fifo_gend & fifo_bend);
+    checked_first_start <= first_start;
+    checked_second_start <= second_start;
+    checked_first_end <= first_end;
+    checked_second_end <= second_end;
+    checked_lowest_end <= lowest_end;
+  end
+
+  logic checked_data_clk;
+
+  clock_gate u_checked_data_gate (
+    .clk        (core_clk),
+    .enable     (fifo_valid),
+    .test_enable(scan_en),
+    .gated_clk  (checked_data_clk)
+  );
+
+  always_ff @(posedge checked_data_clk) begin
+    checked_data <= fifo_data;
+  end
+
+  // Decode stage
+  // Open packet state of the decode, one beat behind the error check
+  logic [3:0]  open_phase;
+  logic        open_first;
+  logic [1:0]  open_lnh;
+  logic [15:0] pending_offset1;
+  logic [15:0] pending_offset4;
+  logic [15:0] pending_offset5;
+  logic [15:0] pending_offset6;
+  logic [15:0] pending_offset7;
+  logic [15:0] pending_offset26;
+  logic [15:0] later_offset26;
+
   // Keep lanes ahead of the first error
-  logic [15:0] kept_data_starts;
   logic [15:0] kept_ends;
   logic [15:0] kept_link_starts;
 
-  assign kept_data_starts = data_starts & kept;
-  assign kept_ends = ends & kept;
-  assign kept_link_starts = link_starts & kept;
+  assign kept_ends = checked_ends;
+  assign kept_link_starts = checked_link_starts;
 
   // Keep link packets that end ahead of the first error
   logic [14:0] link_complete;
 
-  assign link_complete = kept_link_starts[14:0] & {~error_any, kept[15:2]};
+  assign link_complete = kept_link_starts[14:0] & {~checked_error, checked_kept[15:2]};
 
   // Find the continuing packet's end
   logic        carried;
@@ -204,12 +314,12 @@ module rx_lanes
   logic        carried_cut_now;
   logic [15:0] carried_lanes;
 
-  assign carried = open_data;
-  assign carried_end_onehot = lowest(kept_ends);
+  assign carried = checked_carried;
+  assign carried_end_onehot = checked_lowest_end & checked_kept;
   assign carried_end = lane_of(carried_end_onehot);
   assign carried_ends = carried & (|kept_ends);
-  assign carried_cut_now = carried & ~carried_ends & (error_any | fifo_cut);
-  assign carried_lanes = {16{carried}} & kept & ~(at_or_above(kept_ends) << 1);
+  assign carried_cut_now = carried & ~carried_ends & (checked_error | checked_cut);
+  assign carried_lanes = {16{carried}} & checked_kept & ~(at_or_above(kept_ends) << 1);
 
   // Split the packets that start in this beat
   logic [15:0] start_a;
@@ -233,14 +343,14 @@ module rx_lanes
   logic [1:0]  lnh_a;
   logic [1:0]  lnh_b;
 
-  assign start_a = lowest(kept_data_starts);
-  assign start_b = kept_data_starts & ~start_a;
+  assign start_a = checked_first_start & checked_kept;
+  assign start_b = checked_second_start & checked_kept;
   assign above_a = at_or_above(start_a);
   assign above_b = at_or_above(start_b);
-  assign end_a = lowest(kept_ends & above_a & ~above_b);
-  assign end_b = lowest(kept_ends & above_b);
-  assign lanes_a = above_a & ~above_b & ~(at_or_above(end_a) << 1) & kept;
-  assign lanes_b = above_b & ~(at_or_above(end_b) << 1) & kept;
+  assign end_a = checked_first_end & checked_kept;
+  assign end_b = checked_second_end & checked_kept;
+  assign lanes_a = above_a & ~above_b & ~(at_or_above(end_a) << 1) & checked_kept;
+  assign lanes_b = above_b & ~(at_or_above(end_b) << 1) & checked_kept;
   assign start_a_lane = lane_of(start_a);
   assign start_b_lane = lane_of(start_b);
   assign end_a_lane = lane_of(end_a);
@@ -249,11 +359,13 @@ module rx_lanes
   assign has_b = |start_b;
   assign ends_a = |end_a;
   assign ends_b = |end_b;
-  assign long_a = ends_a & ((end_a_lane - start_a_lane) >= 4'd12);
-  assign long_b = ends_b & ((end_b_lane - start_b_lane) >= 4'd12);
 
-  assign lnh_a = lnh_pick(fifo_data, start_a);
-  assign lnh_b = lnh_pick(fifo_data, start_b);
+  // A segment of 13 lanes or more ends 12 or more lanes above its start
+  assign long_a = |(end_a & (above_a << 12));
+  assign long_b = |(end_b & (above_b << 12));
+
+  assign lnh_a = lnh_pick(checked_data, start_a);
+  assign lnh_b = lnh_pick(checked_data, start_b);
 
   // Classify the segments
   logic        whole_a;
@@ -275,8 +387,8 @@ module rx_lanes
   assign whole_start = whole_a ? start_a_lane : start_b_lane;
   assign whole_end = whole_a ? end_a_lane : end_b_lane;
   assign whole_icrc = whole_a ? lnh_a[1] : lnh_b[1];
-  assign start_is_b = has_b & ~ends_b & ~error_any;
-  assign start_is_a = has_a & ~ends_a & ~has_b & ~error_any;
+  assign start_is_b = has_b & ~ends_b & ~checked_error;
+  assign start_is_a = has_a & ~ends_a & ~has_b & ~checked_error;
   assign start = start_is_a | start_is_b;
   assign start_lane = start_is_b ? start_b_lane : start_a_lane;
   assign start_lnh = start_is_b ? lnh_b : lnh_a;
@@ -291,7 +403,7 @@ module rx_lanes
 
   assign lane0_start = start_is_a & start_a[0];
   assign phase_zero = (open_phase == 4'd0);
-  assign carried_kept_at_phase = kept[open_phase] & ~fifo_cut;
+  assign carried_kept_at_phase = checked_kept[open_phase] & ~checked_cut;
   assign carried_in_first_word = (carried_ends & (carried_end < open_phase)) | (carried_cut_now & ~carried_kept_at_phase);
   assign carried_second_word = ~phase_zero & ((carried_ends & (carried_end >= open_phase)) | (carried_cut_now & carried_kept_at_phase));
 
@@ -302,16 +414,18 @@ module rx_lanes
   logic [10:0] head0_pktlen;
   logic [3:0]  head1_vl;
   logic [10:0] head1_pktlen;
+  logic [6:0]  head1_blocks;
+  logic        head1_credit;
 
   always_comb begin
     logic [511:0] span;
-    span = {fifo_data, lane_data};
+    span = {checked_data, lane_data};
     if (carried) begin
       head0_vl = span[16*open_phase + 4 +: 4];
       head0_pktlen = {span[16*(5'(open_phase) + 5'd2) +: 3], span[16*(5'(open_phase) + 5'd2) + 8 +: 8]};
     end else begin
-      head0_vl = fifo_data[7:4];
-      head0_pktlen = {fifo_data[34:32], fifo_data[47:40]};
+      head0_vl = checked_data[7:4];
+      head0_pktlen = {checked_data[34:32], checked_data[47:40]};
     end
   end
 
@@ -352,16 +466,22 @@ module rx_lanes
   logic [10:0] candidate_pktlen [4];
   logic [3:0]  candidate_region [4];
   logic [3:0]  candidate_drop_vl;
+  logic [6:0]  candidate_blocks [4];
+  logic [3:0]  candidate_credit;
 
   always_comb begin
     for (int lane = 0; lane < 4; lane++) begin
-      candidate_vl[lane] = fifo_data[16*lane + 4 +: 4];
-      candidate_pktlen[lane] = {fifo_data[16*lane + 32 +: 3], fifo_data[16*lane + 40 +: 8]};
+      candidate_vl[lane] = checked_data[16*lane + 4 +: 4];
+      candidate_pktlen[lane] = {checked_data[16*lane + 32 +: 3], checked_data[16*lane + 40 +: 8]};
       candidate_region[lane] = region_of(candidate_vl[lane]);
       candidate_drop_vl[lane] = no_region(candidate_region[lane], region_empty) | length_bad(candidate_pktlen[lane]);
+      candidate_blocks[lane] = blocks_of(candidate_pktlen[lane]);
+      candidate_credit[lane] = ~candidate_vl[lane][3] & ~candidate_drop_vl[lane];
     end
     head1_vl = candidate_vl[whole_start[1:0]];
     head1_pktlen = candidate_pktlen[whole_start[1:0]];
+    head1_blocks = candidate_blocks[whole_start[1:0]];
+    head1_credit = candidate_credit[whole_start[1:0]];
   end
 
   logic [3:0] region0;
@@ -382,12 +502,10 @@ module rx_lanes
   // open packet, so the raw masks stand in for the error scan here to keep
   // the term short. The assertion below holds that equivalence.
   logic [15:0] first_word_lanes;
-  logic [15:0] cut_marks;
   logic        first_word_cut;
 
   assign first_word_lanes = ~(16'hFFFF << open_phase);
-  assign cut_marks = fifo_dstart | fifo_lstart | (fifo_gend & fifo_bend);
-  assign first_word_cut = fifo_cut | (|(cut_marks & first_word_lanes));
+  assign first_word_cut = checked_cut | (|(checked_cut_marks & first_word_lanes));
   assign drop_length0 = carried & open_first
                       & ((carried_ends & ((5'(carried_end) + 5'd4) < 5'(open_phase)))
                          | (~carried_ends & first_word_cut));
@@ -473,7 +591,7 @@ module rx_lanes
   assign segment_starts = start_segment_a | start_segment_b;
   assign vcrc_lanes = kept_ends & segment_lanes;
   assign invert16 = segment_starts | vcrc_lanes | kept_link_starts | (kept_link_starts << 2)
-                  | {14'h0, open_link & open_link_late, open_link & ~open_link_late};
+                  | {14'h0, checked_link & checked_link_late, checked_link & ~checked_link_late};
   assign invert32 = segment_starts
                   | (((segment_starts << 1) | (pending_offset1 & carried_lanes)
                       | (vcrc_lanes >> 1) | (vcrc_lanes >> 2)) & segment_lanes);
@@ -509,13 +627,9 @@ module rx_lanes
 
   always_ff @(posedge core_clk) begin
     if (!core_rst_n) begin
-      open_data <= 1'b0;
       open_phase <= 4'd0;
       open_first <= 1'b0;
       open_lnh <= 2'd0;
-      open_link <= 1'b0;
-      open_link_late <= 1'b0;
-      discard <= 1'b1;
       pending_offset1 <= '0;
       pending_offset4 <= '0;
       pending_offset5 <= '0;
@@ -523,16 +637,12 @@ module rx_lanes
       pending_offset7 <= '0;
       pending_offset26 <= '0;
       later_offset26 <= '0;
-    end else if (step) begin
-      open_data <= carried_more | start;
+    end else if (checked_step) begin
       if (start) begin
         open_phase <= start_lane;
         open_lnh <= start_lnh;
       end
       open_first <= start & (start_lane != 4'd0);
-      open_link <= (kept_link_starts[14] | kept_link_starts[15]) & ~error_any;
-      open_link_late <= kept_link_starts[15];
-      discard <= fifo_cut | error_any | (discard & ~any_start);
       if (start) begin
         pending_offset1 <= carry_offset1;
         pending_offset4 <= carry_offset4;
@@ -558,13 +668,13 @@ module rx_lanes
 
   clock_gate u_data_gate (
     .clk        (core_clk),
-    .enable     (beat),
+    .enable     (checked_beat),
     .test_enable(scan_en),
     .gated_clk  (data_clk)
   );
 
   always_ff @(posedge data_clk) begin
-    lane_data <= fifo_data;
+    lane_data <= checked_data;
   end
 
   // Register the decode
@@ -584,19 +694,19 @@ module rx_lanes
       link_start <= '0;
       link_span <= '0;
     end else begin
-      beat_valid <= beat;
-      word0_valid <= step & (carried | lane0_start);
+      beat_valid <= checked_beat;
+      word0_valid <= checked_step & (carried | lane0_start);
       word1_valid <= carried & carried_second_word;
       whole_valid <= whole;
       short_count <= shorts;
-      protocol_error <= error_any;
-      crc_carried <= carried & step;
-      crc_carried_more <= carried_more & step;
+      protocol_error <= checked_error;
+      crc_carried <= carried & checked_step;
+      crc_carried_more <= carried_more & checked_step;
       crc_carried_end <= carried_ends;
       crc_whole <= whole;
       crc_start <= start;
       link_start <= link_complete;
-      link_span <= {beat & open_link & open_link_late & kept[1], beat & open_link & ~open_link_late & kept[0]};
+      link_span <= {checked_beat & checked_link & checked_link_late & checked_kept[1], checked_beat & checked_link & ~checked_link_late & checked_kept[0]};
     end
   end
 
@@ -604,13 +714,13 @@ module rx_lanes
     word0_phase <= carried ? open_phase : 4'd0;
     word0_first <= carried ? open_first : 1'b1;
     word0_last <= carried & (phase_zero ? (carried_ends | carried_cut_now) : carried_in_first_word);
-    word0_nodata <= carried & phase_zero & carried_cut_now & (~kept[0] | fifo_cut);
+    word0_nodata <= carried & phase_zero & carried_cut_now & (~checked_kept[0] | checked_cut);
     carried_end_lane <= carried_end - open_phase;
-    carried_bad_end <= |(bad_ends & carried_end_onehot);
+    carried_bad_end <= |(checked_bad_ends & carried_end_onehot);
     carried_cut <= carried_cut_now;
     whole_shift <= whole_start[1:0];
     whole_end_lane <= whole_end - whole_start;
-    whole_bad_end <= |(bad_ends & (whole_a ? end_a : end_b));
+    whole_bad_end <= |(checked_bad_ends & (whole_a ? end_a : end_b));
     first0_vl <= head0_vl;
     first0_pktlen <= head0_pktlen;
     first0_blocks <= blocks_of(head0_pktlen);
@@ -620,10 +730,10 @@ module rx_lanes
     first0_credit <= ~head0_vl[3] & ~drop_vl0 & ~drop_length0;
     first1_vl <= head1_vl;
     first1_pktlen <= head1_pktlen;
-    first1_blocks <= blocks_of(head1_pktlen);
+    first1_blocks <= head1_blocks;
     first1_region <= region1;
     first1_drop_vl <= drop_vl1;
-    first1_credit <= ~head1_vl[3] & ~drop_vl1;
+    first1_credit <= head1_credit;
     crc_lane <= segment_lanes;
     crc_vcrc_lane <= vcrc_lanes;
     crc_invert16 <= invert16;

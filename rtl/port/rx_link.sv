@@ -83,31 +83,32 @@ module rx_link (
   logic [2:0]      bin_vl_q [BINS];
   logic [11:0]     bin_fctbs_q [BINS];
   logic [11:0]     bin_fccl_q [BINS];
-  logic            early_credit_q;
-  logic [2:0]      early_vl_q;
+  logic [7:0]      early_select_q;
   logic [6:0]      early_blocks_q;
-  logic            late_credit_q;
-  logic [2:0]      late_vl_q;
+  logic [7:0]      late_select_q;
   logic [6:0]      late_blocks_q;
+  logic [7:0]      both_blocks_q;
 
   always_ff @(posedge core_clk) begin
     if (!core_rst_n) begin
       bin_valid_q <= '0;
-      early_credit_q <= 1'b0;
-      late_credit_q <= 1'b0;
+      early_select_q <= '0;
+      late_select_q <= '0;
     end else begin
       bin_valid_q <= bin_valid;
-      early_credit_q <= word0_valid & word0_first & first0_credit;
-      late_credit_q <= whole_valid & first1_credit;
+      for (int vl = 0; vl < 8; vl++) begin
+        early_select_q[vl] <= word0_valid & word0_first & first0_credit & (first0_vl == 3'(vl));
+        late_select_q[vl] <= whole_valid & first1_credit & (first1_vl == 3'(vl));
+      end
     end
   end
 
+  // Add the two packets' blocks ahead, for a VL that takes both
   always_ff @(posedge core_clk) begin
     bin_legal_q <= bin_legal;
-    early_vl_q <= first0_vl;
     early_blocks_q <= first0_blocks;
-    late_vl_q <= first1_vl;
     late_blocks_q <= first1_blocks;
+    both_blocks_q <= {1'b0, first0_blocks} + {1'b0, first1_blocks};
     for (int bin = 0; bin < BINS; bin++) begin
       bin_place_q[bin] <= bin_place[bin];
       bin_vl_q[bin] <= bin_vl[bin];
@@ -161,6 +162,12 @@ module rx_link (
   end
 
   // Update CL and ABR in wire order
+  // Only bin 0 can lie ahead of the late data packet, so its sum with that
+  // packet's blocks is formed beside the bin selection.
+  logic [11:0] first_late_fctbs;
+
+  assign first_late_fctbs = bin_fctbs_q[0] + {5'd0, late_blocks_q};
+
   always_ff @(posedge core_clk) begin
     if (!core_rst_n) begin
       rx_cl_write <= '0;
@@ -170,14 +177,19 @@ module rx_link (
       rx_cl_write <= vl_hit;
       ev_link_err <= error_count;
       for (int vl = 0; vl < 8; vl++) begin
-        logic [11:0] early_add;
-        logic [11:0] late_add;
-        early_add = (early_credit_q && early_vl_q == 3'(vl)) ? {5'd0, early_blocks_q} : 12'd0;
-        late_add = (late_credit_q && late_vl_q == 3'(vl)) ? {5'd0, late_blocks_q} : 12'd0;
-        if (vl_hit[vl]) begin
-          rx_abr[12*vl +: 12] <= vl_fctbs[vl] + (vl_after_late[vl] ? 12'd0 : late_add);
+        logic [11:0] credit_add;
+        case ({early_select_q[vl], late_select_q[vl]})
+          2'b11: credit_add = {4'd0, both_blocks_q};
+          2'b10: credit_add = {5'd0, early_blocks_q};
+          2'b01: credit_add = {5'd0, late_blocks_q};
+          default: credit_add = 12'd0;
+        endcase
+        if (vl_after_late[vl]) begin
+          rx_abr[12*vl +: 12] <= vl_fctbs[vl];
+        end else if (vl_hit[vl]) begin
+          rx_abr[12*vl +: 12] <= late_select_q[vl] ? first_late_fctbs : bin_fctbs_q[0];
         end else begin
-          rx_abr[12*vl +: 12] <= rx_abr[12*vl +: 12] + early_add + late_add;
+          rx_abr[12*vl +: 12] <= rx_abr[12*vl +: 12] + credit_add;
         end
       end
     end
