@@ -135,14 +135,18 @@ Stage                                                     Clock    Cycles
 input register, FIFO write                                RX_CLK   2
 next beat, for a packet that starts after lane 0          RX_CLK   1
 write pointer synchronizer, with up to one cycle of phase CORE_CLK 3
-FIFO read and lane decode                                 CORE_CLK 1
+FIFO read and lane decode, in two stages                  CORE_CLK 2
 align into the partition output register                  CORE_CLK 1
 bank write, bank read                                     CORE_CLK 2
 bank mux into the crossbar output register                CORE_CLK 1
-total: 3 x 1.28 + 8 x 0.88888                                      10.95 ns
+total: 3 x 1.28 + 9 x 0.88888                                      11.84 ns
 ========================================================= ======== ======
 
-This leaves 1.39 ns, one core cycle and a half, of margin under the budget.
+The lane decode takes two stages, so that the protocol-error check and the
+state it feeds back close in one cycle and the header decode in the next.
+This leaves 0.50 ns of margin under the budget. The latency run measures
+11.44 ns, because a packet's first beat seldom waits a full cycle of phase
+at the synchronizer.
 
 Floorplan
 ---------
