@@ -45,7 +45,8 @@ this folder already carries every fix.
        12.73 ns from its first.
      - serious
      - Counted from the first beat. The partition's output register drives the
-       bank, and the bank mux feeds the crossbar register: 3 RX + 8 core cycles.
+       bank, and the bank mux feeds the crossbar register: 3 RX + 9 core cycles
+       (11.84 ns) with the lane decode in two stages.
      - bench ``latency`` (every start lane)
    * - DR5
      - A one-block packet was held until its CRC status came, which broke the
