@@ -5,6 +5,7 @@ PNR ?= laypnr
 SIM ?= poppy
 EQUIV ?= eqcheck
 VIEW ?= openroad
+STREAM ?= klayout
 
 TOOLS_DIR ?= $(ROOT)/tools
 THREADS ?= 4
@@ -12,6 +13,12 @@ THREADS ?= 4
 # Router checks that the layout scripts source by name
 ROUTE_CHECK_HOOK ?= $(TOOLS_DIR)/hooks/route_checks.tcl
 export ROUTE_CHECK_HOOK
+
+# Clock tree build and block views that the layout scripts source by name
+CLOCK_TREE_HOOK ?= $(TOOLS_DIR)/hooks/clock_tree.tcl
+BLOCK_ABSTRACT_HOOK ?= $(TOOLS_DIR)/hooks/block_abstract.tcl
+TIMING_MODEL_HOOK ?= $(TOOLS_DIR)/hooks/timing_model.tcl
+export CLOCK_TREE_HOOK BLOCK_ABSTRACT_HOOK TIMING_MODEL_HOOK
 
 # Folder that the constraints may source helpers from
 SYNTH_SDC_DIR ?= /opt/signoff
@@ -36,6 +43,10 @@ run_pnr = $(PNR) -threads $(THREADS) -no_splash -log $(2) -exit $(1)
 # Draw a layout picture
 # $(1): script, $(2): log file
 run_view = QT_QPA_PLATFORM=offscreen $(VIEW) -no_init -threads $(THREADS) -log $(2) -exit $(1)
+
+# Stream a layout to GDS
+# $(1): script, $(2): log file, $(3): script variables (-rd NAME=VALUE)
+run_stream = $(STREAM) -zz -r $(1) $(3) > $(2) 2>&1 || { tail -40 $(2); exit 1; }
 
 # Run the four-state simulator
 # $(1): sources, $(2): top, $(3): plusargs, $(4): log file

@@ -1,0 +1,7 @@
+# Clock tree build
+
+# Build every clock's tree from the flow's cells, with the skew bounded
+# The tree builder otherwise spends skew on the data paths, which the top's
+# balance across the hierarchy cannot absorb.
+clock_tree_synthesis -buf_list $clock_buffers -root_buf $clock_root_buffer \
+  -max_skew $clock_max_skew
