@@ -31,8 +31,19 @@ if {[info exists ::env(FLOW_BLOCK_LEFS)]} {
   }
 }
 
+# Name the corners when a session loads more than one
+# Each corner is then named by its library tag (SS, TT, FF), and every
+# Liberty file is read into its own corner.
+set corner_option {}
+if {[llength $::env(FLOW_CORNER)] > 1} {
+  define_corners {*}$::env(FLOW_CORNER)
+}
+
 # Read the timing views of the corner
 foreach corner $::env(FLOW_CORNER) {
+  if {[llength $::env(FLOW_CORNER)] > 1} {
+    set corner_option [list -corner $corner]
+  }
   foreach vt $::env(FLOW_VT) {
     foreach group {SEQ INVBUF SIMPLE AO OA} {
       set pattern [format "asap7sc7p5t_%s_%s_%s_nldm_*.lib*" $group $vt $corner]
@@ -40,14 +51,14 @@ foreach corner $::env(FLOW_CORNER) {
       if {[llength $found] == 0} {
         error "no Liberty file matches $lib_dir/$pattern"
       }
-      read_liberty [lindex $found 0]
+      read_liberty {*}$corner_option [lindex $found 0]
     }
   }
-}
 
-# The SRAM model is typical only, so its timing is an estimate at any corner.
-foreach macro $::env(FLOW_MACROS) {
-  read_liberty $lib_dir/$macro.lib
+  # The SRAM model is typical only, so its timing is an estimate at any corner.
+  foreach macro $::env(FLOW_MACROS) {
+    read_liberty {*}$corner_option $lib_dir/$macro.lib
+  }
 }
 
 # Read the timing views of hardened blocks, written for the corner

@@ -143,6 +143,7 @@ port_env = ROOT=$(ROOT) FLOW_DIR=$(FLOW_DIR) BUILD_DIR=$(PORT_DIR)
 
 .PHONY: synth-port depth-port floorplan-port scan-port place-port report-port picture-port
 .PHONY: gate-port ci-port equiv-port early-port check-floorplan-port clean-port
+.PHONY: cts-port route-port final-port views-port picture-port-routed
 
 synth-port: $(PORT_DIR)/synth/ll_port.v
 floorplan-port: $(PORT_DIR)/1_floorplan.odb
@@ -193,6 +194,89 @@ $(PORT_PICTURE): $(PORT_DIR)/3_place.def $(PORT_FLOW)/picture.tcl
 	mkdir -p $(dir $@)
 	$(port_env) PICTURE=$@ $(call run_view,$(PORT_FLOW)/picture.tcl,$(PORT_DIR)/picture.log)
 
+# Clock tree, with setup and hold repaired at the slow and fast corners
+# The reports run on every call, so a missed target never looks up to date.
+PORT_REPAIR_CORNERS := SS FF
+
+cts-port: $(PORT_DIR)/4_cts.odb
+	for corner in $(PORT_REPAIR_CORNERS); do \
+	  $(port_env) FLOW_CORNER=$$corner REPORT_STAGE=cts REPORT_DB=$(PORT_DIR)/4_cts.odb \
+	    $(call run_pnr,$(PORT_FLOW)/timing_report.tcl,$(PORT_DIR)/report_cts_$$corner.log) || exit 1; \
+	done
+
+$(PORT_DIR)/4_cts.odb: $(PORT_DIR)/3_place.odb $(PORT_FLOW)/cts.tcl $(CLOCK_TREE_HOOK) $(PORT_SCRIPTS)
+	$(port_env) FLOW_CORNER="$(PORT_REPAIR_CORNERS)" $(call run_pnr,$(PORT_FLOW)/cts.tcl,$(PORT_DIR)/cts.log)
+
+$(PORT_DIR)/4_cts.def: $(PORT_DIR)/4_cts.odb
+
+# Global and detailed routing, antenna check and fill
+route-port: $(PORT_DIR)/5_route.odb
+
+$(PORT_DIR)/5_route.odb: $(PORT_DIR)/4_cts.odb $(PORT_FLOW)/route.tcl $(ROUTE_CHECK_HOOK) $(PORT_SCRIPTS)
+	$(port_env) $(call run_pnr,$(PORT_FLOW)/route.tcl,$(PORT_DIR)/route.log)
+
+$(PORT_DIR)/5_route.def: $(PORT_DIR)/5_route.odb
+
+# Final layout, netlist and parasitics, with the GDS streamed from the DEF
+# The timing reports run on every call, on the extracted wires.
+PORT_FINAL := $(PORT_DIR)/final
+ASAP7_VT_TAGS := R L SL
+PORT_STREAM_LEFS := $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef \
+  $(foreach tag,$(ASAP7_VT_TAGS),$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(tag)_1x_220121a.lef)
+PORT_STREAM_GDS := $(foreach tag,$(ASAP7_VT_TAGS),$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(tag)_220121a.gds)
+
+final-port: $(PORT_FINAL)/ll_port.gds $(PORT_FINAL)/ll_port.v
+	for corner in $(PORT_REPAIR_CORNERS); do \
+	  $(port_env) FLOW_CORNER=$$corner REPORT_STAGE=final REPORT_DB=$(PORT_FINAL)/ll_port.odb \
+	    REPORT_SPEF=$(PORT_FINAL)/ll_port.spef \
+	    $(call run_pnr,$(PORT_FLOW)/timing_report.tcl,$(PORT_DIR)/report_final_$$corner.log) || exit 1; \
+	done
+
+$(PORT_FINAL)/ll_port.def: $(PORT_DIR)/5_route.odb $(PORT_FLOW)/final.tcl $(PORT_SCRIPTS)
+	$(port_env) $(call run_pnr,$(PORT_FLOW)/final.tcl,$(PORT_DIR)/final.log)
+
+$(PORT_FINAL)/ll_port.odb $(PORT_FINAL)/ll_port.v $(PORT_FINAL)/ll_port.spef: $(PORT_FINAL)/ll_port.def
+
+$(PORT_FINAL)/ll_port.gds: $(PORT_FINAL)/ll_port.def $(FLOW_DIR)/stream_gds.py
+	$(call run_stream,$(FLOW_DIR)/stream_gds.py,$(PORT_DIR)/stream.log,-rd def_file=$< -rd gds_file=$@ \
+	  -rd technology_file=$(PLATFORM_DIR)/KLayout/asap7.lyt -rd lef_files="$(PORT_STREAM_LEFS)" \
+	  -rd cell_gds_files="$(PORT_STREAM_GDS)")
+	tail -4 $(PORT_DIR)/stream.log
+
+# Abstract and one timing view per corner, each in a session of its own
+# The views are written from a copy of the constraints without the driving
+# cells, which the timing model would count into every arc.
+PORT_VIEWS := $(PORT_DIR)/views
+PORT_VIEW_CORNERS := slow:SS typical:TT fast:FF
+PORT_VIEW_SDC := $(PORT_VIEWS)/ll_port.views.sdc
+view_corner = $(patsubst $(1):%,%,$(filter $(1):%,$(PORT_VIEW_CORNERS)))
+
+views-port: $(PORT_VIEWS)/ll_port.lef $(foreach view,$(PORT_VIEW_CORNERS),$(PORT_VIEWS)/ll_port_$(firstword $(subst :, ,$(view))).lib)
+
+$(PORT_VIEW_SDC): $(PORT_CONSTRAINTS)
+	mkdir -p $(dir $@)
+	grep -q '^set_driving_cell' $(PORT_SDC) || { echo "views: no set_driving_cell line in $(PORT_SDC)"; exit 1; }
+	! grep -n '^set_driving_cell.*\\$$' $(PORT_SDC)
+	sed '/^set_driving_cell/d' $(PORT_SDC) > $@
+	cp $(ROOT)/constraints/ll_port.budgets.tcl $(dir $@)
+	! grep -n 'set_driving_cell' $@
+
+$(PORT_VIEWS)/ll_port.lef: $(PORT_FINAL)/ll_port.def $(PORT_FLOW)/abstract.tcl $(BLOCK_ABSTRACT_HOOK)
+	$(port_env) $(call run_pnr,$(PORT_FLOW)/abstract.tcl,$(PORT_DIR)/abstract.log)
+
+$(PORT_VIEWS)/ll_port_%.lib: $(PORT_FINAL)/ll_port.def $(PORT_VIEW_SDC) $(PORT_FLOW)/timing_view.tcl $(TIMING_MODEL_HOOK)
+	$(port_env) FLOW_CORNER=$(call view_corner,$*) VIEW_CORNER=$* VIEW_SDC=$(PORT_VIEW_SDC) \
+	  $(call run_pnr,$(PORT_FLOW)/timing_view.tcl,$(PORT_DIR)/view_$*.log)
+
+# Picture of the routed partition
+PORT_ROUTED_PICTURE := $(ROOT)/doc/images/ll_port_routed.png
+
+picture-port-routed: $(PORT_ROUTED_PICTURE)
+
+$(PORT_ROUTED_PICTURE): $(PORT_FINAL)/ll_port.def $(PORT_FLOW)/picture.tcl
+	mkdir -p $(dir $@)
+	$(port_env) PICTURE=$@ PICTURE_DEF=$< $(call run_view,$(PORT_FLOW)/picture.tcl,$(PORT_DIR)/picture_routed.log)
+
 # The gate runs on every call, so a failed gate never looks up to date.
 gate-port: $(PORT_DIR)/3_place.odb $(PORT_FLOW)/gate.tcl $(PORT_SCRIPTS)
 	$(port_env) $(call run_pnr,$(PORT_FLOW)/gate.tcl,$(PORT_DIR)/gate.log)
@@ -211,3 +295,4 @@ check-floorplan-port: $(PORT_DIR)/3_place.def $(FLOW_DIR)/check_floorplan.tcl $(
 
 clean-port:
 	rm -rf $(PORT_DIR)/synth $(PORT_DIR)/depth* $(PORT_DIR)/[0-9]_* $(PORT_DIR)/reports $(PORT_DIR)/equiv $(PORT_DIR)/early $(PORT_DIR)/*.log
+	rm -rf $(PORT_FINAL) $(PORT_VIEWS)

@@ -26,3 +26,45 @@ set scan_twins {
 
 # Placement
 set place_density 0.60
+
+# Clock tree
+# Clock wires are estimated on M5, where the tree is routed, because the
+# platform's default clock wire is nearly three times as resistive. The tree
+# is built of SLVT buffers to keep CORE_CLK inside the partition's 200 ps
+# share of the insertion cap (210 ps with the 5% late derate), and its skew
+# is bounded at 40 ps so that the top keeps the rest of the 100 ps allowed
+# across the hierarchy.
+set clock_wire_layer M5
+set clock_buffers {
+  BUFx4_ASAP7_75t_SL BUFx6f_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx10_ASAP7_75t_SL
+  BUFx12_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL BUFx24_ASAP7_75t_SL
+}
+set clock_root_buffer BUFx24_ASAP7_75t_SL
+set clock_max_skew 40
+set clock_insertion_limit {CORE_CLK 210}
+set clock_skew_limit {CORE_CLK 100 RX_CLK 80 RING_CLK 100}
+
+# A clock gate may drive this many flops alone, as a leaf of the tree does
+set gate_direct_limit 16
+
+# Timing repair after the tree
+# Hold is repaired at both corners with 20 ps in hand. Routing took 7 to
+# 13 ps of fast-corner hold from the placement estimate, and hold inside a
+# block reads 4 to 6 ps worse in flat timing of the top. Do not raise the
+# margin much further while the chains are unstitched: each SI pin still
+# takes its own flop's output, and at 30 ps the repair padded thousands of
+# them, for 8.7% of the cell area.
+set hold_margin 20
+set hold_buffer_limit_pct 8.0
+set slvt_limit_pct 25.0
+set repair_max_utilization 70
+
+# Routing
+# Fill goes in after detailed routing, so it holds filler cells only,
+# because decap cells placed then can break spacing to the wires. Each Vt
+# flavour needs its own fillers to continue its implant.
+set route_iterations 64
+set fill_cells {}
+foreach tag {R L SL} {
+  lappend fill_cells FILLER_ASAP7_75t_$tag FILLERxp5_ASAP7_75t_$tag
+}

@@ -1,0 +1,26 @@
+# Port partition final layout
+
+source $::env(FLOW_DIR)/common.tcl
+source $::env(FLOW_DIR)/ll_port/config.tcl
+
+read_db $build/5_route.odb
+set ::clock_tree_built 1
+read_sdc $func_sdc
+set_propagated_clock [all_clocks]
+set_wire_values
+
+set final $build/final
+file mkdir $final
+
+# Write the layout and its netlist
+# The netlist leaves out the taps and fillers, which carry no logic.
+write_db $final/$design.odb
+write_def $final/$design.def
+write_verilog -remove_cells [concat [list $tap_cell] $fill_cells] $final/$design.v
+
+# Extract the wires for timing and the views
+# This comes after the layout is written, since extraction drops the
+# router's patches from the database.
+extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+write_spef $final/$design.spef
+puts "final: written to $final"

@@ -1,0 +1,139 @@
+# Port partition routing
+
+source $::env(FLOW_DIR)/common.tcl
+source $::env(FLOW_DIR)/ll_port/config.tcl
+
+read_db $build/4_cts.odb
+set ::clock_tree_built 1
+read_sdc $func_sdc
+set_propagated_clock [all_clocks]
+set_dont_use $dont_use_cells
+set_wire_values
+set_wire_rc -clock -layer $clock_wire_layer
+set_routing_layers -signal $signal_layers
+
+set block [ord::get_db_block]
+lassign [split $signal_layers -] bottom_layer top_layer
+file mkdir $build/reports
+set route_summary [open $build/reports/route.rpt w]
+
+proc note {text} {
+  global route_summary
+  puts $route_summary $text
+  flush $route_summary
+  puts "route: $text"
+}
+
+# Route globally
+# Overflow is allowed here so that it can be reported, and the stage stops
+# below before detailed routing if there is any.
+utl::teeStringBegin
+global_route -guide_file $build/5_route.guide \
+  -congestion_report_file $build/reports/congestion.rpt -allow_congestion -verbose
+set text [utl::teeStringEnd]
+set overflow ""
+set table 0
+foreach line [split $text "\n"] {
+  if {[string match "*Final congestion report*" $line]} {
+    set table 1
+  }
+  if {$table && [regexp {^(M\d|Total)\s+\d+\s+\d+\s+\S+%\s+(\d+) /\s+(\d+) /\s+(\d+)} $line -> layer horizontal vertical total]} {
+    note "global route: $line"
+    if {$layer eq "Total"} {
+      set overflow $total
+    }
+  }
+}
+if {$overflow eq ""} {
+  error "route: the global route printed no congestion total"
+}
+note "global route overflow $overflow"
+if {$overflow > 0} {
+  write_db $build/5_route_overflow.odb
+  error "route: global route overflows by $overflow, see $build/reports/congestion.rpt; detailed routing not started"
+}
+
+# Time the global routes
+estimate_parasitics -global_routing
+note [format "global route timing: setup worst %.1f ps, total %.1f ps; hold worst %.1f ps" \
+  [expr {[sta::worst_slack_cmd max] * 1e12}] [expr {[sta::total_negative_slack_cmd max] * 1e12}] \
+  [expr {[sta::worst_slack_cmd min] * 1e12}]]
+
+# Route in detail
+set start [clock seconds]
+detailed_route -output_drc $build/reports/route_drc.rpt \
+  -bottom_routing_layer $bottom_layer -top_routing_layer $top_layer \
+  -droute_end_iter $route_iterations
+note "detailed route: [expr {[clock seconds] - $start}] s"
+
+# Check the antenna rules
+# The check only judges layers that carry antenna rules, so their count is
+# reported with the result.
+set antenna_layers 0
+foreach layer [[ord::get_db_tech] getLayers] {
+  if {[$layer hasDefaultAntennaRule]} {
+    incr antenna_layers
+  }
+}
+set antenna_violations [check_antennas -report_file $build/reports/antenna.rpt]
+note "antenna: $antenna_violations violations, $antenna_layers layers with antenna rules in the technology LEF"
+
+# Fill the rows
+filler_placement $fill_cells
+global_connect
+set fillers 0
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] in $fill_cells} {
+    incr fillers
+  }
+}
+note "fill: $fillers filler cells"
+check_placement -verbose
+
+# Count what the router left
+if {![info exists ::env(ROUTE_CHECK_HOOK)] || ![file exists $::env(ROUTE_CHECK_HOOK)]} {
+  error "route: ROUTE_CHECK_HOOK does not name the router checks"
+}
+set route_check_report $build/reports/route_check.rpt
+source $::env(ROUTE_CHECK_HOOK)
+if {![info exists route_violations] || ![info exists wiring_faults]} {
+  error "route: the router checks left no counts"
+}
+note "router violations $route_violations, wiring faults $wiring_faults"
+
+# Count signal nets without wire
+set unrouted 0
+foreach net [$block getNets] {
+  if {[$net getSigType] in {SIGNAL CLOCK} && [llength [$net getITerms]] + [llength [$net getBTerms]] > 1 \
+      && [$net getWire] eq "NULL"} {
+    incr unrouted
+  }
+}
+note "unrouted nets $unrouted"
+
+# Report the wire length by layer
+utl::teeStringBegin
+report_wire_length -summary -detailed_route
+set text [utl::teeStringEnd]
+set wire_layers 0
+foreach line [split $text "\n"] {
+  if {[regexp {^\s*(M\d+)\s+(\S+um)\s+(\S+%)} $line -> layer length share]} {
+    note "wire: $layer $length $share"
+    incr wire_layers
+  }
+}
+if {$wire_layers == 0} {
+  error "route: no wire length by layer in the report"
+}
+close $route_summary
+
+# Keep a route that did not close apart, so that it never looks finished
+if {$route_violations + $wiring_faults + $unrouted + $antenna_violations > 0} {
+  write_db $build/5_route_failed.odb
+  write_def $build/5_route_failed.def
+  error "route: the route did not close, see $build/reports/route.rpt"
+}
+
+write_db $build/5_route.odb
+write_def $build/5_route.def
+puts "route: written"
