@@ -53,18 +53,20 @@ module tx_arb
   // Count the credit and prepare both eligibilities of the next cycle
   // The granted VL is only known late in the cycle, so the next eligibility
   // is computed for both outcomes here and picked by the grant at the end.
-  logic [11:0] fctbs_charged [8];
+  // The sums and checks are kept as nets so that synthesis cannot share one
+  // adder between the outcomes and put the grant in front of it.
+  (* keep *) logic [95:0] fctbs_charged;
+  (* keep *) logic [7:0]  fits_hold;
+  (* keep *) logic [7:0]  fits_pop;
   logic [11:0] limit_next [8];
-  logic [7:0]  fits_hold;
-  logic [7:0]  fits_pop;
 
   for (genvar v = 0; v < 8; v++) begin : g_credit
-    assign fctbs_charged[v] = fctbs[v] + 12'(queue_head_blocks[7*v +: 7]);
+    assign fctbs_charged[12*v +: 12] = fctbs[v] + 12'(queue_head_blocks[7*v +: 7]);
     assign limit_next[v] = rx_cl_write[v] ? rx_cl_value[12*v +: 12] : limit[v];
     assign fits_hold[v] = queue_hold_valid[v]
                           && credit_fits(limit_next[v], fctbs[v], queue_hold_blocks[7*v +: 7]);
     assign fits_pop[v] = queue_pop_valid[v]
-                         && credit_fits(limit_next[v], fctbs_charged[v], queue_pop_blocks[7*v +: 7]);
+                         && credit_fits(limit_next[v], fctbs_charged[12*v +: 12], queue_pop_blocks[7*v +: 7]);
 
     always_ff @(posedge CORE_CLK) begin
       if (!core_rst_n) begin
@@ -74,7 +76,7 @@ module tx_arb
       end else begin
         limit[v] <= limit_next[v];
         if (granted[v]) begin
-          fctbs[v] <= fctbs_charged[v];
+          fctbs[v] <= fctbs_charged[12*v +: 12];
           eligible[v] <= fits_pop[v];
         end else begin
           eligible[v] <= fits_hold[v];
@@ -97,13 +99,6 @@ module tx_arb
     end
   end
 
-  // Take the blocks that a grant charges
-  logic [6:0] head_blocks [8];
-
-  for (genvar q = 0; q < 8; q++) begin : g_head
-    assign head_blocks[q] = queue_head_blocks[7*q +: 7];
-  end
-
   // Walk both tables
   logic [7:0]  high_hit;
   logic [7:0]  low_hit;
@@ -111,47 +106,57 @@ module tx_arb
   logic        low_any;
   logic        high_grant;
   logic        low_grant;
-  logic [6:0]  grant_blocks;
 
   tx_arb_table #(
     .TABLE_DEPTH(TABLE_DEPTH)
   ) u_high (
-    .CORE_CLK    (CORE_CLK),
-    .core_rst_n  (core_rst_n),
-    .cfg_table   (cfg_high_table),
-    .eligible    (eligible[7:0]),
-    .grant       (high_grant),
-    .grant_blocks(grant_blocks),
-    .hit_any     (high_any),
-    .hit_vl      (high_hit)
+    .CORE_CLK   (CORE_CLK),
+    .core_rst_n (core_rst_n),
+    .cfg_table  (cfg_high_table),
+    .eligible   (eligible[7:0]),
+    .head_blocks(queue_head_blocks),
+    .grant      (high_grant),
+    .hit_any    (high_any),
+    .hit_vl     (high_hit)
   );
 
   tx_arb_table #(
     .TABLE_DEPTH(TABLE_DEPTH)
   ) u_low (
-    .CORE_CLK    (CORE_CLK),
-    .core_rst_n  (core_rst_n),
-    .cfg_table   (cfg_low_table),
-    .eligible    (eligible[7:0]),
-    .grant       (low_grant),
-    .grant_blocks(grant_blocks),
-    .hit_any     (low_any),
-    .hit_vl      (low_hit)
+    .CORE_CLK   (CORE_CLK),
+    .core_rst_n (core_rst_n),
+    .cfg_table  (cfg_low_table),
+    .eligible   (eligible[7:0]),
+    .head_blocks(queue_head_blocks),
+    .grant      (low_grant),
+    .hit_any    (low_any),
+    .hit_vl     (low_hit)
   );
 
   // Count high-priority blocks against the limit
-  // The blocks of the last high grant are added a cycle late, so that the
-  // adder stays off the grant path.
-  logic [13:0] high_count;
-  logic [6:0]  high_pending;
-  logic [13:0] high_total;
-  logic        high_limit_reached;
-  logic        limit_off;
+  // The count is exact at the start of each cycle, so the limit test is a
+  // compare of registers. The count after a grant is summed for every VL's
+  // head before the grant is known, and the grant only picks one sum.
+  logic [13:0]  high_count;
+  (* keep *) logic [111:0] high_charged;
+  logic [13:0]  high_count_next;
+  logic         high_limit_reached;
+  logic         limit_off;
+
+  for (genvar v = 0; v < 8; v++) begin : g_high
+    assign high_charged[14*v +: 14] = high_count + 14'(queue_head_blocks[7*v +: 7]);
+  end
+
+  always_comb begin
+    high_count_next = '0;
+    for (int v = 0; v < 8; v++) begin
+      high_count_next = high_count_next | (high_hit[v] ? high_charged[14*v +: 14] : 14'd0);
+    end
+  end
 
   assign limit_off = cfg_high_limit == 8'hFF;
-  assign high_total = high_count + 14'(high_pending);
-  assign high_limit_reached = !limit_off && high_total != '0
-                              && high_total >= {cfg_high_limit, 6'b000000};
+  assign high_limit_reached = !limit_off && high_count != '0
+                              && high_count >= {cfg_high_limit, 6'b000000};
 
   // Pick the grant
   logic vl15_grant;
@@ -165,26 +170,13 @@ module tx_arb
   assign grant_any = grant_room && (vl15_grant || high_any || low_any);
   assign queue_pop = granted;
 
-  always_comb begin
-    grant_blocks = '0;
-    for (int q = 0; q < 8; q++) begin
-      grant_blocks = grant_blocks | (granted[q] ? head_blocks[q] : 7'd0);
-    end
-  end
-
   always_ff @(posedge CORE_CLK) begin
     if (!core_rst_n) begin
       high_count <= '0;
-      high_pending <= '0;
     end else if (low_grant) begin
       high_count <= '0;
-      high_pending <= '0;
     end else if (high_grant && low_any && !limit_off) begin
-      high_count <= high_total;
-      high_pending <= grant_blocks;
-    end else begin
-      high_count <= high_total;
-      high_pending <= '0;
+      high_count <= high_count_next;
     end
   end
 

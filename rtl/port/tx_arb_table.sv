@@ -9,13 +9,11 @@ module tx_arb_table
   input  logic                      core_rst_n,
   input  logic [TABLE_DEPTH*12-1:0] cfg_table,
   input  logic [7:0]                eligible,
+  input  logic [55:0]               head_blocks,
   input  logic                      grant,
-  input  logic [6:0]                grant_blocks,
   output logic                      hit_any,
   output logic [7:0]                hit_vl
 );
-
-  localparam int INDEX_WIDTH = $clog2(TABLE_DEPTH);
 
   // Keep the lowest set bit
   // The OR of all lower bits is built as a log-depth prefix, not a chain.
@@ -28,79 +26,113 @@ module tx_arb_table
     return bits & ~below;
   endfunction
 
+  // Set every bit at or above the lowest set bit
+  function automatic logic [TABLE_DEPTH-1:0] at_or_above(input logic [TABLE_DEPTH-1:0] bits);
+    logic [TABLE_DEPTH-1:0] result;
+    result = bits;
+    for (int span = 1; span < TABLE_DEPTH; span = span * 2) begin
+      result = result | (result << span);
+    end
+    return result;
+  endfunction
+
+  // Take the blocks of each VL's head
+  logic [6:0] vl_blocks [8];
+
+  for (genvar v = 0; v < 8; v++) begin : g_vl
+    assign vl_blocks[v] = head_blocks[7*v +: 7];
+  end
+
   // Split the entries
-  logic [3:0]             entry_vl [TABLE_DEPTH];
-  logic [7:0]             entry_weight [TABLE_DEPTH];
-  logic [TABLE_DEPTH-1:0] candidate;
+  logic [3:0] entry_vl [TABLE_DEPTH];
+  logic [7:0] entry_weight [TABLE_DEPTH];
 
   for (genvar i = 0; i < TABLE_DEPTH; i++) begin : g_entry
     assign entry_vl[i] = cfg_table[12*i+8 +: 4];
     assign entry_weight[i] = cfg_table[12*i +: 8];
-    assign candidate[i] = entry_weight[i] != '0 && !entry_vl[i][3] && eligible[entry_vl[i][2:0]];
+  end
+
+  // Mark each VL's entries and the entries whose VL is eligible
+  logic [TABLE_DEPTH-1:0] vl_entries [8];
+  logic [TABLE_DEPTH-1:0] candidate;
+
+  always_comb begin
+    candidate = '0;
+    for (int v = 0; v < 8; v++) begin
+      for (int i = 0; i < TABLE_DEPTH; i++) begin
+        vl_entries[v][i] = entry_weight[i] != '0 && entry_vl[i] == 4'(v);
+      end
+      candidate = candidate | (eligible[v] ? vl_entries[v] : '0);
+    end
   end
 
   // Hold the table state
-  // The last grant's blocks are subtracted in the next cycle, so the
-  // subtraction and its test for an exhausted entry stay off the grant path.
-  logic [INDEX_WIDTH-1:0] current;
+  // The last grant's blocks are subtracted in the next cycle, and the window
+  // of the next search is registered at the grant, so the search starts from
+  // registers.
+  logic [TABLE_DEPTH-1:0] current;
   logic                   fresh;
+  logic                   advance;
+  logic [TABLE_DEPTH-1:0] window;
   logic [7:0]             base;
   logic [6:0]             spent;
   logic [8:0]             remaining;
-  logic                   advance;
 
   assign remaining = {1'b0, base} - {2'b00, spent};
-  assign advance = !fresh && (remaining[8] || remaining == '0);
 
-  // Find the first candidate at or after the current entry, in circular order
-  logic [TABLE_DEPTH-1:0] at_or_after;
-  logic [TABLE_DEPTH-1:0] after;
-  logic [TABLE_DEPTH-1:0] window;
+  // Find the first candidate in the window, else the first of all
   logic [TABLE_DEPTH-1:0] in_window;
   logic [TABLE_DEPTH-1:0] pick;
 
-  assign at_or_after = {TABLE_DEPTH{1'b1}} << current;
-  assign after = at_or_after << 1;
-
-  assign window = advance ? after : at_or_after;
   assign in_window = candidate & window;
   assign pick = |in_window ? first_set(in_window) : first_set(candidate);
 
   assign hit_any = |candidate;
 
   // Read the picked entry
-  logic [INDEX_WIDTH-1:0] pick_index;
-  logic [7:0]             pick_weight;
-  logic [2:0]             pick_vl;
-  logic                   pick_is_current;
+  logic [7:0] pick_weight;
+  logic [6:0] pick_blocks;
+  logic       pick_is_current;
+  logic [8:0] pick_left;
+  logic       exhausted;
+
+  for (genvar v = 0; v < 8; v++) begin : g_hit
+    assign hit_vl[v] = |(pick & vl_entries[v]);
+  end
 
   always_comb begin
-    pick_index = '0;
     pick_weight = '0;
-    pick_vl = '0;
+    pick_blocks = '0;
     for (int i = 0; i < TABLE_DEPTH; i++) begin
-      pick_index = pick_index | (pick[i] ? INDEX_WIDTH'(i) : '0);
       pick_weight = pick_weight | (pick[i] ? entry_weight[i] : 8'd0);
-      pick_vl = pick_vl | (pick[i] ? entry_vl[i][2:0] : 3'd0);
+    end
+    for (int v = 0; v < 8; v++) begin
+      pick_blocks = pick_blocks | (hit_vl[v] ? vl_blocks[v] : 7'd0);
     end
   end
 
-  assign hit_vl = hit_any ? 8'h01 << pick_vl : 8'h00;
-
-  assign pick_is_current = pick[current] && !fresh && !advance;
+  assign pick_is_current = !fresh && !advance && |(pick & current);
+  assign pick_left = pick_is_current ? remaining : {1'b0, pick_weight};
+  assign exhausted = pick_left <= {2'b00, pick_blocks};
 
   // Take the packet's blocks from the entry that it was granted from
+  // An entry whose remainder reaches zero or less hands the next search to
+  // the entries after it.
   always_ff @(posedge CORE_CLK) begin
     if (!core_rst_n) begin
       current <= '0;
       fresh <= 1'b1;
+      advance <= 1'b0;
+      window <= '1;
       base <= '0;
       spent <= '0;
     end else if (grant) begin
-      current <= pick_index;
+      current <= pick;
       fresh <= 1'b0;
-      base <= pick_is_current ? remaining[7:0] : pick_weight;
-      spent <= grant_blocks;
+      advance <= exhausted;
+      window <= exhausted ? at_or_above(pick) << 1 : at_or_above(pick);
+      base <= pick_left[7:0];
+      spent <= pick_blocks;
     end
   end
 

@@ -109,6 +109,16 @@ package tx_crc_pkg;
     return result;
   endfunction
 
+  // Contribution of four bytes at a place in a 32-byte word, from a zero register
+  // The word's contribution is the XOR of its eight groups.
+  function automatic logic [15:0] group_contribution(input logic [31:0] data, input int group);
+    logic [15:0] result;
+    for (int i = 0; i < 16; i++) begin
+      result[i] = ^(data & WORD_DATA[256*i + 32*group +: 32]);
+    end
+    return result;
+  endfunction
+
   // Matrices that move the register back over 32 - 4 * tail bytes
   localparam matrix16_t TRIM_0 = advance_matrix(-256);
   localparam matrix16_t TRIM_1 = advance_matrix(-224);

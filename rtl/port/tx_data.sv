@@ -37,8 +37,6 @@ module tx_data
 );
 
   localparam int PACKET_INDEX = $clog2(PACKETS);
-  localparam int BEAT_INDEX = $clog2(DEPTH);
-  localparam int BEAT_COUNT = $clog2(DEPTH + 1);
 
   // Register the crossbar inputs
   logic         beat_valid;
@@ -116,26 +114,42 @@ module tx_data
   // Rewrite the VL and mask the word
   // Bytes past the covered ones in a last word are zeroed, so that the old
   // VCRC and any undefined bytes neither enter the CRC nor reach the link.
+  // The CRC is summed per 4-byte group and the mask only drops whole groups,
+  // so the mask joins at the end of the XOR trees, not at their inputs.
   logic         in_packet;
   logic         write_first;
+  logic [255:0] write_word;
+  logic [7:0]   write_keep;
   logic [255:0] write_data;
-  logic [255:0] write_keep;
   logic [15:0]  write_crc;
+  (* keep *) logic [127:0] group_crc;
 
   assign write_first = !in_packet;
 
   always_comb begin
-    for (int k = 0; k < 8; k++) begin
-      write_keep[32*k +: 32] = (beat_last && 3'(k) >= write_tail) ? 32'h0 : 32'hFFFFFFFF;
-    end
-    write_data = beat_data;
+    write_word = beat_data;
     if (write_first) begin
-      write_data[7:4] = write_vl;
+      write_word[7:4] = write_vl;
     end
-    write_data = write_data & write_keep;
   end
 
-  assign write_crc = word_contribution(write_data);
+  // A last word covers 4 * tail bytes and the VCRC, so it never keeps group 7.
+  assign write_keep[7] = !beat_last;
+
+  for (genvar k = 0; k < 8; k++) begin : g_group
+    if (k < 7) begin : g_keep
+      assign write_keep[k] = !beat_last || 3'(k) < write_tail;
+    end
+    assign write_data[32*k +: 32] = write_keep[k] ? write_word[32*k +: 32] : 32'h0;
+    assign group_crc[16*k +: 16] = group_contribution(write_word[32*k +: 32], k);
+  end
+
+  always_comb begin
+    write_crc = '0;
+    for (int k = 0; k < 8; k++) begin
+      write_crc = write_crc ^ (write_keep[k] ? group_crc[16*k +: 16] : 16'h0000);
+    end
+  end
 
   always_ff @(posedge CORE_CLK) begin
     if (!core_rst_n) begin
@@ -148,14 +162,20 @@ module tx_data
   // Buffer the beats in a shift register on a gated clock
   // Entry 0 is the newest and entry count-1 the oldest. Odd entries hold the
   // inverse of the beat, so that each flop loads from the previous one's
-  // inverted output without an inverter.
+  // inverted output without an inverter. Every beat is shifted in, also one
+  // that goes straight to the output register, so the gate enable stays a
+  // register. The output register is the last of the TXD_DEPTH places.
+  localparam int SLOTS = DEPTH - 1;
+  localparam int SLOT_COUNT = $clog2(SLOTS + 1);
   localparam int SLOT_WIDTH = 256 + 16 + 1 + 1 + 3;
 
   logic                  buffer_clk;
-  logic [SLOT_WIDTH-1:0] slot [DEPTH];
-  logic [SLOT_WIDTH-1:0] slot_value [DEPTH];
-  logic [BEAT_COUNT-1:0] beat_count;
-  logic [BEAT_INDEX-1:0] head_index;
+  logic [SLOT_WIDTH-1:0] write_slot;
+  logic [SLOT_WIDTH-1:0] slot [SLOTS];
+  logic [SLOT_WIDTH-1:0] slot_value [SLOTS];
+  logic [SLOT_COUNT-1:0] slot_count;
+
+  assign write_slot = {write_data, write_crc, write_first, beat_last, write_tail};
 
   clock_gate u_gate (
     .clk        (CORE_CLK),
@@ -165,33 +185,65 @@ module tx_data
   );
 
   always_ff @(posedge buffer_clk) begin
-    slot[0] <= {write_data, write_crc, write_first, beat_last, write_tail};
-    for (int k = 1; k < DEPTH; k++) begin
+    slot[0] <= write_slot;
+    for (int k = 1; k < SLOTS; k++) begin
       slot[k] <= ~slot[k-1];
     end
   end
 
-  for (genvar k = 0; k < DEPTH; k++) begin : g_slot
+  for (genvar k = 0; k < SLOTS; k++) begin : g_slot
     assign slot_value[k] = k % 2 == 1 ? ~slot[k] : slot[k];
   end
 
-  always_ff @(posedge CORE_CLK) begin
-    if (!core_rst_n) begin
-      beat_count <= '0;
-    end else if (beat_valid && !word_take) begin
-      beat_count <= beat_count + 1'b1;
-    end else if (!beat_valid && word_take) begin
-      beat_count <= beat_count - 1'b1;
+  // Read the oldest buffered beat
+  logic [SLOT_WIDTH-1:0] buffer_head;
+
+  always_comb begin
+    buffer_head = '0;
+    for (int k = 0; k < SLOTS; k++) begin
+      buffer_head = buffer_head | (slot_count == SLOT_COUNT'(k + 1) ? slot_value[k] : '0);
     end
   end
 
-  // Offer the oldest beat to the packer
-  // The packer takes it straight from the buffer and returns its credit.
-  logic [15:0] word_crc;
+  // Refill the output register
+  // It is refilled in the cycle that the packer takes it, from the oldest
+  // buffered beat or, with the buffer empty, from the beat being written.
+  logic                  out_valid;
+  logic                  out_free;
+  logic                  from_buffer;
+  logic                  from_write;
+  logic [SLOT_WIDTH-1:0] next_slot;
+  logic [255:0]          next_data;
+  logic [15:0]           next_crc;
+  logic                  next_first;
+  logic                  next_last;
+  logic [2:0]            next_tail;
 
-  assign head_index = BEAT_INDEX'(beat_count - 1'b1);
-  assign word_valid = beat_count != '0;
-  assign {word_data, word_crc, word_first, word_last, word_tail} = slot_value[head_index];
+  assign out_free = !out_valid || word_take;
+  assign from_buffer = out_free && slot_count != '0;
+  assign from_write = out_free && slot_count == '0 && beat_valid;
+  assign next_slot = slot_count != '0 ? buffer_head : write_slot;
+  assign {next_data, next_crc, next_first, next_last, next_tail} = next_slot;
+
+  always_ff @(posedge CORE_CLK) begin
+    if (!core_rst_n) begin
+      slot_count <= '0;
+      out_valid <= 1'b0;
+    end else begin
+      if (beat_valid && !from_buffer && !from_write) begin
+        slot_count <= slot_count + 1'b1;
+      end else if (!beat_valid && from_buffer) begin
+        slot_count <= slot_count - 1'b1;
+      end
+      if (out_free) begin
+        out_valid <= slot_count != '0 || beat_valid;
+      end
+    end
+  end
+
+  // The crossbar's TXD_DEPTH beat credits keep a beat from finding the buffer full.
+  assert property (@(posedge CORE_CLK) disable iff (core_rst_n !== 1'b1)
+                   !(beat_valid && !from_buffer && !from_write && slot_count == SLOT_COUNT'(SLOTS)));
 
   always_ff @(posedge CORE_CLK) begin
     if (!core_rst_n) begin
@@ -202,19 +254,38 @@ module tx_data
   end
 
   // Run the VCRC over the words in buffer order
+  // Each word's running CRC is computed as it enters the output register,
+  // from the running CRC of the word ahead of it, so the packer's VCRC is
+  // only the trim of a register.
   logic [15:0] crc_state;
+  logic [15:0] out_crc;
+  logic [15:0] crc_ahead;
   logic [15:0] crc_next;
 
-  assign crc_next = (word_first ? WORD_INIT : apply16(WORD_ADVANCE, crc_state)) ^ word_crc;
-  assign word_vcrc = ~trim_tail(word_tail, crc_next);
+  assign crc_ahead = out_valid ? out_crc : crc_state;
+  assign crc_next = (next_first ? WORD_INIT : apply16(WORD_ADVANCE, crc_ahead)) ^ next_crc;
 
   always_ff @(posedge CORE_CLK) begin
     if (!core_rst_n) begin
       crc_state <= '0;
     end else if (word_take) begin
-      crc_state <= crc_next;
+      crc_state <= out_crc;
     end
   end
+
+  always_ff @(posedge CORE_CLK) begin
+    if (out_free) begin
+      word_data <= next_data;
+      word_first <= next_first;
+      word_last <= next_last;
+      word_tail <= next_tail;
+      out_crc <= crc_next;
+    end
+  end
+
+  assign word_vcrc = ~trim_tail(word_tail, out_crc);
+
+  assign word_valid = out_valid;
 
   // Queue the receive statuses in grant order
   // The packer's pop comes late in the cycle, so every count is prepared for

@@ -34,21 +34,26 @@ module tx_queue
   localparam int INDEX_WIDTH = $clog2(DEPTH);
 
   // Register the crossbar inputs
+  // The packet's blocks are counted ahead of the register, so that the credit
+  // checks start from registers.
   logic        desc_valid;
   logic [3:0]  desc_vl;
-  logic [10:0] desc_pktlen;
+  logic [6:0]  desc_blocks;
+  logic [2:0]  desc_tail;
   logic [5:0]  desc_tag;
 
   always_ff @(posedge CORE_CLK) begin
     if (!core_rst_n) begin
       desc_valid <= 1'b0;
       desc_vl <= '0;
-      desc_pktlen <= '0;
+      desc_blocks <= '0;
+      desc_tail <= '0;
       desc_tag <= '0;
     end else begin
       desc_valid <= xbar_tx_desc_valid;
       desc_vl <= xbar_tx_desc_vl;
-      desc_pktlen <= xbar_tx_desc_pktlen;
+      desc_blocks <= blocks_of(xbar_tx_desc_pktlen);
+      desc_tail <= xbar_tx_desc_pktlen[2:0];
       desc_tag <= xbar_tx_desc_tag;
     end
   end
@@ -79,11 +84,6 @@ module tx_queue
 
   assign desc_discard = desc_valid && desc_vl[3] && desc_vl != 4'd15;
 
-  // Keep only what the arbiter and the grant need: blocks, tail and tag
-  logic [6:0] desc_blocks;
-
-  assign desc_blocks = blocks_of(desc_pktlen);
-
   // Store each queue as a shift register on its own gated clock
   // Entry 0 is the newest and entry count-1 the oldest, so a push moves every
   // entry on the gated edge and a pop only lowers the count. No entry needs a
@@ -112,7 +112,7 @@ module tx_queue
     );
 
     always_ff @(posedge queue_clk) begin
-      entry[0] <= WIDTH'({desc_blocks, desc_pktlen[2:0], desc_tag});
+      entry[0] <= WIDTH'({desc_blocks, desc_tail, desc_tag});
       for (int k = 1; k < DEPTH; k++) begin
         entry[k] <= ~entry[k-1];
       end
@@ -144,27 +144,34 @@ module tx_queue
     assign queue_hold_valid[q] = count[q] != '0 || push[q];
     assign queue_pop_valid[q] = count[q] > COUNT_WIDTH'(1) || count[q] == COUNT_WIDTH'(1) && push[q];
 
-    // Give the blocks of those heads for the credit VLs
+    // Keep the blocks of the two oldest entries in registers for the credit VLs
+    // A grant moves the second into the head and the third, or the arriving
+    // descriptor, into the second, so the grant only picks between registers.
     if (q < 8) begin : g_credit
-      logic [INDEX_WIDTH-1:0] next_index;
-      logic [6:0]             next_blocks;
+      logic [INDEX_WIDTH-1:0] third_index;
+      logic [6:0]             third_blocks;
+      logic [6:0]             head_blocks;
+      logic [6:0]             second_blocks;
 
-      assign next_index = INDEX_WIDTH'(count[q] - COUNT_WIDTH'(2));
-      assign next_blocks = value[next_index][15:9];
-      assign queue_head_blocks[7*q +: 7] = head[15:9];
+      assign third_index = INDEX_WIDTH'(count[q] - COUNT_WIDTH'(3));
+      assign third_blocks = value[third_index][15:9];
 
-      always_comb begin
-        if (count[q] != '0) begin
-          queue_hold_blocks[7*q +: 7] = head[15:9];
+      always_ff @(posedge CORE_CLK) begin
+        if (!core_rst_n) begin
+          head_blocks <= '0;
+          second_blocks <= '0;
+        end else if (queue_pop[q]) begin
+          head_blocks <= count[q] > COUNT_WIDTH'(1) ? second_blocks : desc_blocks;
+          second_blocks <= count[q] > COUNT_WIDTH'(2) ? third_blocks : desc_blocks;
         end else begin
-          queue_hold_blocks[7*q +: 7] = desc_blocks;
-        end
-        if (count[q] > COUNT_WIDTH'(1)) begin
-          queue_pop_blocks[7*q +: 7] = next_blocks;
-        end else begin
-          queue_pop_blocks[7*q +: 7] = desc_blocks;
+          head_blocks <= count[q] != '0 ? head_blocks : desc_blocks;
+          second_blocks <= count[q] > COUNT_WIDTH'(1) ? second_blocks : desc_blocks;
         end
       end
+
+      assign queue_head_blocks[7*q +: 7] = head_blocks;
+      assign queue_hold_blocks[7*q +: 7] = count[q] != '0 ? head_blocks : desc_blocks;
+      assign queue_pop_blocks[7*q +: 7] = count[q] > COUNT_WIDTH'(1) ? second_blocks : desc_blocks;
     end
   end
 
