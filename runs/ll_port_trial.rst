@@ -282,3 +282,29 @@ What failed or went unchecked
   workload and was not run.
 - The floorplan check's keep-out item has nothing to judge in the partition,
   which holds no macro, and its chain item finds no chain yet.
+
+After the timing rework
+-----------------------
+
+The receive and transmit paths named above were restructured in the RTL
+(commits 629bec6 onwards, see the log). At commit f7df57f the same
+``make ci-port report-port`` places the partition at -24.3 ps worst CORE_CLK
+slack (TNS -54.5 ps) at SS, inside the -44 ps goal. The same call then ran
+the clock tree, routing and views (``cts-port route-port final-port
+views-port``):
+
+==============================  ===========  ==========
+Figure                          Placement    Routed
+==============================  ===========  ==========
+CORE_CLK setup WNS at SS        -24.3 ps     +14.6 ps
+Hold WNS at FF                  n/a          +5.0 ps
+CORE_CLK insertion at SS        n/a          186.5 ps
+Router violations               n/a          0
+Hold buffers, share of area     n/a          1.21%
+SLVT share of cells             n/a          6.9%
+Cells, cell area                n/a          61,722, 10,004.4 um2
+==============================  ===========  ==========
+
+The routed figures come from the flow's own extraction and reports
+(``build/ll_port/reports/final_SS.rpt`` and ``final_FF.rpt``), not from the
+sign-off command, which was not run on this layout.

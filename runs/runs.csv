@@ -3,3 +3,5 @@ probe_rotated_bank,9a7a20f,detailed route (gate failed),no timed path,no timed p
 ll_port_trial,aa12723,global placement,-0.234,-71.960,+0.009 (ideal clocks),0 (global route in the report),not routed,9302.9,57725 cells; 53.4% utilization
 stadel_ll_trial,aa12723,global placement,-0.110,-0.274,+0.006 (ideal clocks),0 (global route outside the flow),not routed,7168 own cells,stand-in partition abstract; 40.1% utilization
 ll_port_route_dryrun,87c6b37 (working tree),final DEF and GDS; abstract and three timing views,+0.007,0.000,+0.005 (FF),0,0 (router),10233.7,63473 cells; hold buffers 1.64%; CORE_CLK insertion 187.0 ps routed; RTL under rework
+stadel_ll_place_routed_abstract,f7df57f,global placement,-1.740,-12202.5,-0.020 (ideal clocks),not run,not routed,10378.9 own cells,routed partition abstract; 42.6% utilization
+ll_port_routed,f7df57f,final DEF and GDS; abstract and three timing views,+0.0146 (SS routed),0.000,+0.005 (FF routed),0,0 (router),10004.4,61722 cells; 53.8%; hold buffers 1.21%; CORE_CLK insertion 186.5 ps; SLVT 6.9%

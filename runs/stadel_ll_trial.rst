@@ -237,3 +237,42 @@ What failed or went unchecked
   to about 2,470 x 194 um.
 - The picture ``doc/images/stadel_ll_placed.png`` was drawn by this run from
   ``build/stadel_ll/4_place.def`` of the last placement.
+
+Placement on the routed partition's abstract
+--------------------------------------------
+
+Once the partition flow wrote its abstract and timing views (run record of
+the partition's routing dry run), ``make place-top`` was run again at commit
+f7df57f with ``build/ll_port/views/ll_port.lef`` and ``ll_port_slow.lib`` in
+place of the stand-in. The partition is 310.2 x 63.5 um, so the die grows to
+hold it, and the paths into and out of the partitions are timed for the
+first time.
+
+================================  =====================  =====================
+Figure                            Stand-in abstract      Routed abstract
+================================  =====================  =====================
+Utilization of the core           40.1%                  42.6%
+Setup WNS at SS, ideal clocks     -110 ps                -1,740 ps
+Hold WNS at SS, ideal clocks      +6 ps                  -19.8 ps
+Placed cells of the top's own     (not recorded)         87,118 with buffers
+================================  =====================  =====================
+
+The failing paths, from ``build/stadel_ll/reports/setup.rpt``, fall in four
+groups:
+
+* The core reset's last distribution stage, one register in the west band,
+  drives the nine per-level registers across the whole die, up to -1,528 ps.
+  A die of about 2,470 um needs another register stage, equal for every
+  level, placed between the root and the port columns.
+* SCAN_CLK reaches the top's reset registers in the functional session,
+  so the path from them to each partition's ``core_rst_n``, captured on that
+  partition's RX_CLK, is timed as a synchronous path and misses by 182 to
+  310 ps. The functional mode should keep SCAN_CLK off every tree; why the
+  root mux's case analysis does not stop it here was not found in this run.
+* ``u_rbuf1``'s read position to its bank's address pins misses by 640 to
+  670 ps. Only ports 0 and 1 show it, which points at where their read
+  control was placed rather than at its logic depth.
+* A few ``ring_hub`` registers on the ring's core side.
+
+None of these was fixed in this run. The top therefore stays open against
+the -44 ps goal.
