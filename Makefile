@@ -25,10 +25,12 @@ lint:
 	verilator --lint-only -Wall -Wno-DECLFILENAME -Wno-UNUSEDSIGNAL -Wno-UNUSEDPARAM --top-module stadel_ll $(RTL_FILES) tb/models/fakeram7_256x256.sv tb/models/ICGx2_ASAP7_75t_R.sv
 
 # Run the sign-off command's checks of the sources
+# The mutant runs are independent, so this step takes every core of the machine.
 CI_GROUPS ?= lock,design,bench,mutants
+SIGNOFF_JOBS ?= $(shell nproc)
 ci-signoff:
-	$(SIGNOFF) run signoff/stadel_ll.toml -j $(THREADS) --only $(CI_GROUPS) --out $(BUILD)/signoff/ci_top
-	$(SIGNOFF) run signoff/ll_port.toml -j $(THREADS) --only lock,design --out $(BUILD)/signoff/ci_port
+	$(SIGNOFF) run signoff/stadel_ll.toml -j $(SIGNOFF_JOBS) --only $(CI_GROUPS) --out $(BUILD)/signoff/ci_top
+	$(SIGNOFF) run signoff/ll_port.toml -j $(SIGNOFF_JOBS) --only lock,design --out $(BUILD)/signoff/ci_port
 
 # Judge the top's constraints on its synthesized netlist
 early-top-synth: $(TOP_DIR)/synth/stadel_ll.v
