@@ -252,7 +252,7 @@ module stadel_tb;
         txs_bad[p] = xbar.drive_txs_bad[p];
 
         // A VL15 descriptor with tag 63 offered while CORE_RST_N is low
-        if (p == reset_descriptor_port) begin
+        if (p == reset_descriptor_port || reset_descriptor_port == PORTS) begin
           txd_valid[p] = 1;
           txd_vl[p] = 15;
           txd_pktlen[p] = 8;
@@ -297,6 +297,44 @@ module stadel_tb;
     else if (broken_check != "") $display("BENCH FAIL (the broken check %s never failed)", broken_check);
     else $display("BENCH PASS");
   end
+
+  // Per-port jobs. Each runs in its own process with its port as a constant, because the simulator (Verilator
+  // 5.046) lets copies of a task forked in a loop share their local variables once they wait.
+  typedef enum int {JOB_NONE, JOB_RX_RESET, JOB_VOID_STREAM, JOB_ERRORS, JOB_QUIET_CREDIT, JOB_ARBITRATION, JOB_CREDIT, JOB_RING_TRAFFIC} port_job_t;
+  port_job_t port_job[PORTS];
+  realtime void_stop = 0;
+
+  for (genvar g = 0; g < PORTS; g++) begin : port_jobs
+    initial begin
+      port_job[g] = JOB_NONE;
+      forever begin
+        while (port_job[g] == JOB_NONE) #5.0;
+        case (port_job[g])
+          JOB_RX_RESET: rx_reset_pulse(g, 100.0, 1);
+          JOB_VOID_STREAM: void_stream(g, void_stop);
+          JOB_ERRORS: port_errors(g);
+          JOB_QUIET_CREDIT: check_quiet_credit(g);
+          JOB_ARBITRATION: port_arbitration(g);
+          JOB_CREDIT: port_credit(g);
+          JOB_RING_TRAFFIC: port_ring_traffic(g);
+          default: fail($sformatf("bench: unknown job %0d for port %0d", port_job[g], g));
+        endcase
+        port_job[g] = JOB_NONE;
+      end
+    end
+  end
+
+  task automatic start_on_ports(port_job_t job, int ports[$]);
+    foreach (ports[k]) begin
+      if (port_job[ports[k]] != JOB_NONE) fail($sformatf("bench: port %0d is still busy", ports[k]));
+      port_job[ports[k]] = job;
+    end
+  endtask
+
+  task automatic run_on_ports(port_job_t job, int ports[$]);
+    start_on_ports(job, ports);
+    foreach (ports[k]) while (port_job[ports[k]] != JOB_NONE) #5.0;
+  endtask
 
   // Reset and configuration steps
 
@@ -512,20 +550,35 @@ module stadel_tb;
   endtask
 
   bit ring_probe_done = 0;
+  int stray_before[PORTS];
+
+  // Keep short packets coming on a port while its core logic is in reset. The last one ends well before the
+  // release, so a receive path that kept beats from the reset would store a packet that started in it.
+  task automatic void_stream(int port, realtime stop);
+    while ($realtime < stop) begin
+      if (partners[port].directed.size() == 0) begin
+        rx_item item = local_item(port, good_packet(port, random_range(0, 7), LNH_LOCAL, random_range(6, 9), port));
+        item.obey_credit = 0;
+        partners[port].directed.push_back(item);
+      end
+      @(posedge rx_clk[port]);
+    end
+  endtask
 
   // Pulse CORE_RST_N (with the other resets if asked): the bench forgets everything in flight and checks that the
-  // outputs are idle and that nothing offered meanwhile is taken. It offers a descriptor in the first cycle after
-  // the release, which may be ignored, and a descriptor and a read request at the seventh CORE_CLK edge, which
-  // must be taken.
-  task automatic core_reset_pulse(realtime length, bit with_rx, bit with_ring);
+  // outputs are idle and that nothing offered meanwhile is taken. Every port receives packets during the reset and
+  // is offered a descriptor in it. The ports of one parity are offered a descriptor in the first cycle after the
+  // release, which may be ignored, and every port a descriptor and a read request at the seventh CORE_CLK edge,
+  // which must be taken.
+  task automatic core_reset_pulse(realtime length, bit with_rx, bit with_ring, int first_cycle_parity);
     realtime fall = $realtime;
     realtime rise;
     longint rise_cycle;
-    tx_packet probe;
-    tx_packet seventh_descriptor;
-    rx_item seventh_read;
-    rx_item during = null;
-    int stray_before;
+    tx_packet probe[PORTS];
+    tx_packet seventh_descriptor[PORTS];
+    rx_item seventh_read[PORTS];
+    int taken = 0;
+    int ignored = 0;
     core_rst_n = 0;
     core_reset_active = 1;
     if (with_ring) begin
@@ -547,24 +600,25 @@ module stadel_tb;
     for (int p = 0; p < PORTS; p++) partners[p].link_reset();
     core_idle_check = 1;
 
-    // Offered during the reset: a packet at port 3 and a descriptor with tag 63 at port 4
-    if (!with_rx) begin
-      during = board.new_item(3, good_packet(3, 0, LNH_LOCAL, 6, 3));
-      during.obey_credit = 0;
-      during.forward = 0;
-      partners[3].directed.push_back(during);
-    end
-    stray_before = xbar.stray_grants[4];
+    // Offered during the reset: packets on every port, and a descriptor with tag 63
+    void_stop = fall + length - 10.0;
+    start_on_ports(JOB_VOID_STREAM, '{0, 1, 2, 3, 4, 5, 6, 7});
+    for (int p = 0; p < PORTS; p++) stray_before[p] = xbar.stray_grants[p];
     wait_cycles(4);
-    reset_descriptor_port = 4;
+    reset_descriptor_port = PORTS;
     wait_cycles(1);
     reset_descriptor_port = -1;
     while ($realtime < fall + length - 0.5 * core_period) @(posedge core_clk);
     core_idle_check = 0;
 
-    // A VL15 descriptor waits for the first cycle after the release
-    probe = vl15_descriptor(2);
-    xbar.waiting[2][15].push_back(probe);
+    // VL15 descriptors wait for the first cycle after the release
+    for (int p = 0; p < PORTS; p++) begin
+      probe[p] = null;
+      if (p % 2 != first_cycle_parity) continue;
+      probe[p] = vl15_descriptor(p);
+      probe[p].optional = 1;
+      xbar.waiting[p][15].push_back(probe[p]);
+    end
     @(posedge core_clk);
     #0.1;
     core_quiet = 0;
@@ -595,65 +649,77 @@ module stadel_tb;
       join_none
     end
 
-    // At the seventh edge: a VL15 descriptor at port 5, and a read request at port 6 for a VL15 packet that has not
+    // At the seventh edge, on every port: a VL15 descriptor, and a read request for a VL15 packet that has not
     // arrived yet. The first bank after a core reset is not specified, so the read names bank 0.
-    seventh_descriptor = vl15_descriptor(5);
-    seventh_read = board.new_item(6, board.routed_packet(6, 15, 15, LNH_LOCAL, 6, 6));
-    seventh_read.forward = 0;
+    for (int p = 0; p < PORTS; p++) begin
+      seventh_descriptor[p] = vl15_descriptor(p);
+      seventh_read[p] = board.new_item(p, board.routed_packet(p, 15, 15, LNH_LOCAL, 6, p));
+      seventh_read[p].forward = 0;
+    end
     repeat (5) @(posedge core_clk);
     #0.1;
-    xbar.waiting[5][15].push_back(seventh_descriptor);
-    xbar.post_guess(seventh_read, 0);
+    for (int p = 0; p < PORTS; p++) begin
+      xbar.waiting[p][15].push_back(seventh_descriptor[p]);
+      xbar.post_guess(seventh_read[p], 0);
+    end
     note($sformatf("reset held %0.1f ns and released", rise - fall));
     #(40.0 - ($realtime - rise));
     for (int p = 0; p < PORTS; p++) begin
       partners[p].muted = 0;
       if (!partners[p].silent) partners[p].send_fc_round(OP_INIT);
+      partners[p].directed.push_back(seventh_read[p]);
     end
-    partners[6].directed.push_back(seventh_read);
     if (with_ring) begin
       ring.allow_loss = 0;
       ring.latency = -1;
       ring.collect_index = -1;
     end
     wait_cycles(120);
-    if (probe.granted) begin
-      note("the descriptor sent in the first cycle after the release was taken");
-    end else if (probe.tag >= 0) begin
-      note("the descriptor sent in the first cycle after the release was not taken");
-      xbar.forget(probe);
-    end else begin
-      fail("the bench did not send its descriptor in the first cycle after the release");
-    end
-
-    // Both accesses at the seventh edge were taken
-    if (seventh_descriptor.offer_cycle != rise_cycle + 7) begin
-      fail($sformatf("bench: the descriptor went out at %0d cycles after the release, not 7",
-                     seventh_descriptor.offer_cycle - rise_cycle));
-    end
-    if (!seventh_descriptor.granted || breaking("release_descriptor", 1)) begin
-      fail("the descriptor offered at the seventh CORE_CLK edge after the release was not taken");
-    end
-    if (seventh_read.first_offer_cycle != rise_cycle + 7) begin
-      fail($sformatf("bench: the read request went out %0d cycles after the release, not 7",
-                     seventh_read.first_offer_cycle - rise_cycle));
-    end
-    if (seventh_read.first_request_cycle != rise_cycle + 7 || breaking("release_read", 1)) begin
-      fail($sformatf("the read request offered at the seventh CORE_CLK edge after the release moved %0d cycles after it",
-                     seventh_read.first_request_cycle - rise_cycle));
-    end
-    note("the descriptor and the read request at the seventh CORE_CLK edge after the release were taken");
-
-    // Nothing offered during the reset was taken
-    if (xbar.stray_grants[4] != stray_before || breaking("reset_descriptor", 1)) begin
-      fail("port 4 granted the descriptor offered during the core reset");
-    end
     for (int p = 0; p < PORTS; p++) begin
+      if (probe[p] == null) continue;
+      if (probe[p].granted) begin
+        taken++;
+      end else if (probe[p].tag >= 0) begin
+        ignored++;
+        xbar.forget(probe[p]);
+      end else begin
+        fail($sformatf("the bench did not send port %0d its descriptor in the first cycle after the release", p));
+      end
+    end
+    note($sformatf("descriptors sent in the first cycle after the release: %0d taken, %0d not taken", taken, ignored));
+
+    // Every access at the seventh edge was taken, and sl2vl is back at its reset value
+    for (int p = 0; p < PORTS; p++) begin
+      if (seventh_descriptor[p].offer_cycle != rise_cycle + 7) begin
+        fail($sformatf("bench: the port %0d descriptor went out at %0d cycles after the release, not 7", p,
+                       seventh_descriptor[p].offer_cycle - rise_cycle));
+      end
+      if (!seventh_descriptor[p].granted || breaking("release_descriptor", 6)) begin
+        fail($sformatf("port %0d did not take the descriptor offered at the seventh CORE_CLK edge after the release",
+                       p));
+      end
+      if (seventh_read[p].first_offer_cycle != rise_cycle + 7) begin
+        fail($sformatf("bench: the port %0d read request went out %0d cycles after the release, not 7", p,
+                       seventh_read[p].first_offer_cycle - rise_cycle));
+      end
+      if (seventh_read[p].first_request_cycle != rise_cycle + 7 || breaking("release_read", 6)) begin
+        fail($sformatf("the port %0d read request offered at the seventh CORE_CLK edge after the release moved %0d cycles after it",
+                       p, seventh_read[p].first_request_cycle - rise_cycle));
+      end
+      if (sl2vl[p] !== {RESET_SL2VL_HIGH, RESET_SL2VL_LOW} || breaking("reset_sl2vl", 6)) begin
+        fail($sformatf("port %0d sl2vl is 0x%016h after the core reset", p, sl2vl[p]));
+      end
+
+      // Nothing offered during the reset was taken
+      if (xbar.stray_grants[p] != stray_before[p] || breaking("reset_descriptor", 6)) begin
+        fail($sformatf("port %0d granted the descriptor offered during the core reset", p));
+      end
       if (partners[p].first_fc_cycle < 0 || partners[p].first_fc_cycle - rise_cycle > FC_AFTER_RESET_CYCLES + 32) begin
         fail($sformatf("port %0d sent no flow-control round within %0d cycles of the core reset's end", p,
                        FC_AFTER_RESET_CYCLES + 32));
       end
     end
+    note("the descriptors and read requests at the seventh CORE_CLK edge after the release were taken");
     note($sformatf("first flow-control packet %0d cycles after the release", partners[0].first_fc_cycle - rise_cycle));
     while (with_ring && !ring_probe_done) #10.0;
   endtask
@@ -661,7 +727,7 @@ module stadel_tb;
   // Pulse one port's RX_RST_N in mid-traffic. With a probe, the release follows an RX_CLK edge, a packet starts in
   // the first cycle after it, which may be ignored, and a VL15 packet starts at the seventh RX_CLK edge, which
   // must be stored.
-  rx_item rx_seventh = null;
+  rx_item rx_seventh[PORTS];
 
   task automatic rx_reset_pulse(int port, realtime length, bit probe);
     realtime fall = $realtime;
@@ -671,18 +737,22 @@ module stadel_tb;
     if (probe) begin
       #(length - 20.0);
 
-      // Hold the far end's own flow-control packets back, so that they cannot fill the beat of the probe
+      // Hold back the far end's own traffic, flow-control packets and idle beats, so that both probes go out on
+      // lane 0 of exactly the beats meant for them
       partners[port].muted = 1;
       partners[port].in_order = 1;
+      partners[port].links_held = 1;
       while (partners[port].current != null && guard < 400) begin
         @(posedge rx_clk[port]);
         guard++;
       end
       while ($realtime < fall + length - 1.0) @(posedge rx_clk[port]);
       #0.05;
+      partners[port].no_gaps = 1;
       begin
         rx_item item = board.new_item(port, board.routed_packet(port, 0, 0, LNH_LOCAL, 10, (port + 1) % PORTS));
         item.obey_credit = 0;
+        item.start_lane = 0;
         partners[port].directed.push_back(item);
       end
       @(posedge rx_clk[port]);
@@ -693,14 +763,21 @@ module stadel_tb;
       // Built at the sixth edge, so the port samples its start at the seventh
       repeat (5) @(posedge rx_clk[port]);
       #0.05;
-      rx_seventh = board.new_item(port, board.routed_packet(port, 15, 15, LNH_LOCAL, 10, port));
-      rx_seventh.forward = 0;
-      partners[port].directed.push_back(rx_seventh);
+      rx_seventh[port] = board.new_item(port, board.routed_packet(port, 15, 15, LNH_LOCAL, 10, port));
+      rx_seventh[port].forward = 0;
+      rx_seventh[port].start_lane = 0;
+      partners[port].directed.push_back(rx_seventh[port]);
+      @(posedge rx_clk[port]);
+      #0.05;
+      partners[port].no_gaps = 0;
+      partners[port].links_held = 0;
       #30.0;
       begin
-        realtime after = rx_seventh.t_first - board.reset_log[port][board.reset_log[port].size() - 1].rise;
+        realtime after = rx_seventh[port].t_first - board.reset_log[port][board.reset_log[port].size() - 1].rise;
+        if (breaking("rx_slot", 3)) after = after + 1.28;
         if (after <= 6 * 1.28 || after > 7 * 1.28) begin
-          fail($sformatf("bench: the packet started %0.2f ns after the release, not at the seventh RX_CLK edge", after));
+          fail($sformatf("bench: the port %0d packet started %0.2f ns after the release, not at the seventh RX_CLK edge",
+                         port, after));
         end
       end
       partners[port].in_order = 0;
@@ -716,8 +793,12 @@ module stadel_tb;
   endtask
 
   // Pulse RING_RST_N alone. Without a probe at the seventh edge, a read request goes out in the first ring cycle
-  // after the release and may be lost. With it, a write offered during the reset must not be taken, and a write
-  // of SCRATCH at the seventh RING_CLK edge must be.
+  // after the release and may be lost. With it, a write to every port offered during the reset must not be taken,
+  // and a write of SCRATCH at the seventh RING_CLK edge must be.
+  int ring_reset_status[PORTS];
+  logic [31:0] ring_reset_value[PORTS];
+  bit ring_reset_lost[PORTS];
+
   task automatic ring_reset_pulse(bit seventh);
     int status;
     logic [31:0] value;
@@ -726,10 +807,15 @@ module stadel_tb;
     ring.allow_loss = 1;
     ring_rst_n = 0;
     if (seventh) begin
-      fork
-        ring.access(CMD_WRITE, 5, ADDR_FC_INTERVAL, 999, status, value, lost);
-      join_none
-      while (ring.send_q.size() != 0) @(posedge ring_clk);
+      for (int p = 0; p < PORTS; p++) begin
+        fork
+          automatic int port = p;
+          ring.access(CMD_WRITE, port + 1, ADDR_FC_INTERVAL, 999, ring_reset_status[port], ring_reset_value[port],
+                      ring_reset_lost[port]);
+        join_none
+      end
+      #0.01;
+      while (!ring.idle()) @(posedge ring_clk);
       #0.1;
       ring.hold = 1;
     end
@@ -816,12 +902,31 @@ module stadel_tb;
       xbar.inject[p].sl_list = '{0, 3, 4, 5, 6, 7};
       xbar.inject[p].pktlen_max = 40;
       xbar.inject[p].waiting_max = 1;
+      xbar.inject[p].bad_percent = 10;
     end
     xbar.bank_check = 1;
     note("line-rate traffic on all ports");
     #1500.0;
     open_window();
     note("measuring window open");
+
+    // Ring accesses to every port at line rate: FC_INTERVAL written with its own value, an unmapped address, and
+    // the region that VL0 took
+    for (int p = 0; p < PORTS; p++) begin
+      fork
+        automatic int port = p;
+        begin
+          ring.write(port + 1, ADDR_FC_INTERVAL, 32'hABCD_0080);
+          ring.write(port + 1, 16'h0005, 32'hFFFF_FFFF);
+          ring.expect_read(port + 1, ADDR_FC_INTERVAL, 128, 32'hFFFFFFFF,
+                           $sformatf("port %0d FC_INTERVAL at line rate", port));
+          ring.expect_read(port + 1, 16'h0005, 0, 32'hFFFFFFFF, $sformatf("port %0d unmapped 0x0005 at line rate", port));
+          ring.expect_read(port + 1, ADDR_REGION + 1, region_value(28, 0), 32'hFFFFFFFF,
+                           $sformatf("port %0d REGION[1] at line rate", port), "busy_read", 6);
+          forks_done++;
+        end
+      join_none
+    end
     #5000.0;
     close_window();
     for (int p = 0; p < PORTS; p++) begin
@@ -846,7 +951,8 @@ module stadel_tb;
     $display("FIGURE tx_gbps_min %0.1f", tx_lowest);
     $display("FIGURE rx_stored_gbps_min %0.1f", stored_lowest);
     drain(8000.0);
-    check_quiet_credit(0);
+    wait_forks(PORTS);
+    run_on_ports(JOB_QUIET_CREDIT, '{0, 1, 2, 3, 4, 5, 6, 7});
     check_all_counters('{0});
     check_counters('{1, 2, 3, 4, 5, 6, 7}, '{CNT_RX_PKTS, CNT_TX_PKTS});
   endtask
@@ -968,13 +1074,13 @@ module stadel_tb;
     return item;
   endfunction
 
-  // Protocol errors at port 6, each followed by a good packet in a later beat
+  // Protocol errors, each followed by a good packet in a later beat. The far end sends no flow control of its
+  // own meanwhile, so CL of VL3 must stay where its last good flow-control packet left it.
   task automatic protocol_errors(int port);
     rx_item item;
     byte_array_t body;
     byte_array_t runt;
-    logic [31:0] value;
-    int cl_before = partners[port].fccl_sent[5];
+    int cl_before = partners[port].fccl_sent[3];
     partners[port].in_order = 1;
 
     // A lane in two packets, a data and a link start with nothing open: the data packet that starts after it in
@@ -996,7 +1102,7 @@ module stadel_tb;
     item.port = port;
     item.fc_fixed = 1;
     item.lanes = 3;
-    item.body = stadel_packet::make_link(OP_NORMAL, partners[port].fctbs_sent[5], 5, credit_add(cl_before, 50), 0);
+    item.body = stadel_packet::make_link(OP_NORMAL, partners[port].fctbs_sent[3], 3, credit_add(cl_before, 50), 0);
     partners[port].directed.push_back(item);
     item = local_item(port, good_packet(port, 2, LNH_LOCAL, 8, port));
     item.start_lane = 0;
@@ -1030,148 +1136,213 @@ module stadel_tb;
     while (partners[port].directed.size() != 0) #50.0;
     partners[port].in_order = 0;
     #300.0;
-    ring.read(port + 1, ADDR_TX_CREDIT + 5, value);
-    if (value[27:16] != cl_before || breaking("fault_link", 1)) begin
-      fail($sformatf("port %0d CL of VL5 is %0d after a link packet that followed a faulty lane, expected %0d", port,
-                     value[27:16], cl_before));
-    end
   endtask
 
-  // Receive errors at port 0, link-packet errors at port 2, bad packets from port 3 across the switch
-  task automatic run_errors();
+  // Wait until a port's receive path and its crossbar reads hold nothing
+  task automatic wait_port_quiet(int port, realtime limit);
+    realtime start = $realtime;
+    bit busy = 1;
+    while (busy && $realtime - start < limit) begin
+      busy = partners[port].current != null || partners[port].directed.size() != 0;
+      for (int r = 0; r < REGIONS; r++) begin
+        if (board.expect_q[port][r].size() != 0 || xbar.status_wait[port][r].size() != 0 ||
+            xbar.issue_q[port][r].size() != 0) busy = 1;
+      end
+      if (busy) #20.0;
+    end
+    if (busy) fail($sformatf("port %0d did not go quiet within %0.0f ns", port, limit));
+  endtask
+
+  // Receive errors of every kind, each followed by a good packet
+  task automatic receive_errors(int port, int dest);
     byte_array_t body;
     byte_array_t other;
     rx_item item;
-    watchdog_ns = 20000.0;
-    power_up();
-    configure_intervals(256, 4);
-
-    // Port 5: a packet on a VL whose region has no blocks is dropped and counted
-    note("zero-block region at port 5");
-    setup.set_region(5, 3, 84, 0);
-    item = local_item(5, good_packet(5, 3, LNH_LOCAL, 10, 5));
-    item.obey_credit = 0;
-    partners[5].directed.push_back(item);
-    partners[5].directed.push_back(local_item(5, good_packet(5, 2, LNH_LOCAL, 10, 5)));
-
-    // Port 6: protocol errors of the other kinds
-    note("protocol errors at port 6");
-    fork
-      begin
-        protocol_errors(6);
-        forks_done++;
-      end
-    join_none
-
-    note("receive errors at port 0");
-    partners[0].directed.push_back(item_of(0, good_packet(0, 1, LNH_GLOBAL, 30, 1)));
+    partners[port].directed.push_back(item_of(port, good_packet(port, 1, LNH_GLOBAL, 30, dest)));
 
     // GRH HopLmt changed: the VCRC fails and the ICRC passes
-    body = good_packet(0, 1, LNH_GLOBAL, 30, 1);
+    body = good_packet(port, 1, LNH_GLOBAL, 30, dest);
     body[15] = body[15] ^ 8'h01;
     if (stadel_packet::vcrc_good(body) || !stadel_packet::icrc_good(body)) fail("bench: HopLmt case is not VCRC-only");
-    partners[0].directed.push_back(item_of(0, body));
-    partners[0].directed.push_back(item_of(0, good_packet(0, 2, LNH_LOCAL, 12, 1)));
+    partners[port].directed.push_back(item_of(port, body));
+    partners[port].directed.push_back(item_of(port, good_packet(port, 2, LNH_LOCAL, 12, dest)));
 
     // Payload changed and the VCRC made good again: only the ICRC fails
-    body = good_packet(0, 2, LNH_LOCAL, 20, 1);
+    body = good_packet(port, 2, LNH_LOCAL, 20, dest);
     body[30] = body[30] ^ 8'h80;
     body = stadel_packet::transmit_image(body, field_pktlen(body), field_vl(body));
     if (!stadel_packet::vcrc_good(body) || stadel_packet::icrc_good(body)) fail("bench: payload case is not ICRC-only");
-    partners[0].directed.push_back(item_of(0, body));
+    partners[port].directed.push_back(item_of(port, body));
 
     // Bad end, and a bad end with a VCRC error
-    item = item_of(0, good_packet(0, 3, LNH_LOCAL, 9, 1));
+    item = item_of(port, good_packet(port, 3, LNH_LOCAL, 9, dest));
     item.bad_end = 1;
-    partners[0].directed.push_back(item);
-    body = good_packet(0, 3, LNH_LOCAL, 9, 1);
+    partners[port].directed.push_back(item);
+    body = good_packet(port, 3, LNH_LOCAL, 9, dest);
     body[20] = body[20] ^ 8'h04;
-    item = item_of(0, body);
+    item = item_of(port, body);
     item.bad_end = 1;
-    partners[0].directed.push_back(item);
+    partners[port].directed.push_back(item);
 
     // VCRC and ICRC both wrong
-    body = good_packet(0, 4, LNH_GLOBAL, 40, 1);
+    body = good_packet(port, 4, LNH_GLOBAL, 40, dest);
     body[100] = body[100] ^ 8'h20;
-    partners[0].directed.push_back(item_of(0, body));
+    partners[port].directed.push_back(item_of(port, body));
 
     // Raw packets, good and with a VCRC error
-    partners[0].directed.push_back(item_of(0, good_packet(0, 5, LNH_RAW, 11, 1)));
-    body = good_packet(0, 5, LNH_RAW, 11, 1);
+    partners[port].directed.push_back(item_of(port, good_packet(port, 5, LNH_RAW, 11, dest)));
+    body = good_packet(port, 5, LNH_RAW, 11, dest);
     body[12] = body[12] ^ 8'h40;
-    partners[0].directed.push_back(item_of(0, body));
+    partners[port].directed.push_back(item_of(port, body));
 
     // Body longer than PktLen, by 4 bytes and by 66
     for (int extra = 4; extra <= 66; extra += 62) begin
-      body = good_packet(0, 6, LNH_LOCAL, 24, 1);
+      body = good_packet(port, 6, LNH_LOCAL, 24, dest);
       other = new[body.size() + extra](body);
       for (int k = body.size(); k < other.size(); k++) other[k] = 8'(random_word());
-      partners[0].directed.push_back(item_of(0, other));
-      partners[0].directed.push_back(item_of(0, good_packet(0, 6, LNH_LOCAL, 7, 1)));
+      partners[port].directed.push_back(item_of(port, other));
+      partners[port].directed.push_back(item_of(port, good_packet(port, 6, LNH_LOCAL, 7, dest)));
     end
 
     // Body shorter than PktLen, by 4 bytes and by 64
     for (int missing = 4; missing <= 64; missing += 60) begin
-      body = good_packet(0, 7, LNH_LOCAL, 40, 1);
+      body = good_packet(port, 7, LNH_LOCAL, 40, dest);
       other = new[body.size() - missing](body);
-      partners[0].directed.push_back(item_of(0, other));
-      partners[0].directed.push_back(item_of(0, good_packet(0, 7, LNH_LOCAL, 7, 1)));
+      partners[port].directed.push_back(item_of(port, other));
+      partners[port].directed.push_back(item_of(port, good_packet(port, 7, LNH_LOCAL, 7, dest)));
     end
 
     // A start inside an open packet: the open packet closes bad, and the packet whose start broke the rule is
     // discarded with the rest of its beat. The cuts come after 44 and 100 bytes, both past the first word.
     for (int cut_bytes = 44; cut_bytes <= 100; cut_bytes += 56) begin
-      body = good_packet(0, 1, LNH_LOCAL, 30, 1);
+      body = good_packet(port, 1, LNH_LOCAL, 30, dest);
       other = new[cut_bytes](body);
-      item = item_of(0, other);
+      item = item_of(port, other);
       item.cut = 1;
-      partners[0].directed.push_back(item);
-      item = item_of(0, good_packet(0, 2, LNH_LOCAL, 8, 1));
+      partners[port].directed.push_back(item);
+      item = item_of(port, good_packet(port, 2, LNH_LOCAL, 8, dest));
       item.outcome = OUT_DISCARD;
-      partners[0].directed.push_back(item);
-      partners[0].directed.push_back(item_of(0, good_packet(0, 2, LNH_LOCAL, 8, 1)));
+      partners[port].directed.push_back(item);
+      partners[port].directed.push_back(item_of(port, good_packet(port, 2, LNH_LOCAL, 8, dest)));
     end
 
     // An end mask with no open packet counts as a length error
     item = new();
     item.kind = ITEM_STRAY_END;
-    item.port = 0;
+    item.port = port;
     item.lanes = 1;
-    partners[0].directed.push_back(item);
-    board.count_event(0, CNT_LENGTH_ERR);
-    partners[0].directed.push_back(item_of(0, good_packet(0, 3, LNH_LOCAL, 8, 1)));
+    partners[port].directed.push_back(item);
+    board.count_event(port, CNT_LENGTH_ERR);
+    partners[port].directed.push_back(item_of(port, good_packet(port, 3, LNH_LOCAL, 8, dest)));
 
     // PktLen below and above the legal range, with bodies long enough for a first word
-    body = good_packet(0, 4, LNH_RAW, 5, 1);
+    body = good_packet(port, 4, LNH_RAW, 5, dest);
     other = new[34](body);
-    partners[0].directed.push_back(item_of(0, other));
-    partners[0].directed.push_back(item_of(0, good_packet(0, 4, LNH_LOCAL, 1057, 1)));
-    partners[0].directed.push_back(item_of(0, good_packet(0, 4, LNH_LOCAL, 8, 1)));
+    partners[port].directed.push_back(item_of(port, other));
+    partners[port].directed.push_back(item_of(port, good_packet(port, 4, LNH_LOCAL, 1057, dest)));
+    partners[port].directed.push_back(item_of(port, good_packet(port, 4, LNH_LOCAL, 8, dest)));
 
     // A body shorter than 26 bytes
-    body = good_packet(0, 5, LNH_LOCAL, 6, 1);
+    body = good_packet(port, 5, LNH_LOCAL, 6, dest);
     other = new[22](body);
-    partners[0].directed.push_back(item_of(0, other));
-    partners[0].directed.push_back(item_of(0, good_packet(0, 5, LNH_LOCAL, 8, 1)));
+    partners[port].directed.push_back(item_of(port, other));
+    partners[port].directed.push_back(item_of(port, good_packet(port, 5, LNH_LOCAL, 8, dest)));
+  endtask
 
-    // Port 2: a bad LPCRC, Op 2 and VL9 around a good flow-control packet for VL3
-    note("link-packet errors at port 2");
-    partners[2].fc_auto = 0;
+  // A good packet, a VCRC error, an ICRC error and a bad end delimiter ending on each lane, on VL0 to VL7
+  task automatic end_lane_sweep(int port, int dest);
+    for (int lane = 0; lane < LANES; lane++) begin
+      for (int kind = 0; kind < 4; kind++) begin
+        int vl = (lane + kind) % 8;
+        int pktlen = 6 + (lane * 5 + kind * 3) % 24;
+        byte_array_t body = good_packet(port, vl, LNH_LOCAL, pktlen, dest);
+        int lanes = body.size() / 2;
+        rx_item item;
+        if (kind == 1 || kind == 2) body[17] = body[17] ^ 8'h08;
+        if (kind == 2) body = stadel_packet::transmit_image(body, pktlen, vl);
+        if (stadel_packet::vcrc_good(body) != (kind != 1) || stadel_packet::icrc_good(body) != (kind == 0 || kind == 3)) begin
+          fail($sformatf("bench: end-lane packet of kind %0d has the wrong CRCs", kind));
+        end
+        item = item_of(port, body);
+        item.bad_end = kind == 3;
+        item.start_lane = (lane - lanes + 1 + 16 * lanes) % LANES;
+        partners[port].directed.push_back(item);
+      end
+    end
+  endtask
+
+  // Link packets on every start lane. Each good one follows blocks lost on the link, so the port must take its
+  // FCTBS as ABR and advertise it plus the free region in its next flow-control packets. The corrupted ones are
+  // discarded and counted.
+  task automatic link_lane_sweep(int port);
+    pcs_partner partner = partners[port];
+    partner.in_order = 1;
+    for (int half = 0; half < 2; half++) begin
+      rx_item items[8];
+      bit placed = 0;
+      longint after;
+      realtime start = $realtime;
+      for (int v = 0; v < 8; v++) begin
+        partner.fctbs_sent[v] = credit_add(partner.fctbs_sent[v], 1 + v + half);
+        items[v] = partner.fc_item(v);
+        items[v].start_lane = 8 * half + v;
+        partner.directed.push_back(items[v]);
+      end
+      while (!placed && $realtime - start < 1000.0) begin
+        placed = 1;
+        for (int v = 0; v < 8; v++) placed &= items[v].t_first >= 0;
+        if (!placed) #5.0;
+      end
+      after = core_cycle + 8;
+      for (int v = 0; v < 8; v++) begin
+        int fccl;
+        int fctbs;
+        int want = credit_fccl(partner.fctbs_sent[v], board.region_blocks[port][v]);
+        next_port_fc(port, v, after, fccl, fctbs);
+        next_port_fc(port, v, partner.fc_seen_cycle[v], fccl, fctbs);
+        if (breaking("link_lane", 3)) want = credit_add(want, 1);
+        if (fccl >= 0 && fccl != want) begin
+          fail($sformatf("port %0d advertised FCCL %0d for VL%0d after a flow-control packet on lane %0d, expected %0d",
+                         port, fccl, v, 8 * half + v, want));
+        end
+      end
+    end
+    for (int lane = 0; lane < LANES; lane++) begin
+      rx_item item = partner.fc_item(lane % 8, 1);
+      item.start_lane = lane;
+      partner.directed.push_back(item);
+    end
+    while (partner.directed.size() != 0) #5.0;
+    partner.in_order = 0;
+  endtask
+
+  // A bad LPCRC, Op 2 and VL9 around a good flow-control packet for VL3, then the protocol errors, one of which
+  // hides a link packet for VL3 in a faulty beat; CL of VL3 must come from the good one. Then link packets on
+  // every lane.
+  task automatic link_errors(int port);
+    partners[port].fc_auto = 0;
     #300.0;
-    partners[2].send_fc(3);
+    partners[port].send_fc(3);
     #100.0;
-    partners[2].send_fc(3, 1);
-    partners[2].send_link_raw(2, partners[2].fctbs_sent[3], 3, 200, 0);
-    partners[2].send_link_raw(OP_NORMAL, 0, 9, 300, 0);
+    partners[port].send_fc(3, 1);
+    partners[port].send_link_raw(2, partners[port].fctbs_sent[3], 3, 200, 0);
+    partners[port].send_link_raw(OP_NORMAL, 0, 9, 300, 0);
     #200.0;
-    ring.expect_read(3, ADDR_TX_CREDIT + 3, {4'd0, 12'(partners[2].fccl_sent[3]), 16'd0}, 32'h0FFF0000,
-                     "TX_CREDIT[3] CL");
-    partners[2].fc_auto = 1;
+    protocol_errors(port);
+    ring.expect_read(port + 1, ADDR_TX_CREDIT + 3, {4'd0, 12'(partners[port].fccl_sent[3]), 16'd0}, 32'h0FFF0000,
+                     $sformatf("port %0d TX_CREDIT[3] CL after bad flow-control packets and one in a faulty beat", port),
+                     "fault_link", 1);
+    wait_port_quiet(port, 3000.0);
+    link_lane_sweep(port);
+    partners[port].fc_auto = 1;
+  endtask
 
-    // Port 3: bad packets of each kind cross the switch to port 4 and must leave with bad ends
-    note("bad packets from port 3 to port 4");
+  // Bad packets of each kind cross the switch and must leave with bad ends
+  task automatic switch_errors(int port, int dest);
+    byte_array_t body;
+    rx_item item;
     for (int k = 0; k < 6; k++) begin
-      body = good_packet(3, k % 8, (k % 2) ? LNH_GLOBAL : LNH_LOCAL, 20 + k, 4);
+      body = good_packet(port, k % 8, (k % 2) ? LNH_GLOBAL : LNH_LOCAL, 20 + k, dest);
       if (k % 3 == 0) begin
         if (field_lnh(body) == LNH_GLOBAL) body[15] = body[15] ^ 8'h10;
         else body[30] = body[30] ^ 8'h10;
@@ -1179,319 +1350,453 @@ module stadel_tb;
         body[40] = body[40] ^ 8'h01;
         body = stadel_packet::transmit_image(body, field_pktlen(body), field_vl(body));
       end
-      item = item_of(3, body);
+      item = item_of(port, body);
       if (k % 3 == 2) item.bad_end = 1;
-      partners[3].directed.push_back(item);
-      partners[3].directed.push_back(item_of(3, good_packet(3, k % 8, LNH_LOCAL, 10 + k, 4)));
+      partners[port].directed.push_back(item);
+      partners[port].directed.push_back(item_of(port, good_packet(port, k % 8, LNH_LOCAL, 10 + k, dest)));
     end
-
-    while (partners[0].directed.size() != 0 || partners[3].directed.size() != 0) #50.0;
-    wait_forks(1);
-    drain(6000.0);
-    check_all_counters('{0, 3, 6});
-    check_counters('{2}, '{CNT_LINK_ERR, CNT_RX_PKTS});
-    check_counters('{5}, '{CNT_DROP_VL, CNT_RX_PKTS});
-    check_counters('{1, 4}, '{CNT_TX_PKTS});
   endtask
 
-  // Credit cases, one port each, in parallel
-  task automatic run_credit();
+  // A packet on a VL whose region has no blocks is dropped and counted
+  task automatic zero_region(int port);
     rx_item item;
-    byte_array_t body;
-    int vl15_sent;
+    wait_port_quiet(port, 3000.0);
+    setup.set_region(port, 3, 84, 0);
+    item = local_item(port, good_packet(port, 3, LNH_LOCAL, 10, port));
+    item.obey_credit = 0;
+    partners[port].directed.push_back(item);
+    partners[port].directed.push_back(local_item(port, good_packet(port, 2, LNH_LOCAL, 10, port)));
+  endtask
+
+  // Every error case on one port; the bad packets leave through the next port. The CRC and end counters are read
+  // as soon as their packets are done, while the port goes on with the other cases.
+  task automatic port_errors(int port);
+    int dest = (port + 1) % PORTS;
+
+    // Meanwhile the crossbar sends 400 packets of 26 to 162 bytes, half of them bad, so that good and bad packets
+    // end on every transmit lane
+    xbar.inject[port].enable = 1;
+    xbar.inject[port].sl_list = '{0, 1, 2, 3, 4, 5, 6, 7};
+    xbar.inject[port].pktlen_max = 40;
+    xbar.inject[port].waiting_max = 4;
+    xbar.inject[port].bad_percent = 50;
+    xbar.inject[port].limit = xbar.injected[port] + 400;
+    receive_errors(port, dest);
+    end_lane_sweep(port, dest);
+    switch_errors(port, dest);
+    wait_port_quiet(port, 4000.0);
+    fork
+      setup.check_counters(port, '{CNT_VCRC_ERR, CNT_ICRC_ERR, CNT_BAD_END, CNT_DROP_FULL});
+    join_none
+    link_errors(port);
+    zero_region(port);
+    wait_port_quiet(port, 4000.0);
+  endtask
+
+  // Receive errors, end lanes, protocol errors, link-packet errors and a zero-block region on every port
+  task automatic run_errors();
     watchdog_ns = 40000.0;
-
-    // Port 0's far end starts its FCTBS near the wrap; port 3's stays silent; port 7's gives VL1 no room
-    partners[0].fctbs_offset = 4000;
-    partners[3].silent = 1;
-    partners[7].set_capacity(1, 0);
-
-    // Port 2 reads VL15 as VL8 to VL14; port 6's corrupted VL field moves its ABR of VL2 back at the next
-    // flow-control packet, so that FCCL may fall there
-    xbar.vl15_alias[2] = 1;
-    partners[6].fccl_floor_off[2] = 1;
-    xbar.trace_grants[1] = 1;
     power_up();
-    configure_intervals(256, PORTS);
+    configure_intervals(64, PORTS);
+    for (int p = 0; p < PORTS; p++) partners[p].profile.gap_percent = 5;
+    note("error cases on every port");
+    run_on_ports(JOB_ERRORS, '{0, 1, 2, 3, 4, 5, 6, 7});
+    drain(6000.0);
+    note("quiet flow control and counters");
+    run_on_ports(JOB_QUIET_CREDIT, '{0, 1, 2, 3, 4, 5, 6, 7});
+    for (int p = 0; p < PORTS; p++) begin
+      note($sformatf("port %0d counts %0d stored, %0d VCRC, %0d ICRC, %0d bad end, %0d length, %0d VL drops, %0d link, %0d sent",
+                     p, board.expected_counter[p][CNT_RX_PKTS], board.expected_counter[p][CNT_VCRC_ERR],
+                     board.expected_counter[p][CNT_ICRC_ERR], board.expected_counter[p][CNT_BAD_END],
+                     board.expected_counter[p][CNT_LENGTH_ERR], board.expected_counter[p][CNT_DROP_VL],
+                     board.expected_counter[p][CNT_LINK_ERR], board.expected_counter[p][CNT_TX_PKTS]));
+    end
+    check_counters('{0, 1, 2, 3, 4, 5, 6, 7}, '{CNT_RX_PKTS, CNT_LENGTH_ERR, CNT_DROP_VL, CNT_LINK_ERR, CNT_TX_PKTS});
+    // Every port received and sent good and bad packets ending, and link packets starting, on every lane
+    for (int p = 0; p < PORTS; p++) begin
+      logic [15:0] good = partners[p].rx_good_end_lanes;
+      logic [15:0] bad = partners[p].rx_bad_end_lanes;
+      logic [15:0] link = partners[p].rx_link_start_lanes;
+      if (breaking("rx_lanes", 2)) good[9] = 0;
+      if (good != 16'hFFFF || bad != 16'hFFFF || link != 16'hFFFF) begin
+        fail($sformatf("bench: port %0d received good ends on lanes 0x%04h, bad ends on 0x%04h and link starts on 0x%04h",
+                       p, good, bad, link));
+      end
+      good = partners[p].tx_good_end_lanes;
+      bad = partners[p].tx_bad_end_lanes;
+      link = partners[p].tx_link_start_lanes;
+      if (breaking("tx_lanes", 8)) bad[9] = 0;
+      if (good != 16'hFFFF || bad != 16'hFFFF || link != 16'hFFFF) begin
+        fail($sformatf("bench: port %0d sent good ends on lanes 0x%04h, bad ends on 0x%04h and link starts on 0x%04h",
+                       p, good, bad, link));
+      end
+    end
+    note("every port received and sent good and bad ends and link starts on all 16 lanes");
+  endtask
 
-    // Port 1 transmits more than 4,096 blocks on VL0; port 0 receives past its ABR wrap
-    note("credit wrap: port 1 transmits on VL0, port 0 receives from FCTBS 4000");
-    partners[1].ready_mode = READY_ALWAYS;
-    xbar.inject[1].enable = 1;
-    xbar.inject[1].sl_list = '{0};
-    xbar.inject[1].pktlen_min = 700;
-    xbar.inject[1].pktlen_max = 1056;
-    partners[0].profile.enable = 1;
-    partners[0].profile.vl_list = '{0};
-    partners[0].profile.dest = 5;
-    partners[0].profile.pktlen_max = 400;
+  // Credit cases of one port. The far end is silent at first, so that nothing but VL15 may leave; it gives VL1 no
+  // room and starts its FCTBS near the wrap. Its receive cases start once it has sent its own flow control.
+  task automatic port_credit(int port);
+    rx_item item;
+    rx_item receive_items[$];
+    rx_item stalled[$];
+    byte_array_t body;
+    realtime start;
 
-    // Port 2: VL15 fills while the crossbar does not read it
-    note("VL15 overflow at port 2");
-    xbar.read_stall[2][8] = 1;
+    // Transmit: VL15 must leave while no VL has credit, and VL0 and VL1 must wait
+    xbar.inject[port].enable = 1;
+    xbar.inject[port].sl_list = '{15, 0, 1};
+    xbar.inject[port].pktlen_max = 40;
+    xbar.inject[port].waiting_max = 4;
+    #800.0;
+
+    // Nothing is granted on a VL before its first FCCL
+    if (xbar.grant_blocks[port][0] != 0 || breaking("no_credit_after_reset", 3)) begin
+      fail($sformatf("port %0d granted %0d VL0 blocks before its far end sent any FCCL", port,
+                     xbar.grant_blocks[port][0]));
+    end
+    if (xbar.grant_blocks[port][1] != 0) fail($sformatf("port %0d granted VL1 packets before it had credit", port));
+
+    // A descriptor for the full VL1 queue is discarded without a credit
+    xbar.inject[port].enable = 0;
+    if (xbar.descriptor_credit[port][1] != 0 || xbar.ungranted[port][1].size() != TXQ_DEPTH) begin
+      fail($sformatf("bench: port %0d VL1 queue is not full", port));
+    end
+    xbar.full_queue_vl[port] = 1;
+    xbar.full_queue_request[port] = 1;
+    wait_cycles(40);
+    if (partners[port].tx_data_vl[1] != 0) fail($sformatf("port %0d sent VL1 packets before it had credit", port));
+    if (partners[port].tx_data_vl[15] == 0) fail($sformatf("port %0d sent no VL15 packet while it had no credit", port));
+    if (partners[port].tx_data_vl[0] != 0) fail($sformatf("port %0d sent VL0 packets before it had credit", port));
+    note($sformatf("port %0d sent %0d VL15 packets without credit", port, partners[port].tx_data_vl[15]));
+
+    // The far end speaks: a corrupted flow-control packet would give VL1 room, the good ones give the other VLs
+    // theirs
+    partners[port].fc_auto = 0;
+    partners[port].set_capacity(1, 64);
+    partners[port].send_fc(1, 1);
+    partners[port].silent = 0;
+    for (int v = 0; v < 8; v++) if (v != 1) partners[port].send_fc(v);
+    #100.0;
+
+    // VL15 fills while the crossbar does not read it
+    xbar.read_stall[port][8] = 1;
     for (int k = 0; k < 10; k++) begin
       int pktlen = (k < 7) ? 70 : (k == 7) ? 30 : 6;
-      item = item_of(2, good_packet(2, 15, LNH_LOCAL, pktlen, 2));
+      item = item_of(port, good_packet(port, 15, LNH_LOCAL, pktlen, port));
       item.obey_credit = 0;
       if (k == 6 || k >= 8) item.outcome = OUT_DROP_FULL;
       item.forward = 0;
-      partners[2].directed.push_back(item);
+      partners[port].directed.push_back(item);
+      if (item.outcome == OUT_STORE) receive_items.push_back(item);
+      stalled.push_back(item);
     end
 
-    // Port 4: a VL9 packet dropped and counted; a descriptor on VL9 credited back
-    note("VL9 packet and VL9 descriptor at port 4");
-    partners[4].directed.push_back(item_of(4, good_packet(4, 9, LNH_LOCAL, 10, 4)));
-    partners[4].directed.push_back(item_of(4, good_packet(4, 0, LNH_LOCAL, 10, 4)));
-    xbar.protocol_descriptor_request[4] = 1;
+    // A VL9 packet dropped and counted; a descriptor on VL9 credited back
+    partners[port].directed.push_back(item_of(port, good_packet(port, 9, LNH_LOCAL, 10, port)));
+    item = item_of(port, good_packet(port, 0, LNH_LOCAL, 10, port));
+    partners[port].directed.push_back(item);
+    receive_items.push_back(item);
+    xbar.protocol_descriptor_request[port] = 1;
 
-    // Port 6: a full VL2 region, then a VL4 packet whose VL field was corrupted to 2
-    note("full VL2 region and a corrupted VL field at port 6");
-    xbar.read_stall[6][2] = 1;
-    for (int k = 0; k < 7; k++) partners[6].directed.push_back(item_of(6, good_packet(6, 2, LNH_LOCAL, 60, 6)));
-    body = good_packet(6, 4, LNH_LOCAL, 60, 6);
+    // A full VL2 region, then a VL4 packet whose VL field was corrupted to 2
+    xbar.read_stall[port][2] = 1;
+    for (int k = 0; k < 7; k++) begin
+      item = item_of(port, good_packet(port, 2, LNH_LOCAL, 60, port));
+      partners[port].directed.push_back(item);
+      receive_items.push_back(item);
+      stalled.push_back(item);
+    end
+    body = good_packet(port, 4, LNH_LOCAL, 60, port);
     body[0] = {4'd2, body[0][3:0]};
-    item = item_of(6, body);
+    item = item_of(port, body);
     item.credit_vl = 4;
     item.outcome = OUT_DROP_FULL;
-    partners[6].directed.push_back(item);
+    partners[port].directed.push_back(item);
+    stalled.push_back(item);
 
-    // Port 7: VL1 packets with no credit, then a corrupted flow-control packet, then a good one
-    note("transmit without credit at port 7");
-    xbar.inject[7].enable = 1;
-    xbar.inject[7].sl_list = '{1};
-    xbar.inject[7].pktlen_max = 40;
-    xbar.inject[7].limit = 10;
-
-    // Port 3: VL15 must leave while no VL has credit
-    note("VL15 transmit with no credit at port 3");
-    xbar.inject[3].enable = 1;
-    xbar.inject[3].sl_list = '{15, 0};
-    xbar.inject[3].pktlen_max = 20;
-    xbar.inject[3].limit = 8;
-
-    #1500.0;
-
-    // Nothing is granted on a VL before its first FCCL
-    if (xbar.grant_blocks[3][0] != 0 || breaking("no_credit_after_reset", 1)) begin
-      fail($sformatf("port 3 granted %0d VL0 blocks before its far end sent any FCCL", xbar.grant_blocks[3][0]));
+    // VL0 traffic that takes ABR past its wrap
+    partners[port].profile.enable = 1;
+    partners[port].profile.vl_list = '{0};
+    partners[port].profile.dest = (port + 5) % PORTS;
+    partners[port].profile.pktlen_max = 400;
+    #300.0;
+    if (partners[port].tx_data_vl[1] != 0) begin
+      fail($sformatf("port %0d sent VL1 packets on a corrupted flow-control packet", port));
     end
-    if (xbar.grant_blocks[7][1] != 0) fail("port 7 granted VL1 packets before it had credit");
+    partners[port].send_fc(1);
+    partners[port].fc_auto = 1;
 
-    // A descriptor for port 7's full VL1 queue is discarded without a credit
-    if (xbar.descriptor_credit[7][1] != 0 || xbar.ungranted[7][1].size() != TXQ_DEPTH) begin
-      fail("bench: port 7's VL1 queue is not full");
-    end
-    xbar.full_queue_vl[7] = 1;
-    xbar.full_queue_request[7] = 1;
-    wait_cycles(40);
-    if (partners[7].tx_data_vl[1] != 0) fail("port 7 sent VL1 packets before it had credit");
-    if (xbar.descriptor_credit[7][1] != 0 && xbar.inject[7].limit > TXQ_DEPTH) begin
-      note($sformatf("port 7 holds %0d VL1 descriptors", TXQ_DEPTH - xbar.descriptor_credit[7][1]));
-    end
-    partners[7].fc_auto = 0;
-    partners[7].set_capacity(1, 64);
-    partners[7].send_fc(1, 1);
-    if (partners[3].tx_data_vl[15] == 0) fail("port 3 sent no VL15 packet while it had no credit");
-    if (partners[3].tx_data_vl[0] != 0) fail("port 3 sent VL0 packets before it had credit");
-    vl15_sent = partners[3].tx_data_vl[15];
-    note($sformatf("port 3 sent %0d VL15 packets without credit", vl15_sent));
-    partners[3].silent = 0;
-    partners[3].send_fc_round();
+    // Transmit more than 4,096 blocks on VL0 from here on; the receive cases go on meanwhile
+    partners[port].ready_mode = READY_ALWAYS;
+    xbar.trace_grants[port] = 1;
+    xbar.inject[port] = new();
+    xbar.inject[port].enable = 1;
+    xbar.inject[port].sl_list = '{0};
+    xbar.inject[port].pktlen_min = 700;
+    xbar.inject[port].pktlen_max = 1056;
+    xbar.inject[port].waiting_max = 2;
 
-    // Let port 2 read VL15, then show the room came back
-    xbar.read_stall[2][8] = 0;
-    xbar.read_stall[6][2] = 0;
-    #600.0;
-    if (partners[7].tx_data_vl[1] != 0) fail("port 7 sent VL1 packets on a corrupted flow-control packet");
-    partners[7].send_fc(1);
-    partners[7].fc_auto = 1;
+    // Let VL15 and VL2 be read once the far end has sent them, then show the room came back
+    start = $realtime;
+    while ($realtime - start < 2000.0) begin
+      bit all = 1;
+      foreach (stalled[k]) all &= stalled[k].t_last >= 0;
+      if (all) break;
+      #20.0;
+    end
+    #100.0;
+    xbar.read_stall[port][8] = 0;
+    xbar.read_stall[port][2] = 0;
     for (int k = 0; k < 3; k++) begin
-      item = item_of(2, good_packet(2, 15, LNH_LOCAL, 70, 2));
+      item = item_of(port, good_packet(port, 15, LNH_LOCAL, 70, port));
       item.forward = 0;
-      partners[2].directed.push_back(item);
+      partners[port].directed.push_back(item);
+      receive_items.push_back(item);
     end
 
-    // Run port 1 past the wrap: CL wraps first, and grants go on across both wraps
-    while (xbar.grant_blocks[1][0] < 4300 && $realtime < 30000.0) #200.0;
-    note($sformatf("port 1 granted %0d blocks on VL0", xbar.grant_blocks[1][0]));
-    if (xbar.grant_blocks[1][0] <= 4096) fail("port 1 never passed the credit wrap");
+    // Hold one-block packets on VL3 to VL7, so that FREE takes five values, and compare every FCCL exactly. A
+    // round from the far end first brings ABR of VL4 back after the corrupted VL field.
+    partners[port].send_fc_round();
     begin
-      longint cl_wrap = partners[1].fccl_wrap_cycle[0];
-      longint fctbs_wrap = xbar.fctbs_wrap_cycle[1][0];
+      rx_item held[$];
+      longint after;
+      for (int v = 3; v < 8; v++) begin
+        xbar.read_stall[port][v] = 1;
+        for (int k = 0; k < v - 2; k++) begin
+          item = local_item(port, good_packet(port, v, LNH_LOCAL, 8, port));
+          partners[port].directed.push_back(item);
+          held.push_back(item);
+        end
+      end
+      start = $realtime;
+      while ($realtime - start < 2000.0) begin
+        bit all = 1;
+        foreach (held[k]) all &= held[k].seen_desc;
+        if (all) break;
+        #10.0;
+      end
+      wait_cycles(20);
+      after = core_cycle;
+      for (int v = 3; v < 8; v++) begin
+        int fccl;
+        int fctbs;
+        int want = credit_fccl(partners[port].fctbs_sent[v], board.region_blocks[port][v] - (v - 2));
+        next_port_fc(port, v, after, fccl, fctbs);
+        next_port_fc(port, v, partners[port].fc_seen_cycle[v], fccl, fctbs);
+        if (breaking("held_fccl", 3)) want = credit_add(want, 1);
+        if (fccl >= 0 && fccl != want) begin
+          fail($sformatf("port %0d advertised FCCL %0d for VL%0d with %0d blocks held, expected %0d", port, fccl, v,
+                         v - 2, want));
+        end
+      end
+      ring.expect_read(port + 1, ADDR_RX_CREDIT + 5,
+                       {7'd0, 9'(board.region_blocks[port][5] - 3), 4'd0, 12'(partners[port].fctbs_sent[5])},
+                       32'h01FF0FFF, $sformatf("port %0d RX_CREDIT[5] with three blocks held", port));
+      for (int v = 3; v < 8; v++) xbar.read_stall[port][v] = 0;
+      wait_completed($sformatf("port %0d held packets", port), held, 2000.0);
+    end
+
+    // CL of VL0 wraps before FCTBS, and grants go on across both wraps. The receive counters are final meanwhile.
+    wait_completed($sformatf("port %0d receive cases", port), receive_items, 3000.0);
+    setup.check_counters(port, '{CNT_DROP_FULL, CNT_DROP_VL, CNT_LINK_ERR});
+    start = $realtime;
+    while (xbar.grant_blocks[port][0] < 4300 && $realtime - start < 15000.0) #200.0;
+    note($sformatf("port %0d granted %0d blocks on VL0", port, xbar.grant_blocks[port][0]));
+    if (xbar.grant_blocks[port][0] <= 4096) fail($sformatf("port %0d never passed the credit wrap", port));
+    begin
+      longint cl_wrap = partners[port].fccl_wrap_cycle[0];
+      longint fctbs_wrap = xbar.fctbs_wrap_cycle[port][0];
       longint gap_max = 0;
       longint previous = -1;
-      for (int k = 0; k < xbar.grant_trace[1].size(); k++) begin
-        longint cycle = xbar.grant_trace[1][k].cycle;
-        if (xbar.grant_trace[1][k].vl != 0) continue;
+      for (int k = 0; k < xbar.grant_trace[port].size(); k++) begin
+        longint cycle = xbar.grant_trace[port][k].cycle;
+        if (xbar.grant_trace[port][k].vl != 0) continue;
         if (previous >= 0 && cycle >= cl_wrap && previous <= fctbs_wrap + 200 && cycle - previous > gap_max) begin
           gap_max = cycle - previous;
         end
         previous = cycle;
       end
-      xbar.trace_grants[1] = 0;
-      note($sformatf("port 1 VL0: CL wrapped at cycle %0d, FCTBS at cycle %0d; longest gap between grants %0d cycles",
-                     cl_wrap, fctbs_wrap, gap_max));
-      if (cl_wrap < 0 || fctbs_wrap < 0 || cl_wrap >= fctbs_wrap || breaking("wrap_order", 1)) begin
-        fail("port 1 VL0: CL did not pass 4,095 before FCTBS did");
+      xbar.trace_grants[port] = 0;
+      note($sformatf("port %0d VL0: CL wrapped at cycle %0d, FCTBS at cycle %0d; longest gap between grants %0d cycles",
+                     port, cl_wrap, fctbs_wrap, gap_max));
+      if (cl_wrap < 0 || fctbs_wrap < 0 || cl_wrap >= fctbs_wrap || breaking("wrap_order", 3)) begin
+        fail($sformatf("port %0d VL0: CL did not pass 4,095 before FCTBS did", port));
       end
-      if (gap_max > 600 || breaking("wrap_gap", 1)) begin
-        fail($sformatf("port 1 VL0 stalled for %0d cycles between grants across the credit wrap", gap_max));
+      if (gap_max > 600 || breaking("wrap_gap", 3)) begin
+        fail($sformatf("port %0d VL0 stalled for %0d cycles between grants across the credit wrap", port, gap_max));
       end
     end
+    xbar.inject[port].enable = 0;
+    partners[port].profile.enable = 0;
+  endtask
+
+  // Every credit case on every port, in parallel
+  task automatic run_credit();
+    watchdog_ns = 45000.0;
+    for (int p = 0; p < PORTS; p++) begin
+      partners[p].fctbs_offset = 4000;
+      partners[p].silent = 1;
+      partners[p].set_capacity(1, 0);
+
+      // VL15 is read as VL8 to VL14; the corrupted VL field moves ABR of VL2 back at the next flow-control
+      // packet, so that FCCL may fall there
+      xbar.vl15_alias[p] = 1;
+      partners[p].fccl_floor_off[2] = 1;
+    end
+    power_up();
+    configure_intervals(256, PORTS);
+    note("credit cases on every port: silent far end, full queue, VL15 overflow, VL9, full region, wrap");
+    run_on_ports(JOB_CREDIT, '{0, 1, 2, 3, 4, 5, 6, 7});
     drain(8000.0);
 
-    // The descriptor sent to the full queue was never granted and never credited
-    if (xbar.full_queue_packet[7] == null) begin
-      fail("bench: no descriptor went to port 7's full VL1 queue");
-    end else begin
-      if (xbar.full_queue_packet[7].granted) fail("port 7 granted the descriptor sent to its full VL1 queue");
-      if (xbar.descriptor_credit[7][1] != TXQ_DEPTH || breaking("full_queue", 1)) begin
-        fail($sformatf("port 7 VL1 descriptor credits ended at %0d, expected %0d", xbar.descriptor_credit[7][1],
-                       TXQ_DEPTH));
+    // The descriptor sent to each full queue was never granted and never credited
+    for (int p = 0; p < PORTS; p++) begin
+      if (xbar.full_queue_packet[p] == null) begin
+        fail($sformatf("bench: no descriptor went to port %0d's full VL1 queue", p));
+      end else begin
+        if (xbar.full_queue_packet[p].granted) fail($sformatf("port %0d granted the descriptor sent to its full VL1 queue", p));
+        if (xbar.descriptor_credit[p][1] != TXQ_DEPTH || breaking("full_queue", 3)) begin
+          fail($sformatf("port %0d VL1 descriptor credits ended at %0d, expected %0d", p, xbar.descriptor_credit[p][1],
+                         TXQ_DEPTH));
+        end
+        xbar.by_tag[p][xbar.full_queue_packet[p].tag] = null;
       end
-      xbar.by_tag[7][xbar.full_queue_packet[7].tag] = null;
     end
 
     // Registers after the wrap, once the last flow-control packets have landed
-    partners[1].fc_auto = 0;
+    for (int p = 0; p < PORTS; p++) partners[p].fc_auto = 0;
     #300.0;
-    ring.expect_read(2, ADDR_TX_CREDIT, {4'd0, 12'(partners[1].fccl_sent[0]), 4'd0,
-                                         12'(xbar.grant_blocks[1][0])}, 32'h0FFF0FFF, "port 1 TX_CREDIT[0]");
-    check_rx_credit(0, 0);
-    check_quiet_credit(6);
-    check_counters('{2, 6}, '{CNT_DROP_FULL, CNT_RX_PKTS});
-    check_counters('{4}, '{CNT_DROP_VL, CNT_RX_PKTS});
-    check_counters('{7}, '{CNT_LINK_ERR, CNT_TX_PKTS});
+    for (int p = 0; p < PORTS; p++) begin
+      fork
+        automatic int port = p;
+        begin
+          ring.expect_read(port + 1, ADDR_TX_CREDIT, {4'd0, 12'(partners[port].fccl_sent[0]), 4'd0,
+                                                     12'(xbar.grant_blocks[port][0])}, 32'h0FFF0FFF,
+                           $sformatf("port %0d TX_CREDIT[0]", port));
+          ring.expect_read(port + 1, ADDR_RX_CREDIT, {7'd0, 9'(board.region_blocks[port][0]), 4'd0,
+                                                     12'(partners[port].fctbs_sent[0])}, 32'h01FF0FFF,
+                           $sformatf("port %0d RX_CREDIT[0]", port));
+          forks_done++;
+        end
+      join_none
+    end
+    wait_forks(PORTS);
+    run_on_ports(JOB_QUIET_CREDIT, '{0, 1, 2, 3, 4, 5, 6, 7});
+    check_counters('{0, 1, 2, 3, 4, 5, 6, 7}, '{CNT_RX_PKTS, CNT_TX_PKTS});
   endtask
 
-  // Arbitration cases, one transmit port each, with packets the crossbar adds
-  task automatic run_arbitration();
-    int shares[3];
-    longint total;
-    watchdog_ns = 30000.0;
-
-    // Port 3's far end has a tight buffer that drains slowly; port 4's gives VL1 no room
-    for (int v = 0; v < 8; v++) partners[3].set_capacity(v, 24);
-    partners[3].release_delay = 150;
-    partners[4].set_capacity(1, 0);
-    power_up();
-
-    // Port 0: low-table weights 4, 8 and 12 blocks for VL0 to VL2
-    // Port 1: VL3 only in the high table, with HIGH_LIMIT 1; VL0 in the low table
-    // Port 4: SL1 and SL2 both on VL1, which has no credit, and SL3 on VL3
-    fork
-      begin
-        ring.write(1, ADDR_LOW_TABLE + 0, table_value(0, 4));
-        ring.write(1, ADDR_LOW_TABLE + 1, table_value(1, 8));
-        ring.write(1, ADDR_LOW_TABLE + 2, table_value(2, 12));
-        forks_done++;
-      end
-      begin
-        ring.write(2, ADDR_HIGH_TABLE + 0, table_value(3, 16));
-        ring.write(2, ADDR_LOW_TABLE + 3, 0);
-        ring.write(2, ADDR_HIGH_LIMIT, 1);
-        forks_done++;
-      end
-      begin
-        ring.write(5, ADDR_SL2VL_LOW, 32'h76543110);
-        forks_done++;
-      end
-    join_none
-    wait_forks(3);
-    wait_cycles(4);
-
-    xbar.inject[0].enable = 1;
-    xbar.inject[0].sl_list = '{0, 1, 2};
-    xbar.inject[0].pktlen_max = 14;
-    xbar.inject[0].waiting_max = 16;
-    partners[0].ready_mode = READY_ALWAYS;
-
-    xbar.inject[1].enable = 1;
-    xbar.inject[1].sl_list = '{3, 0};
-    xbar.inject[1].pktlen_min = 50;
-    xbar.inject[1].pktlen_max = 62;
-    xbar.inject[1].waiting_max = 16;
-    partners[1].ready_mode = READY_ALWAYS;
-
-    // Port 2: 26-byte packets on VL0 at line rate
-    xbar.inject[2].enable = 1;
-    xbar.inject[2].sl_list = '{0};
-    xbar.inject[2].pktlen_max = 6;
-    xbar.inject[2].waiting_max = 24;
-
-    // Port 3: sl2vl and the low table change under traffic; some packets carry a bad status
-    xbar.inject[3].enable = 1;
-    xbar.inject[3].bad_percent = 10;
-    xbar.inject[3].sl_list = '{0, 1, 2, 3, 4, 5, 6, 7};
-    xbar.inject[3].pktlen_max = 300;
-
-    xbar.inject[4].enable = 1;
-    xbar.inject[4].sl_list = '{1, 2, 3};
-    xbar.inject[4].pktlen_max = 30;
-
-    // Port 5: the crossbar holds every beat, so granting stops at 16 packets not yet sent
-    xbar.beat_hold[5] = 1;
-    xbar.inject[5].enable = 1;
-    xbar.inject[5].sl_list = '{0, 1, 2, 3};
-    xbar.inject[5].pktlen_max = 20;
-    xbar.inject[5].waiting_max = 8;
-    partners[5].ready_mode = READY_ALWAYS;
-
-    note("weights, high-priority limit, back-to-back grants, table changes, blocked VL");
-    #400.0;
-    for (int p = 0; p < 3; p++) begin
-      xbar.trace_grants[p] = 1;
-      xbar.grant_trace[p].delete();
-    end
-    open_window();
-    fork
-      begin
-        ring.write(4, ADDR_SL2VL_LOW, 32'h01234567);
-        ring.write(4, ADDR_LOW_TABLE + 1, table_value(3, 40));
-        ring.write(4, ADDR_LOW_TABLE + 3, table_value(1, 2));
-      end
-    join_none
-    #1200.0;
-    close_window();
-    for (int p = 0; p < 3; p++) xbar.trace_grants[p] = 0;
-
-    // Shares of the weights, against the reference arbiter granting the same blocks with every VL eligible
-    total = 0;
-    for (int v = 0; v < 3; v++) shares[v] = 0;
-    for (int k = 0; k < xbar.grant_trace[0].size(); k++) begin
-      if (xbar.grant_trace[0][k].vl < 3) shares[xbar.grant_trace[0][k].vl] += xbar.grant_trace[0][k].blocks;
-      total += xbar.grant_trace[0][k].blocks;
-    end
-    begin
-      vl_arbiter_model model = new(stadel_pkg::ARB_TABLE_DEPTH);
-      int expected[16];
-      bit eligible[16];
-      int blocks[16];
-      bit from_high;
+  // Wait until the crossbar owes a transmit port nothing and the far end has every packet
+  task automatic wait_tx_idle(int port, realtime limit);
+    realtime start = $realtime;
+    bit busy = 1;
+    while (busy && $realtime - start < limit) begin
+      busy = xbar.beat_q[port].size() != 0 || xbar.status_q[port].size() != 0;
       for (int v = 0; v < 16; v++) begin
-        expected[v] = 0;
-        eligible[v] = v < 3;
-        blocks[v] = 1;
+        if (xbar.waiting[port][v].size() != 0 || xbar.ungranted[port][v].size() != 0 ||
+            partners[port].sink_expect[v].size() != 0) busy = 1;
       end
-      for (int v = 0; v < 3; v++) begin
-        model.low_vl[v] = v;
-        model.low_weight[v] = 4 * (v + 1);
-      end
-      model.low_remaining = model.low_weight[0];
-      for (int k = 0; k < total; k++) begin
-        int vl = model.grant(eligible, blocks, from_high);
-        expected[vl] += 1;
-      end
-      note($sformatf("port 0 granted blocks VL0 %0d, VL1 %0d, VL2 %0d of %0d", shares[0], shares[1], shares[2],
-                     total));
-      note($sformatf("the reference arbiter gives VL0 %0d, VL1 %0d, VL2 %0d", expected[0], expected[1], expected[2]));
-      for (int v = 0; v < 3; v++) begin
-        int want = expected[v] + (breaking("share") ? 100 : 0);
-        if (total < 200 || shares[v] > want + 24 || shares[v] + 24 < want) begin
-          fail($sformatf("port 0 VL%0d got %0d of %0d blocks, expected about %0d", v, shares[v], total, want));
-        end
+      if (busy) #20.0;
+    end
+    if (busy) fail($sformatf("port %0d did not finish its transmit traffic within %0.0f ns", port, limit));
+  endtask
+
+  task automatic stop_inject(int port);
+    xbar.inject[port].enable = 0;
+    wait_tx_idle(port, 4000.0);
+    xbar.inject[port] = new();
+    partners[port].ready_mode = READY_PATTERN;
+  endtask
+
+  // Blocks granted per VL in a port's trace, against the reference arbiter granting the same blocks with VL0 to
+  // VL2 always eligible, packets of the given blocks on each VL
+  task automatic check_shares(int port, string name, int vl_blocks[3]);
+    int shares[3];
+    longint total = 0;
+    vl_arbiter_model model = new(stadel_pkg::ARB_TABLE_DEPTH);
+    int expected[16];
+    bit eligible[16];
+    int blocks[16];
+    bit from_high;
+    for (int v = 0; v < 3; v++) shares[v] = 0;
+    for (int k = 0; k < xbar.grant_trace[port].size(); k++) begin
+      if (xbar.grant_trace[port][k].vl < 3) shares[xbar.grant_trace[port][k].vl] += xbar.grant_trace[port][k].blocks;
+      total += xbar.grant_trace[port][k].blocks;
+    end
+    for (int v = 0; v < 16; v++) begin
+      expected[v] = 0;
+      eligible[v] = v < 3;
+      blocks[v] = (v < 3) ? vl_blocks[v] : 1;
+    end
+    for (int v = 0; v < 3; v++) begin
+      model.low_vl[v] = v;
+      model.low_weight[v] = 4 * (v + 1);
+    end
+    model.low_remaining = model.low_weight[0];
+    for (int granted = 0; granted < total;) begin
+      int vl = model.grant(eligible, blocks, from_high);
+      expected[vl] += blocks[vl];
+      granted += blocks[vl];
+    end
+    note($sformatf("port %0d %s: granted blocks VL0 %0d, VL1 %0d, VL2 %0d of %0d; the reference arbiter gives %0d, %0d, %0d",
+                   port, name, shares[0], shares[1], shares[2], total, expected[0], expected[1], expected[2]));
+    for (int v = 0; v < 3; v++) begin
+      int want = expected[v] + (breaking("share", 3) ? 100 : 0);
+      if (total < 200 || shares[v] > want + 24 || shares[v] + 24 < want) begin
+        fail($sformatf("port %0d %s: VL%0d got %0d of %0d blocks, expected about %0d", port, name, v, shares[v], total,
+                       want));
       end
     end
+  endtask
+
+  // Low-table weights 4, 8 and 12 blocks for VL0 to VL2, with one-block packets and then with packets of 4, 3 and
+  // 1 blocks, whose remainders reach zero and fall below it
+  task automatic arb_weights(int port);
+    ring.write(port + 1, ADDR_LOW_TABLE + 0, table_value(0, 4));
+    ring.write(port + 1, ADDR_LOW_TABLE + 1, table_value(1, 8));
+    ring.write(port + 1, ADDR_LOW_TABLE + 2, table_value(2, 12));
+    wait_cycles(4);
+    xbar.inject[port].enable = 1;
+    xbar.inject[port].sl_list = '{0, 1, 2};
+    xbar.inject[port].pktlen_max = 14;
+    xbar.inject[port].waiting_max = 16;
+    partners[port].ready_mode = READY_ALWAYS;
+    #200.0;
+    xbar.grant_trace[port].delete();
+    xbar.trace_grants[port] = 1;
+    #600.0;
+    xbar.trace_grants[port] = 0;
+    check_shares(port, "one-block packets", '{1, 1, 1});
+    xbar.inject[port].sl_pktlen[0] = 58;
+    xbar.inject[port].sl_pktlen[1] = 44;
+    xbar.inject[port].sl_pktlen[2] = 14;
+    #200.0;
+    xbar.grant_trace[port].delete();
+    xbar.trace_grants[port] = 1;
+    #600.0;
+    xbar.trace_grants[port] = 0;
+    check_shares(port, "packets of 4, 3 and 1 blocks", '{4, 3, 1});
+    if (xbar.back_to_back[port] == 0) fail($sformatf("port %0d never granted one VL in consecutive cycles", port));
+    stop_inject(port);
+  endtask
+
+  // VL3 only in the high table, with HIGH_LIMIT 1 and then 0; VL0 in the low table
+  task automatic arb_limit(int port);
+    ring.write(port + 1, ADDR_HIGH_TABLE + 0, table_value(3, 16));
+    ring.write(port + 1, ADDR_LOW_TABLE + 3, 0);
+    ring.write(port + 1, ADDR_HIGH_LIMIT, 1);
+    wait_cycles(4);
+    xbar.inject[port].enable = 1;
+    xbar.inject[port].sl_list = '{3, 0};
+    xbar.inject[port].pktlen_min = 50;
+    xbar.inject[port].pktlen_max = 62;
+    xbar.inject[port].waiting_max = 16;
+    partners[port].ready_mode = READY_ALWAYS;
+    #200.0;
+    xbar.grant_trace[port].delete();
+    xbar.trace_grants[port] = 1;
+    #900.0;
+    xbar.trace_grants[port] = 0;
 
     // High-priority runs between low-priority grants, against the reference arbiter's run
     begin
@@ -1512,82 +1817,168 @@ module stadel_tb;
       model.low_weight[3] = 0;
       model.high_limit = 1;
       for (int k = 0; k < 40 && model.grant(eligible, blocks, from_high) == 3; k++) model_run += 4;
-      for (int k = 0; k < xbar.grant_trace[1].size(); k++) begin
-        if (xbar.grant_trace[1][k].vl == 3) begin
-          run += xbar.grant_trace[1][k].blocks;
+      for (int k = 0; k < xbar.grant_trace[port].size(); k++) begin
+        if (xbar.grant_trace[port][k].vl == 3) begin
+          run += xbar.grant_trace[port][k].blocks;
         end else begin
-          if (runs > 0 && run != model_run || breaking("limit")) begin
-            fail($sformatf("port 1 granted %0d high-priority blocks between low-priority grants, expected %0d", run,
-                           model_run));
+          if (runs > 0 && run != model_run || breaking("limit", 3)) begin
+            fail($sformatf("port %0d granted %0d high-priority blocks between low-priority grants, expected %0d", port,
+                           run, model_run));
           end
           runs++;
           run = 0;
         end
       end
-      note($sformatf("port 1: %0d low-priority grants between runs of %0d high-priority blocks", runs, model_run));
-      if (runs < 3) fail("port 1 made too few low-priority grants to judge the limit");
+      note($sformatf("port %0d: %0d low-priority grants between runs of %0d high-priority blocks", port, runs,
+                     model_run));
+      if (runs < 3) fail($sformatf("port %0d made too few low-priority grants to judge the limit", port));
     end
-
-    // Back-to-back grants of 26-byte packets
-    note($sformatf("port 2: %0d grants, %0d back to back, %0.1f Gb/s", xbar.grants[2], xbar.back_to_back[2],
-                   tx_gbps(2)));
-    $display("FIGURE b2b_26_gbps %0.1f", tx_gbps(2));
-    if (xbar.back_to_back[2] == 0) fail("port 2 never granted VL0 in consecutive cycles");
-
-    // Port 4: VL3 flowed while VL1 had no credit
-    note($sformatf("port 4 sent %0d VL3 and %0d VL1 packets; VL1 credit %0d", partners[4].tx_data_vl[3],
-                   partners[4].tx_data_vl[1], xbar.descriptor_credit[4][1]));
-    if (partners[4].tx_data_vl[3] < 20) fail("port 4 VL3 stalled behind VL1, which has no credit");
-    if (partners[4].tx_data_vl[1] != 0) fail("port 4 sent on VL1 without credit");
-    if (xbar.descriptor_credit[4][1] != 0) fail("port 4 VL1 queue never filled");
-    partners[4].set_capacity(1, 512);
-    partners[4].send_fc(1);
-
-    // Port 5 granted exactly 16 packets and then stopped, with descriptors still queued
-    begin
-      int queued = 0;
-      for (int v = 0; v < 16; v++) queued += xbar.ungranted[5][v].size();
-      note($sformatf("port 5: %0d granted packets not sent with the beats held, at most %0d; %0d descriptors queued",
-                     xbar.in_flight[5], xbar.in_flight_max[5], queued));
-      if (queued == 0) fail("bench: port 5 had no descriptor left to grant");
-      if (xbar.in_flight[5] != 16 || xbar.in_flight_max[5] != 16 || breaking("grant_stall", 1)) begin
-        fail($sformatf("port 5 stopped granting at %0d packets not yet sent, not 16", xbar.in_flight[5]));
-      end
-    end
-    xbar.beat_hold[5] = 0;
-
-    // Port 3's sl2vl now shows the written table
-    if (xbar.sl2vl_seen[3][31:0] != 32'h01234567) fail($sformatf("port 3 sl2vl reads 0x%08h after the write",
-                                                                   xbar.sl2vl_seen[3][31:0]));
 
     // HIGH_LIMIT 0 gives one high-priority packet between low-priority grants
-    ring.write(2, ADDR_HIGH_LIMIT, 0);
-    #200.0;
-    xbar.grant_trace[1].delete();
-    xbar.trace_grants[1] = 1;
-    #500.0;
-    xbar.trace_grants[1] = 0;
+    ring.write(port + 1, ADDR_HIGH_LIMIT, 0);
+    #100.0;
+    xbar.grant_trace[port].delete();
+    xbar.trace_grants[port] = 1;
+    #400.0;
+    xbar.trace_grants[port] = 0;
     begin
       int run = 0;
       int runs = 0;
-      for (int k = 0; k < xbar.grant_trace[1].size(); k++) begin
-        if (xbar.grant_trace[1][k].vl == 3) begin
+      for (int k = 0; k < xbar.grant_trace[port].size(); k++) begin
+        if (xbar.grant_trace[port][k].vl == 3) begin
           run++;
-          if (run > 1) fail("port 1 granted two high-priority packets in a row with HIGH_LIMIT 0");
+          if (run > 1) fail($sformatf("port %0d granted two high-priority packets in a row with HIGH_LIMIT 0", port));
         end else begin
           run = 0;
           runs++;
         end
       end
-      if (runs < 5) fail("port 1 made too few grants with HIGH_LIMIT 0");
+      if (runs < 5) fail($sformatf("port %0d made too few grants with HIGH_LIMIT 0", port));
     end
-    drain(6000.0);
-    check_counters('{0, 1, 2, 3, 4, 5}, '{CNT_TX_PKTS});
+    stop_inject(port);
+  endtask
+
+  // SL5 and SL6 both on VL5, which has no credit, and SL7 on VL7, which must flow meanwhile
+  task automatic arb_blocked(int port);
+    partners[port].set_capacity(5, 0);
+    partners[port].send_fc(5);
+    ring.write(port + 1, ADDR_SL2VL_LOW, 32'h75543210);
+    wait_cycles(4);
+    xbar.inject[port].enable = 1;
+    xbar.inject[port].sl_list = '{5, 6, 7};
+    xbar.inject[port].pktlen_max = 30;
+    #700.0;
+    note($sformatf("port %0d sent %0d VL7 and %0d VL5 packets; VL5 credit %0d", port, partners[port].tx_data_vl[7],
+                   partners[port].tx_data_vl[5], xbar.descriptor_credit[port][5]));
+    if (partners[port].tx_data_vl[7] < 20) fail($sformatf("port %0d VL7 stalled behind VL5, which has no credit", port));
+    if (partners[port].tx_data_vl[5] != 0) fail($sformatf("port %0d sent on VL5 without credit", port));
+    if (xbar.descriptor_credit[port][5] != 0) fail($sformatf("port %0d VL5 queue never filled", port));
+    partners[port].set_capacity(5, 512);
+    partners[port].send_fc(5);
+    stop_inject(port);
+  endtask
+
+  // The crossbar holds every beat, so granting stops at 16 packets not yet sent, with descriptors still queued
+  task automatic arb_stall(int port);
+    realtime start;
+    int queued = 0;
+    xbar.beat_hold[port] = 1;
+    xbar.in_flight_max[port] = 0;
+    xbar.inject[port].enable = 1;
+    xbar.inject[port].sl_list = '{0, 1, 2, 3};
+    xbar.inject[port].pktlen_max = 20;
+    xbar.inject[port].waiting_max = 8;
+    partners[port].ready_mode = READY_ALWAYS;
+    start = $realtime;
+    while (xbar.in_flight[port] < 16 && $realtime - start < 1000.0) #20.0;
+    #300.0;
+    for (int v = 0; v < 16; v++) queued += xbar.ungranted[port][v].size();
+    note($sformatf("port %0d: %0d granted packets not sent with the beats held, at most %0d; %0d descriptors queued",
+                   port, xbar.in_flight[port], xbar.in_flight_max[port], queued));
+    if (queued == 0) fail($sformatf("bench: port %0d had no descriptor left to grant", port));
+    if (xbar.in_flight[port] != 16 || xbar.in_flight_max[port] != 16 || breaking("grant_stall", 3)) begin
+      fail($sformatf("port %0d stopped granting at %0d packets not yet sent, not 16", port, xbar.in_flight[port]));
+    end
+    xbar.beat_hold[port] = 0;
+    stop_inject(port);
+  endtask
+
+  // sl2vl and the low table change under traffic to a tight far end that drains slowly; some packets are bad
+  task automatic arb_table_change(int port);
+    for (int v = 0; v < 8; v++) partners[port].set_capacity(v, 24);
+    partners[port].release_delay = 150;
+    partners[port].send_fc_round();
+    wait_cycles(40);
+    xbar.inject[port].enable = 1;
+    xbar.inject[port].bad_percent = 10;
+    xbar.inject[port].sl_list = '{0, 1, 2, 3, 4, 5, 6, 7};
+    xbar.inject[port].pktlen_max = 300;
+
+    // Bound the backlog, which the slow far end takes microseconds to drain
+    xbar.inject[port].limit = xbar.injected[port] + 40;
+    #300.0;
+    ring.write(port + 1, ADDR_SL2VL_LOW, 32'h01234567);
+    ring.write(port + 1, ADDR_LOW_TABLE + 1, table_value(3, 40));
+    ring.write(port + 1, ADDR_LOW_TABLE + 3, table_value(1, 2));
+    #600.0;
+    if (xbar.sl2vl_seen[port][31:0] != 32'h01234567) begin
+      fail($sformatf("port %0d sl2vl reads 0x%08h after the write", port, xbar.sl2vl_seen[port][31:0]));
+    end
+    xbar.inject[port].enable = 0;
+  endtask
+
+  // Each port runs the cases in its own order, so that their ring writes spread out
+  task automatic port_arbitration(int port);
+    for (int k = 0; k < 4; k++) begin
+      case ((k + port) % 4)
+        0: arb_weights(port);
+        1: arb_limit(port);
+        2: arb_blocked(port);
+        default: arb_stall(port);
+      endcase
+    end
+    arb_table_change(port);
+  endtask
+
+  // Back-to-back grants on every port, then the arbitration cases on every port
+  task automatic run_arbitration();
+    watchdog_ns = 40000.0;
+    power_up();
+
+    // 26-byte packets on VL0 at line rate
+    note("back-to-back 26-byte packets on every port");
+    for (int p = 0; p < PORTS; p++) begin
+      xbar.inject[p].enable = 1;
+      xbar.inject[p].sl_list = '{0};
+      xbar.inject[p].pktlen_max = 6;
+      xbar.inject[p].waiting_max = 24;
+    end
+    #400.0;
+    open_window();
+    #1200.0;
+    close_window();
+    for (int p = 0; p < PORTS; p++) begin
+      note($sformatf("port %0d: %0d grants, %0d back to back, %0.1f Gb/s", p, xbar.grants[p], xbar.back_to_back[p],
+                     tx_gbps(p)));
+      if (xbar.back_to_back[p] == 0 || breaking("back_to_back", 3)) begin
+        fail($sformatf("port %0d never granted VL0 in consecutive cycles", p));
+      end
+    end
+    $display("FIGURE b2b_26_gbps %0.1f", tx_gbps(2));
+    for (int p = 0; p < PORTS; p++) xbar.inject[p].enable = 0;
+    for (int p = 0; p < PORTS; p++) stop_inject(p);
+
+    note("weights, high-priority limit, blocked VL, grant stall and table changes on every port");
+    run_on_ports(JOB_ARBITRATION, '{0, 1, 2, 3, 4, 5, 6, 7});
+    drain(8000.0);
+    check_counters('{0, 1, 2, 3, 4, 5, 6, 7}, '{CNT_TX_PKTS});
   endtask
 
   // Register kinds through the ring
   int sl2vl_status[7];
   longint sl2vl_sent[7];
+
+  bit ring_side_done = 0;
 
   task automatic run_ring();
     logic [31:0] value;
@@ -1598,9 +1989,17 @@ module stadel_tb;
     watchdog_ns = 30000.0;
     power_up();
 
-    // A fetch with no read since the ring reset is busy
-    ring.access(CMD_FETCH, 5, ADDR_FC_INTERVAL, 0, status, value, lost);
-    if (lost || status != STATUS_BUSY) fail($sformatf("first fetch at port 4 came back with status %0d", status));
+    // A fetch with no read since the ring reset is busy, at every port
+    for (int p = 0; p < PORTS; p++) begin
+      fork
+        automatic int port = p;
+        begin
+          probe_ring.expect_fetch_busy(port + 1, $sformatf("the first fetch at port %0d", port), "first_fetch", 5);
+          forks_done++;
+        end
+      join_none
+    end
+    wait_forks(PORTS);
 
     // Top node: ID, SCRATCH, an unmapped address, a write to ID
     note("top node");
@@ -1614,17 +2013,8 @@ module stadel_tb;
       ring.expect_read(6, ADDR_LOW_TABLE + 7, reset_low_table(7), 32'hFFFFFFFF, "port 5 LOW_TABLE[7]");
       ring.expect_read(7, ADDR_HIGH_TABLE + 7, 0, 32'hFFFFFFFF, "port 6 HIGH_TABLE[7]");
       ring.expect_read(8, ADDR_RX_CREDIT + 3, {7'd0, 9'd28, 16'd0}, 32'hFFFFFFFF, "port 7 RX_CREDIT[3]");
-    join
-    ring.expect_read(HOP_TOP, ADDR_SCRATCH, 0, 32'hFFFFFFFF, "SCRATCH");
-    ring.write(HOP_TOP, ADDR_SCRATCH, 32'hA5C3_0F96);
-    ring.write(HOP_TOP, ADDR_ID, 32'h0);
-    ring.write(HOP_TOP, 16'h0002, 32'h1234_5678);
-    fork
-      ring.expect_read(HOP_TOP, ADDR_SCRATCH, 32'hA5C3_0F96, 32'hFFFFFFFF, "SCRATCH");
       ring.expect_read(1, ADDR_RX_CREDIT + 0, {7'd0, 9'd28, 16'd0}, 32'hFFFFFFFF, "port 0 RX_CREDIT[0]");
     join
-    ring.expect_read(HOP_TOP, ADDR_ID, ID_VALUE, 32'hFFFFFFFF, "ID after a write");
-    ring.expect_read(HOP_TOP, 16'h0002, 0, 32'hFFFFFFFF, "top unmapped 0x0002");
 
     // Port 2: configuration, tables, read-only and unmapped addresses
     note("port 2 registers");
@@ -1714,106 +2104,194 @@ module stadel_tb;
     // A frame for a hop past the last node comes back untouched
     ring.access(CMD_WRITE, 12, ADDR_FC_INTERVAL, 32'h0000_0001, status, value, lost);
 
-    // Frames back to back: the same node twice, then every node
-    note("frames back to back");
+    // The rest of the top node's accesses, frames back to back and frames with status bits set go on while every
+    // port carries traffic below
     fork
-      ring.access(CMD_WRITE, 4, ADDR_COUNTER + CNT_VCRC_ERR, 32'h1234, status, value, lost);
-      ring.access(CMD_WRITE, 4, ADDR_COUNTER + CNT_ICRC_ERR, 32'h4321, status, value, lost);
-    join
-    ring.write(4, ADDR_COUNTER + CNT_VCRC_ERR, 32'h1234);
-    ring.write(4, ADDR_COUNTER + CNT_ICRC_ERR, 32'h4321);
-    fork
-      ring.expect_read(4, ADDR_COUNTER + CNT_VCRC_ERR, 32'h1234, 32'hFFFFFFFF, "port 3 CNT_VCRC_ERR");
-      ring.expect_read(5, ADDR_COUNTER + CNT_BAD_END, 0, 32'hFFFFFFFF, "port 4 CNT_BAD_END");
-      ring.expect_read(6, ADDR_COUNTER + CNT_LINK_ERR, 0, 32'hFFFFFFFF, "port 5 CNT_LINK_ERR");
-      ring.expect_read(7, ADDR_COUNTER + CNT_DROP_VL, 0, 32'hFFFFFFFF, "port 6 CNT_DROP_VL");
-      ring.expect_read(8, ADDR_COUNTER + CNT_DROP_FULL, 0, 32'hFFFFFFFF, "port 7 CNT_DROP_FULL");
-      ring.expect_read(1, ADDR_COUNTER + CNT_LENGTH_ERR, 0, 32'hFFFFFFFF, "port 0 CNT_LENGTH_ERR");
-    join
-    ring.expect_read(4, ADDR_COUNTER + CNT_ICRC_ERR, 32'h4321, 32'hFFFFFFFF, "port 3 CNT_ICRC_ERR");
-    note($sformatf("%0d busy frames so far", ring.busy_seen));
+      begin
+        ring.expect_read(HOP_TOP, ADDR_SCRATCH, 0, 32'hFFFFFFFF, "SCRATCH");
+        ring.write(HOP_TOP, ADDR_SCRATCH, 32'hA5C3_0F96);
+        ring.write(HOP_TOP, ADDR_ID, 32'h0);
+        ring.write(HOP_TOP, 16'h0002, 32'h1234_5678);
+        ring.expect_read(HOP_TOP, ADDR_SCRATCH, 32'hA5C3_0F96, 32'hFFFFFFFF, "SCRATCH");
+        ring.expect_read(HOP_TOP, ADDR_ID, ID_VALUE, 32'hFFFFFFFF, "ID after a write");
+        ring.expect_read(HOP_TOP, 16'h0002, 0, 32'hFFFFFFFF, "top unmapped 0x0002");
 
-    // Frames that arrive with status bits set are handled as usual and get a fresh status
-    note("frames with status bits already set");
-    begin
-      longint sent_cycle;
-      int tries = 0;
-      ring.access_with(CMD_WRITE, HOP_TOP, ADDR_SCRATCH, 32'h5A5A_0303, 8'h03, 0, status, value, lost, sent_cycle);
-      if (lost || status != STATUS_DONE || breaking("status_bits", 1)) begin
-        fail($sformatf("a write that arrived with status 0x03 came back with status 0x%02h", status));
+        // Frames back to back: the same node twice, then every node
+        note("frames back to back");
+        ring.lock_node(4);
+        fork
+          ring.access(CMD_WRITE, 4, ADDR_COUNTER + CNT_VCRC_ERR, 32'h1234, status, value, lost);
+          ring.access(CMD_WRITE, 4, ADDR_COUNTER + CNT_ICRC_ERR, 32'h4321, status, value, lost);
+        join
+        ring.node_lock[4] = 0;
+        ring.write(4, ADDR_COUNTER + CNT_VCRC_ERR, 32'h1234);
+        ring.write(4, ADDR_COUNTER + CNT_ICRC_ERR, 32'h4321);
+        fork
+          ring.expect_read(4, ADDR_COUNTER + CNT_VCRC_ERR, 32'h1234, 32'hFFFFFFFF, "port 3 CNT_VCRC_ERR");
+          ring.expect_read(5, ADDR_COUNTER + CNT_BAD_END, 0, 32'hFFFFFFFF, "port 4 CNT_BAD_END");
+          ring.expect_read(6, ADDR_COUNTER + CNT_LINK_ERR, 0, 32'hFFFFFFFF, "port 5 CNT_LINK_ERR");
+          ring.expect_read(7, ADDR_COUNTER + CNT_DROP_VL, 0, 32'hFFFFFFFF, "port 6 CNT_DROP_VL");
+          ring.expect_read(8, ADDR_COUNTER + CNT_DROP_FULL, 0, 32'hFFFFFFFF, "port 7 CNT_DROP_FULL");
+          ring.expect_read(1, ADDR_COUNTER + CNT_LENGTH_ERR, 0, 32'hFFFFFFFF, "port 0 CNT_LENGTH_ERR");
+        join
+        ring.expect_read(4, ADDR_COUNTER + CNT_ICRC_ERR, 32'h4321, 32'hFFFFFFFF, "port 3 CNT_ICRC_ERR");
+        note($sformatf("%0d busy frames so far", ring.busy_seen));
+
+        // Frames that arrive with status bits set are handled as usual and get a fresh status
+        note("frames with status bits already set");
+        begin
+          longint sent_cycle;
+          int tries = 0;
+          ring.access_with(CMD_WRITE, HOP_TOP, ADDR_SCRATCH, 32'h5A5A_0303, 8'h03, 0, status, value, lost, sent_cycle);
+          if (lost || status != STATUS_DONE || breaking("status_bits", 1)) begin
+            fail($sformatf("a write that arrived with status 0x03 came back with status 0x%02h", status));
+          end
+          ring.lock_node(7);
+          ring.access_with(CMD_READ, 7, ADDR_FC_INTERVAL, 0, 8'h02, 0, status, value, lost, sent_cycle);
+          if (lost || status != STATUS_DONE || breaking("status_bits", 2)) begin
+            fail($sformatf("a read request that arrived with status 0x02 came back with status 0x%02h", status));
+          end
+          do begin
+            ring.access_with(CMD_FETCH, 7, ADDR_FC_INTERVAL, 32'hFFFF_FFFF, 8'h01, 0, status, value, lost, sent_cycle);
+            tries++;
+          end while (!lost && status == STATUS_BUSY && tries < 20);
+          ring.node_lock[7] = 0;
+          if (lost || status != STATUS_DONE || value != RESET_FC_INTERVAL || breaking("status_bits", 3)) begin
+            fail($sformatf("a fetch that arrived with status 0x01 came back with status 0x%02h and 0x%08h", status, value));
+          end
+          ring.access_with(CMD_WRITE, 12, ADDR_FC_INTERVAL, 32'h1, 8'h03, 0, status, value, lost, sent_cycle);
+          ring.expect_read(HOP_TOP, ADDR_SCRATCH, 32'h5A5A_0303, 32'hFFFFFFFF, "SCRATCH written with status bits set");
+        end
+        ring_side_done = 1;
       end
-      ring.access_with(CMD_READ, 7, ADDR_FC_INTERVAL, 0, 8'h02, 0, status, value, lost, sent_cycle);
-      if (lost || status != STATUS_DONE || breaking("status_bits", 2)) begin
-        fail($sformatf("a read request that arrived with status 0x02 came back with status 0x%02h", status));
-      end
-      do begin
-        ring.access_with(CMD_FETCH, 7, ADDR_FC_INTERVAL, 32'hFFFF_FFFF, 8'h01, 0, status, value, lost, sent_cycle);
-        tries++;
-      end while (!lost && status == STATUS_BUSY && tries < 20);
-      if (lost || status != STATUS_DONE || value != RESET_FC_INTERVAL || breaking("status_bits", 3)) begin
-        fail($sformatf("a fetch that arrived with status 0x01 came back with status 0x%02h and 0x%08h", status, value));
-      end
-      ring.access_with(CMD_WRITE, 12, ADDR_FC_INTERVAL, 32'h1, 8'h03, 0, status, value, lost, sent_cycle);
-      ring.expect_read(HOP_TOP, ADDR_SCRATCH, 32'h5A5A_0303, 32'hFFFFFFFF, "SCRATCH written with status bits set");
+    join_none
+
+    // Every port under traffic: a counter write racing packet events, a counter driven to its top, two writes back to
+    // back, and a read whose fetch follows it back to back, with status bits already set on the frames
+    note("ring accesses to every port under traffic");
+    for (int p = 0; p < PORTS; p++) begin
+      partners[p].profile.enable = 1;
+      partners[p].profile.vl_list = '{0, 2, 3};
+      partners[p].profile.pktlen_max = 20;
+      partners[p].profile.dest = p;
     end
-
-    // A counter write racing packet events: the written value stands and later events add to it
-    note("counter write under traffic at port 5");
-    partners[5].profile.enable = 1;
-    partners[5].profile.vl_list = '{0, 1, 2, 3};
-    partners[5].profile.pktlen_max = 20;
-    partners[5].profile.dest = 5;
     #400.0;
-    count_before = board.expected_counter[5][CNT_RX_PKTS];
-    ring.write(6, ADDR_COUNTER + CNT_RX_PKTS, 32'h1000);
-    stored_after = board.expected_counter[5][CNT_RX_PKTS];
-    #200.0;
-    partners[5].profile.enable = 0;
+    run_on_ports(JOB_RING_TRAFFIC, '{0, 1, 2, 3, 4, 5, 6, 7});
+    while (!ring_side_done) #20.0;
+    note($sformatf("%0d busy frames in all", ring.busy_seen));
     drain(3000.0);
-    ring.read(6, ADDR_COUNTER + CNT_RX_PKTS, value);
-    note($sformatf("CNT_RX_PKTS read 0x%04h after the write of 0x1000; %0d packets stored after it was sent", value,
-                   board.expected_counter[5][CNT_RX_PKTS] - count_before));
-    if (value < 32'h1000 || value > 32'h1000 + board.expected_counter[5][CNT_RX_PKTS] - count_before) begin
-      fail($sformatf("port 5 CNT_RX_PKTS is 0x%04h after a write of 0x1000", value));
-    end
-    if (value == 32'h1000 + board.expected_counter[5][CNT_RX_PKTS] - count_before && stored_after != count_before) begin
-      note("every event during the write counted on top of it");
-    end
+  endtask
+
+  // Ring accesses to one port while its receive and transmit paths are busy
+  task automatic port_ring_traffic(int port);
+    int hop = port + 1;
+    int count_before;
+    int stored_after;
+    int sent_before;
+    int status_a;
+    int status_b;
+    logic [31:0] value;
+    bit ok;
+    realtime start;
 
     // A counter stops at 0xFFFF
-    ring.write(7, ADDR_COUNTER + CNT_TX_PKTS, 32'hFFFE);
-    board.expected_counter[6][CNT_TX_PKTS] = 16'hFFFE;
-    xbar.inject[6].enable = 1;
-    xbar.inject[6].sl_list = '{2};
-    xbar.inject[6].limit = 3;
-    while (partners[6].tx_data_packets < 3) #50.0;
-    ring.expect_read(7, ADDR_COUNTER + CNT_TX_PKTS, 32'hFFFF, 32'hFFFFFFFF, "port 6 CNT_TX_PKTS at its top");
-    drain(2000.0);
+    ring.write(hop, ADDR_COUNTER + CNT_TX_PKTS, 32'hFFFE);
+    board.expected_counter[port][CNT_TX_PKTS] = 16'hFFFE;
+    sent_before = partners[port].tx_data_packets;
+
+    // A counter write racing packet events: the written value stands and later events add to it
+    count_before = board.expected_counter[port][CNT_RX_PKTS];
+    ring.write(hop, ADDR_COUNTER + CNT_RX_PKTS, 32'h1000);
+    stored_after = board.expected_counter[port][CNT_RX_PKTS];
+
+    // Two writes of one table entry back to back: the second is taken only if the first has completed, and a busy
+    // one changes nothing. Weight 0 keeps the entry out of arbitration.
+    ring.lock_node(hop);
+    ring.access_pair(hop, CMD_WRITE, ADDR_HIGH_TABLE + 9, table_value(12, 0), 8'h03, CMD_WRITE, ADDR_HIGH_TABLE + 9,
+                     table_value(13, 0), 8'h00, status_a, status_b, value);
+    if (status_a != STATUS_DONE || breaking("status_bits_port", 3)) begin
+      fail($sformatf("port %0d: a write that arrived with status 0x03 came back with status %0d", port, status_a));
+    end
+    ring.node_lock[hop] = 0;
+    ring.expect_read(hop, ADDR_HIGH_TABLE + 9, table_value((status_b == STATUS_DONE) ? 13 : 12, 0), 32'hFFFFFFFF,
+                     $sformatf("port %0d HIGH_TABLE[9] after a second write %s back to back", port,
+                               (status_b == STATUS_DONE) ? "taken" : "refused"), "pair_write", 3);
+
+    // A read request and its fetch back to back: the fetch returns the data or is busy, and the repeat returns it
+    ring.lock_node(hop);
+    ring.access_pair(hop, CMD_READ, ADDR_LOW_TABLE + 6, 32'h0, 8'h02, CMD_FETCH, ADDR_LOW_TABLE + 6, 32'hFFFF_FFFF, 8'h01,
+                     status_a, status_b, value);
+    if (status_a != STATUS_DONE) begin
+      fail($sformatf("port %0d: a read request that arrived with status 0x02 came back with status %0d", port, status_a));
+    end
+    if (status_b == STATUS_BUSY) begin
+      ring.until_done(CMD_FETCH, hop, ADDR_LOW_TABLE + 6, 32'h0, value, ok);
+    end else if (status_b != STATUS_DONE) begin
+      fail($sformatf("port %0d: a fetch right behind its read request came back with status %0d", port, status_b));
+    end
+    ring.node_lock[hop] = 0;
+    if (breaking("pair_fetch", 3)) value = value ^ 1;
+    if (value != reset_low_table(6)) begin
+      fail($sformatf("port %0d LOW_TABLE[6] fetched as 0x%08h right behind its request, expected 0x%08h", port, value,
+                     reset_low_table(6)));
+    end
+    note($sformatf("port %0d: a fetch right behind its read request came back %s", port,
+                   (status_b == STATUS_BUSY) ? "busy" : "done"));
+
+    // Let a few more packets pass, then stop and read the two counters
+    start = $realtime;
+    while (partners[port].tx_data_packets < sent_before + 3 && $realtime - start < 2000.0) #20.0;
+    partners[port].profile.enable = 0;
+    wait_port_quiet(port, 3000.0);
+    wait_tx_idle(port, 3000.0);
+    ring.read(hop, ADDR_COUNTER + CNT_RX_PKTS, value);
+    if (value < 32'h1000 || value > 32'h1000 + board.expected_counter[port][CNT_RX_PKTS] - count_before) begin
+      fail($sformatf("port %0d CNT_RX_PKTS is 0x%04h after a write of 0x1000", port, value));
+    end
+    note($sformatf("port %0d CNT_RX_PKTS read 0x%04h after the write of 0x1000; %0d packets stored after it was sent",
+                   port, value, board.expected_counter[port][CNT_RX_PKTS] - count_before));
+    ring.expect_read(hop, ADDR_COUNTER + CNT_TX_PKTS, 32'hFFFF, 32'hFFFFFFFF,
+                     $sformatf("port %0d CNT_TX_PKTS at its top", port));
   endtask
 
   // Each reset alone in mid-traffic, the stepped RX releases, and all resets together
-  int busy_before = 0;
+  int busy_before[PORTS + 1];
 
   task automatic run_resets();
     int status;
     logic [31:0] value;
     bit lost;
-    watchdog_ns = 40000.0;
+    realtime start;
+    watchdog_ns = 60000.0;
     power_up();
     configure_intervals(256, PORTS);
     start_traffic(10);
-    #800.0;
+    #500.0;
 
-    // RX_RST_N of port 2 alone, 100 ns, with packets in the first cycle and at the seventh edge after it
-    note("RX_RST_N2 alone");
-    rx_reset_pulse(2, 100.0, 1);
-    #600.0;
-    while (!rx_seventh.completed && $realtime < 4000.0) #20.0;
-    if (!rx_seventh.completed || breaking("release_rx", 1)) begin
-      fail("the packet that started at the seventh RX_CLK edge after RX_RST_N2 rose was not stored");
-    end else begin
-      note("the packet that started at the seventh RX_CLK edge after the release was stored");
+    // Write SL2VL_HIGH on every port meanwhile, so that the core reset must bring it back
+    for (int p = 0; p < PORTS; p++) begin
+      fork
+        automatic int port = p;
+        ring.write(port + 1, ADDR_SL2VL_HIGH, 32'hF012_3450 + port);
+      join_none
     end
+
+    // RX_RST_N of each port alone, 100 ns, with packets in the first cycle and at the seventh edge after it. The
+    // even ports are reset while the odd ones carry on, then the other way round.
+    for (int parity = 0; parity < 2; parity++) begin
+      note($sformatf("RX_RST_N of the %s ports, each alone", (parity == 0) ? "even" : "odd"));
+      if (parity == 0) run_on_ports(JOB_RX_RESET, '{0, 2, 4, 6});
+      else run_on_ports(JOB_RX_RESET, '{1, 3, 5, 7});
+      #100.0;
+      start = $realtime;
+      for (int p = parity; p < PORTS; p += 2) begin
+        while (!rx_seventh[p].completed && $realtime - start < 3000.0) #20.0;
+        if (!rx_seventh[p].completed || breaking("release_rx", 1)) begin
+          fail($sformatf("the packet that started at the seventh RX_CLK edge after RX_RST_N%0d rose was not stored", p));
+        end
+      end
+    end
+    note("the packets that started at the seventh RX_CLK edge after the releases were stored");
 
     // Releases stepped through the RX/core phase pattern, all ports at once
     note("RX releases stepped over 32 ns");
@@ -1821,6 +2299,11 @@ module stadel_tb;
       rx_release_sweep(round);
       #300.0;
     end
+
+    // Every packet that an RX reset cut after its storage was decided counts as a length error
+    drain(3000.0);
+    check_counters('{0, 1, 2, 3, 4, 5, 6, 7}, '{CNT_LENGTH_ERR});
+    start_traffic(10);
 
     // RING_RST_N alone, with frames in flight, and a frame in the first ring cycle after it
     note("RING_RST_N alone");
@@ -1835,42 +2318,104 @@ module stadel_tb;
       fail($sformatf("a fetch after the ring reset came back with status %0d", status));
     end
     ring.expect_read(6, ADDR_FC_INTERVAL, 256, 32'hFFFFFFFF, "port 5 FC_INTERVAL kept over the ring reset");
-    #300.0;
+    #100.0;
 
-    // RING_RST_N alone again: a write offered during the reset is not taken, and one at the seventh edge is
+    // RING_RST_N alone again: writes to every port offered during the reset are not taken, one at the seventh edge
+    // is, and a fetch to each port is busy until a new read completes
     note("RING_RST_N alone, with a write at the seventh RING_CLK edge");
     ring_reset_pulse(1);
-    ring.expect_read(HOP_TOP, ADDR_SCRATCH, 32'h7E1E_A5E7, 32'hFFFFFFFF, "SCRATCH written at the seventh RING_CLK edge");
-    ring.read(5, ADDR_FC_INTERVAL, value);
-    if (value != 256 || breaking("reset_ring", 1)) begin
-      fail($sformatf("port 4 FC_INTERVAL reads %0d: it took a ring write offered during RING_RST_N", value));
+    for (int p = 0; p < PORTS; p++) begin
+      fork
+        automatic int port = p;
+        begin
+          probe_ring.expect_fetch_busy(port + 1, $sformatf("a fetch to port %0d after the ring reset", port),
+                                       "fetch_after_ring_reset", 6);
+          forks_done++;
+        end
+      join_none
     end
-    #300.0;
+    wait_forks(PORTS);
+    ring.expect_read(HOP_TOP, ADDR_SCRATCH, 32'h7E1E_A5E7, 32'hFFFFFFFF, "SCRATCH written at the seventh RING_CLK edge");
+    for (int p = 0; p < PORTS; p++) begin
+      fork
+        automatic int port = p;
+        begin
+          ring.expect_read(port + 1, ADDR_FC_INTERVAL, 256, 32'hFFFFFFFF,
+                           $sformatf("port %0d FC_INTERVAL after a write offered during RING_RST_N", port),
+                           "reset_ring", 5);
+          forks_done++;
+        end
+      join_none
+    end
+    wait_forks(PORTS);
+    #100.0;
 
     // CORE_RST_N alone: idle outputs, registers back to reset values, and a ring write that comes back busy
     // during the reset and is repeated until it is taken after it
     note("CORE_RST_N alone");
+    for (int p = 0; p < PORTS; p++) begin
+      if (sl2vl[p][63:32] !== 32'hF012_3450 + p) fail($sformatf("bench: port %0d sl2vl was not written", p));
+    end
     fork
       begin
         #1.0;
-        busy_before = ring.busy_seen;
+        busy_before[0] = ring.busy_seen;
         ring.write(1, ADDR_FC_INTERVAL, 300);
       end
     join_none
-    core_reset_pulse(100.0, 0, 0);
+    core_reset_pulse(100.0, 0, 0, 0);
     ring.expect_read(2, ADDR_FC_INTERVAL, RESET_FC_INTERVAL, 32'hFFFFFFFF, "port 1 FC_INTERVAL after core reset");
     ring.expect_read(1, ADDR_FC_INTERVAL, 300, 32'hFFFFFFFF, "port 0 FC_INTERVAL written through a core reset");
     note($sformatf("the write during the reset came back busy %0d times before it was taken",
-                   ring.busy_seen - busy_before));
-    if (ring.busy_seen == busy_before) fail("a ring write during core reset never came back busy");
-    configure_intervals(256, PORTS);
+                   ring.busy_seen - busy_before[0]));
+    if (ring.busy_seen == busy_before[0]) fail("a ring write during core reset never came back busy");
     start_traffic(10);
-    #1000.0;
+    #400.0;
+
+    // CORE_RST_N alone for 1 us, long enough for a ring write to every node to arrive during it. The writes set
+    // each port's flow-control interval for the traffic after it.
+    note("CORE_RST_N alone for 1 us, with ring writes to every node");
+    for (int hop = 0; hop <= PORTS; hop++) busy_before[hop] = ring.busy_hop[hop];
+    fork
+      begin
+        #1.0;
+        ring.write(HOP_TOP, ADDR_SCRATCH, 32'h5C0E_0000);
+      end
+    join_none
+    for (int p = 0; p < PORTS; p++) begin
+      fork
+        automatic int port = p;
+        begin
+          #1.0;
+          ring.write(port + 1, ADDR_FC_INTERVAL, 250 + port);
+        end
+      join_none
+    end
+    core_reset_pulse(1000.0, 0, 0, 1);
+    fork
+      ring.expect_read(HOP_TOP, ADDR_SCRATCH, 32'h5C0E_0000, 32'hFFFFFFFF, "SCRATCH written through a core reset");
+      ring.expect_read(1, ADDR_FC_INTERVAL, 250, 32'hFFFFFFFF, "port 0 FC_INTERVAL written through a core reset");
+      ring.expect_read(2, ADDR_FC_INTERVAL, 251, 32'hFFFFFFFF, "port 1 FC_INTERVAL written through a core reset");
+      ring.expect_read(3, ADDR_FC_INTERVAL, 252, 32'hFFFFFFFF, "port 2 FC_INTERVAL written through a core reset");
+      ring.expect_read(4, ADDR_FC_INTERVAL, 253, 32'hFFFFFFFF, "port 3 FC_INTERVAL written through a core reset");
+      ring.expect_read(5, ADDR_FC_INTERVAL, 254, 32'hFFFFFFFF, "port 4 FC_INTERVAL written through a core reset");
+      ring.expect_read(6, ADDR_FC_INTERVAL, 255, 32'hFFFFFFFF, "port 5 FC_INTERVAL written through a core reset");
+      ring.expect_read(7, ADDR_FC_INTERVAL, 256, 32'hFFFFFFFF, "port 6 FC_INTERVAL written through a core reset");
+      ring.expect_read(8, ADDR_FC_INTERVAL, 257, 32'hFFFFFFFF, "port 7 FC_INTERVAL written through a core reset");
+    join
+    for (int hop = 0; hop <= PORTS; hop++) begin
+      if (ring.busy_hop[hop] == busy_before[hop] || breaking("reset_busy", 3)) begin
+        fail($sformatf("a ring write to hop %0d during core reset never came back busy", hop));
+      end
+    end
+    for (int p = 0; p < PORTS; p++) board.fc_interval[p] = 250 + p;
+    start_traffic(10);
+    #500.0;
 
     // All resets together, from wherever the traffic has got to
     note("all resets together");
     #(random_range(0, 200) * 1.0);
-    core_reset_pulse(100.0, 1, 1);
+    core_reset_pulse(100.0, 1, 1, 0);
     ring.access(CMD_EMPTY, HOP_PASSED, 0, 0, status, value, lost);
     ring.expect_read(HOP_TOP, ADDR_SCRATCH, 32'h0707_C0DE, 32'hFFFFFFFF,
                      "SCRATCH written at the seventh RING_CLK edge after all resets");

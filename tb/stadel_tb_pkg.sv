@@ -173,6 +173,8 @@ package stadel_tb_pkg;
     bit protocol_error = 0;
     bit full_queue = 0;
     longint offer_cycle = -1;
+    bit optional = 0;
+    bit forgotten = 0;
   endclass
 
   // Receive traffic of one port
@@ -201,6 +203,7 @@ package stadel_tb_pkg;
     int bad_percent = 0;
     int waiting_max = 12;
     int limit = -1;
+    int sl_pktlen[16] = '{default: 0};
   endclass
 
   // Expectations that the partners and the crossbar both use
@@ -393,6 +396,8 @@ package stadel_tb_pkg;
     bit fc_hold[8];
     bit fc_flood[8];
     bit in_order = 0;
+    bit no_gaps = 0;
+    bit links_held = 0;
     longint fccl_sent_cycle[8];
     longint fc_first_sent[8];
     longint fccl_wrap_cycle[8];
@@ -477,6 +482,14 @@ package stadel_tb_pkg;
     longint tx_starved = 0;
     longint reads_moved = 0;
     longint reads_waiting = 0;
+
+    // Lanes on which packets of each kind ended or started, both directions
+    logic [15:0] rx_good_end_lanes = '0;
+    logic [15:0] rx_bad_end_lanes = '0;
+    logic [15:0] rx_link_start_lanes = '0;
+    logic [15:0] tx_good_end_lanes = '0;
+    logic [15:0] tx_bad_end_lanes = '0;
+    logic [15:0] tx_link_start_lanes = '0;
 
     function new(int index);
       port = index;
@@ -651,7 +664,7 @@ package stadel_tb_pkg;
     // Choose what starts on this lane
     function rx_item pick(int lane, int data_starts, int link_starts);
       rx_item item;
-      if (links.size() != 0 && link_starts < 6 && !follow_cut && !fault_in_beat &&
+      if (links.size() != 0 && link_starts < 6 && !follow_cut && !fault_in_beat && !links_held &&
           !(in_order && directed.size() != 0)) begin
         item = links.pop_front();
         build_link(item);
@@ -724,7 +737,14 @@ package stadel_tb_pkg;
       out_gend = '0;
       out_bend = '0;
       fault_in_beat = 0;
-      if (profile.gap_percent != 0 && random_percent(profile.gap_percent)) return;
+
+      // A beat with pcs_rx_valid low carries nothing, so give it random lanes and masks
+      if (!no_gaps && profile.gap_percent != 0 && random_percent(profile.gap_percent)) begin
+        for (int k = 0; k < 8; k++) out_data[32*k +: 32] = random_word();
+        {out_dstart, out_lstart} = random_word();
+        {out_gend, out_bend} = random_word();
+        return;
+      end
       out_valid = 1;
       for (int v = 0; v < 8; v++) begin
         bit pending = 0;
@@ -775,6 +795,7 @@ package stadel_tb_pkg;
           end else begin
             out_lstart[lane] = 1;
             link_starts++;
+            if (!fault_in_beat) rx_link_start_lanes[lane] = 1;
           end
         end
         if (window_open && current.kind == ITEM_LINK) rx_link_lanes++;
@@ -786,6 +807,8 @@ package stadel_tb_pkg;
           if (current.kind == ITEM_DATA && !current.cut) begin
             if (current.bad_end) out_bend[lane] = 1;
             else out_gend[lane] = 1;
+            if (current.outcome == OUT_STORE && current.bad_end) rx_bad_end_lanes[lane] = 1;
+            if (current.outcome == OUT_STORE && !current.bad_end) rx_good_end_lanes[lane] = 1;
           end
           if (current.kind == ITEM_DATA && current.cut) follow_cut = 1;
           beat_last.push_back(current);
@@ -866,6 +889,8 @@ package stadel_tb_pkg;
           if (window_open) tx_window_bits += 16;
           if (g || b) begin
             if (g && b) fail($sformatf("port %0d transmit lane %0d has a good and a bad end", port, lane));
+            if (b) tx_bad_end_lanes[lane] = 1;
+            else tx_good_end_lanes[lane] = 1;
             data_open = 0;
             data_done(b);
           end
@@ -878,6 +903,7 @@ package stadel_tb_pkg;
             append_data(value);
             if (window_open) tx_window_bits += 16;
           end else if (l) begin
+            tx_link_start_lanes[lane] = 1;
             link_open = 1;
             open_link = new[LINK_BYTES];
             open_link[0] = value[7:0];
@@ -1473,6 +1499,7 @@ package stadel_tb_pkg;
       vl = sl2vl_seen[port][4*sl +: 4];
       if (waiting[port][vl].size() >= profile.waiting_max) return;
       pktlen = random_range(profile.pktlen_min, profile.pktlen_max);
+      if (profile.sl_pktlen[sl] != 0) pktlen = profile.sl_pktlen[sl];
       lnh = (pktlen >= 16 && random_percent(20)) ? LNH_GLOBAL : LNH_LOCAL;
       image = stadel_packet::make(random_range(0, 15), sl, lnh, 16'h8000 | (injected[port] & 16'h7FFF),
                                   16'h0200 + port, pktlen, random_word());
@@ -1492,6 +1519,8 @@ package stadel_tb_pkg;
     // A descriptor that the port did not take: give back its credit and tag and forget it
     function void forget(tx_packet packet);
       int port = packet.port;
+      if (packet.forgotten) return;
+      packet.forgotten = 1;
       for (int k = 0; k < ungranted[port][packet.vl].size(); k++) begin
         if (ungranted[port][packet.vl][k] == packet) begin
           ungranted[port][packet.vl].delete(k);
@@ -1559,6 +1588,11 @@ package stadel_tb_pkg;
         end else if (packet.protocol_error) begin
           fail($sformatf("port %0d granted tag %0d, a descriptor on VL%0d", port, grant_tag, packet.vl));
         end else begin
+          // A descriptor that the port was free to ignore, still queued ahead of the granted one, was ignored
+          while (ungranted[port][packet.vl].size() != 0 && ungranted[port][packet.vl][0] != packet &&
+                 ungranted[port][packet.vl][0].optional) begin
+            forget(ungranted[port][packet.vl][0]);
+          end
           if (ungranted[port][packet.vl].size() == 0 || ungranted[port][packet.vl][0] != packet) begin
             fail($sformatf("port %0d granted tag %0d out of order on VL%0d", port, grant_tag, packet.vl));
             for (int k = 0; k < ungranted[port][packet.vl].size(); k++) begin
@@ -1779,6 +1813,7 @@ package stadel_tb_pkg;
     bit hold = 0;
     int frames_lost = 0;
     int busy_seen = 0;
+    int busy_hop[16] = '{default: 0};
     int retries_max = 4000;
     bit node_lock[16];
     byte unsigned collect[FRAME_BYTES];
@@ -1903,10 +1938,7 @@ package stadel_tb_pkg;
       return sending == null && send_q.size() == 0;
     endfunction
 
-    // One frame round trip, with a status byte already set if asked, and ahead of every queued frame if asked
-    task access_with(input int cmd, input int hop, input int address, input logic [31:0] data,
-                     input logic [7:0] sent_status, input bit front, output int status, output logic [31:0] result,
-                     output bit lost, output longint sent_cycle);
+    function ring_frame make_frame(int cmd, int hop, int address, logic [31:0] data, logic [7:0] sent_status);
       ring_frame frame = new();
       frame.sent[0] = {2'(cmd), 2'b00, 4'(hop)};
       frame.sent[1] = 8'(address >> 8);
@@ -1916,6 +1948,14 @@ package stadel_tb_pkg;
       frame.sent[5] = data[15:8];
       frame.sent[6] = data[7:0];
       frame.sent[7] = sent_status;
+      return frame;
+    endfunction
+
+    // One frame round trip, with a status byte already set if asked, and ahead of every queued frame if asked
+    task access_with(input int cmd, input int hop, input int address, input logic [31:0] data,
+                     input logic [7:0] sent_status, input bit front, output int status, output logic [31:0] result,
+                     output bit lost, output longint sent_cycle);
+      ring_frame frame = make_frame(cmd, hop, address, data, sent_status);
       if (front) send_q.push_front(frame);
       else send_q.push_back(frame);
       wait (frame.done);
@@ -1923,6 +1963,21 @@ package stadel_tb_pkg;
       status = frame.returned[7];
       result = {frame.returned[3], frame.returned[4], frame.returned[5], frame.returned[6]};
       sent_cycle = frame.sent_cycle;
+    endtask
+
+    // Two frames to one node back to back, so that the second arrives while the first access is in progress
+    task access_pair(input int hop, input int cmd_a, input int address_a, input logic [31:0] data_a,
+                     input logic [7:0] status_in_a, input int cmd_b, input int address_b, input logic [31:0] data_b,
+                     input logic [7:0] status_in_b, output int status_a, output int status_b,
+                     output logic [31:0] result_b);
+      ring_frame first = make_frame(cmd_a, hop, address_a, data_a, status_in_a);
+      ring_frame second = make_frame(cmd_b, hop, address_b, data_b, status_in_b);
+      send_q.push_back(first);
+      send_q.push_back(second);
+      wait (first.done && second.done);
+      status_a = first.lost ? -1 : first.returned[7];
+      status_b = second.lost ? -1 : second.returned[7];
+      result_b = {second.returned[3], second.returned[4], second.returned[5], second.returned[6]};
     endtask
 
     task access(input int cmd, input int hop, input int address, input logic [31:0] data, output int status,
@@ -1954,7 +2009,10 @@ package stadel_tb_pkg;
           ok = 1;
           return;
         end
-        if (!lost && status == STATUS_BUSY) busy_seen++;
+        if (!lost && status == STATUS_BUSY) begin
+          busy_seen++;
+          busy_hop[hop]++;
+        end
       end
       fail($sformatf("ring %s to hop %0d address 0x%04h never completed",
                      access_name(cmd), hop, address));
@@ -1979,10 +2037,11 @@ package stadel_tb_pkg;
 
     // Read and compare under a mask
     task expect_read(input int hop, input int address, input logic [31:0] expected, input logic [31:0] mask,
-                     input string name);
+                     input string name, input string check = "", input int on_use = 1);
       logic [31:0] value = '0;
       read(hop, address, value);
-      if (breaking("ring_data")) expected = expected ^ 32'h1;
+      if (breaking("ring_data")) expected = expected ^ (mask & -mask);
+      if (check != "" && breaking(check, on_use)) expected = expected ^ (mask & -mask);
       if ((value & mask) != (expected & mask)) begin
         fail($sformatf("ring read hop %0d address 0x%04h (%s) = 0x%08h, expected 0x%08h", hop, address, name,
                        value & mask, expected & mask));
@@ -2029,6 +2088,21 @@ package stadel_tb_pkg;
 
   port_setup setup;
 
+  // A fetch that must come back busy
+  class ring_probe;
+    task expect_fetch_busy(int hop, string name, string check, int on_use);
+      int status;
+      logic [31:0] value;
+      bit lost;
+      ring.access(CMD_FETCH, hop, ADDR_FC_INTERVAL, 0, status, value, lost);
+      if (lost || status != STATUS_BUSY || breaking(check, on_use)) begin
+        fail($sformatf("%s came back %s with status 0x%02h", name, lost ? "lost" : "whole", status));
+      end
+    endtask
+  endclass
+
+  ring_probe probe_ring;
+
   function automatic void bench_init();
     board = new();
     board.reset_registers();
@@ -2037,6 +2111,7 @@ package stadel_tb_pkg;
     xbar = new();
     ring = new();
     setup = new();
+    probe_ring = new();
   endfunction
 
 endpackage
