@@ -186,6 +186,11 @@ top utilization                 about 39%         cells, SRAMs (44,688 um2) and 
                                                    (80,640 um2) over the core
 =============================== ================= ================================================
 
+The table is the plan. The first layouts gave a larger partition, 310.2 x
+63.5 um for 53,268 cells (each ASAP7 scan flop has only an inverted output,
+so every register costs a flop and an inverter), and the top's die grows
+with it to about 2,500 um wide. The partition's run records give the figures.
+
 Channels between partitions and between a port's two banks are 12 um or
 less. The regions beside each bank pair are placement regions for that port's
 buffer control, not channels (DR14). The partition routes to M6. The top
