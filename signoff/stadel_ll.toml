@@ -34,9 +34,9 @@ reason = "the reset pins are asynchronous and feed only reset synchronizers"
 
 [[inserted]]
 hold = { scan_en = 0 }
-ports = ["scan_in*", "scan_out*", "u_port*/scan_in*"]
+ports = ["scan_in*", "scan_out*"]
 stage = "layout"
-reason = "scan chains are stitched after global placement, which also rewires the partitions' chain inputs to the top's lockup latches"
+reason = "scan chains are stitched after global placement"
 
 # Port drivers and loads
 # The constraints drive every input with the budget's BUFx4 and load every
