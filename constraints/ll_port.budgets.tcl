@@ -10,12 +10,6 @@ set budget(pcs_rx_in)     540
 set budget(pcs_rx_hold)   -170
 set budget(pcs_tx_out)    405
 set budget(pcs_tx_in)     405
-# The top times pcs_tx_ready from the mean arrival at its own registers,
-# which at FF run up to 70 ps ahead of this partition's registers once the
-# 5% derate splits the two trees. The ready input therefore holds from 80 ps
-# before the registers' mean arrival, and the short paths are padded here,
-# where the long path to the arbiters does not share them.
-set budget(pcs_tx_hold)   -80
 set budget(top_in)        400
 set budget(top_out)       400
 set budget(bank_out)      500
