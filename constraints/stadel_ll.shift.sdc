@@ -64,8 +64,19 @@ set_false_path -hold -from $resets
 # scan_en holds every flop's SE high in this mode, so each flop loads SI and
 # no D pin is captured. The flops' D checks ignore SE, and the crossings
 # between domains, which share SCAN_CLK here, would otherwise be timed
-# through them. The netlist's shift simulation checks every chain.
+# through them. The netlist's shift simulation checks every chain while the
+# functional inputs change in every cycle.
 set scan_flops [get_cells -quiet -hierarchical -filter "ref_name=~SDFH*"]
 if {[llength $scan_flops] > 0} {
   set_false_path -to [get_pins -of_objects $scan_flops -filter "name==D"]
+}
+
+# Partition inputs
+# Every flop inside a partition is a scan flop too, so its functional inputs
+# are never captured in this mode either. The partitions' timing views know
+# no scan enable and check these inputs against their D paths, so the same
+# false path ends at the partition pins.
+set partition_in [get_pins -quiet {u_port*/pcs_rx_* u_port*/pcs_tx_ready u_port*/buf_free_* u_port*/xbar_tx_desc_valid u_port*/xbar_tx_desc_vl* u_port*/xbar_tx_desc_pktlen* u_port*/xbar_tx_desc_tag* u_port*/xbar_tx_beat_valid u_port*/xbar_tx_beat_data* u_port*/xbar_tx_beat_last u_port*/xbar_tx_stat_* u_port*/ring_in_* u_port*/core_rst_n u_port*/ring_rst_n u_port*/RX_RST_N}]
+if {[llength $partition_in] > 0} {
+  set_false_path -to $partition_in
 }

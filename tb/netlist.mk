@@ -37,10 +37,10 @@ $(NETLIST_MODEL_DIR)/clock_gates.sv $(NETLIST_MODEL_DIR)/physical_cells.v: $(NET
 netlist_harness = rm -rf $(1) && mkdir -p $(1) && tclsh $(NETLIST_TB)/netlist/harness.tcl $(3) $(2) $(1)
 
 # Shift pseudo-random bits through every chain and write the trace
-# $(1): work folder, $(2): netlists, the level's own first
+# $(1): work folder, $(2): netlists, the level's own first, $(3): more plusargs
 scan_shift_run = echo "scan: simulating $(firstword $(2))" && \
   $(NETLIST_TIMEOUT) $(call run_sim,$(NETLIST_MODELS) $(2) $(1)/netlist_harness_pkg.sv $(1)/netlist_harness.sv \
-    $(NETLIST_TB)/scan/scan_shift_tb.sv,scan_shift_tb,+cycles=$$(cat $(1)/cycles) +trace=$(1)/trace.txt,$(1)/sim.log,$(NETLIST_CACHE)) \
+    $(NETLIST_TB)/scan/scan_shift_tb.sv,scan_shift_tb,+cycles=$$(cat $(1)/cycles) +trace=$(1)/trace.txt $(3),$(1)/sim.log,$(NETLIST_CACHE)) \
   && grep -q '^scan: trace written' $(1)/sim.log \
   || { tail -20 $(1)/sim.log; echo "scan: the simulation failed or ran past $(NETLIST_SIM_TIMEOUT) s"; exit 1; }
 
@@ -81,10 +81,11 @@ scan-shift-top: $(NETLIST_MODELS)
 # Show that the scan shift check rejects bad inputs
 # Each case must fail for its own reason: the unstitched partition, one
 # chain broken in the middle, a chain reported one flop short (report and
-# order still agree), a report line that cannot be parsed and a missing
-# report. The target passes only when every case is rejected.
+# order still agree), one cycle that captures the toggling functional
+# inputs, a report line that cannot be parsed and a missing report. The target passes only when every case is rejected.
 SCAN_BAD_DIR := $(NETLIST_SIM_DIR)/ll_port/scan_bad
 SCAN_BAD_CHAIN := 7
+SCAN_BAD_CAPTURE := 40
 
 scan-shift-bad: $(NETLIST_MODELS)
 	rm -rf $(SCAN_BAD_DIR)
@@ -119,6 +120,15 @@ scan-shift-bad: $(NETLIST_MODELS)
 	! ( $(call scan_shift_check,$(SCAN_BAD_DIR)/short,$(SCAN_BAD_DIR)/short/scan_chains.txt) ) > /dev/null
 	grep -E '^$(SCAN_BAD_CHAIN) .* fail: longer than reported' $(SCAN_BAD_DIR)/short/check.log
 	grep -q ' passed, 1 failed$$' $(SCAN_BAD_DIR)/short/check.log
+
+	@echo "scan-shift-bad: scan_en low for one cycle while the functional inputs toggle"
+	$(call netlist_harness,$(SCAN_BAD_DIR)/capture,ll_port,$(PORT_NETLIST))
+	tclsh $(NETLIST_TB)/scan/scan_chains.tcl plan $(PORT_CHAIN_REPORT) $(basename $(PORT_CHAIN_REPORT)).order \
+	  $(SCAN_BAD_DIR)/capture/cycles
+	$(call scan_shift_run,$(SCAN_BAD_DIR)/capture,$(PORT_NETLIST),+capture_cycle=$(SCAN_BAD_CAPTURE))
+	! ( $(call scan_shift_check,$(SCAN_BAD_DIR)/capture,$(PORT_CHAIN_REPORT)) ) > /dev/null
+	grep -q ' passed, [1-9][0-9]* failed$$' $(SCAN_BAD_DIR)/capture/check.log
+	tail -3 $(SCAN_BAD_DIR)/capture/check.log
 
 	@echo "scan-shift-bad: report line that cannot be parsed"
 	sed '0,/^[0-9]/s/^\([0-9][0-9]* [^ ]* [^ ]* [^ ]*\) [0-9][0-9]*/\1 many/' $(PORT_CHAIN_REPORT) \

@@ -118,6 +118,7 @@ set chains 0
 set core_bits 0
 set ring_bits 0
 set data_bits 0
+set functional_bits 0
 set core_names {}
 set ring_names {}
 set data_names {}
@@ -153,7 +154,8 @@ dict for {name info} $ports {
       }
       {^pcs\d*_tx_ready$} {set source tx_ready}
       default {
-        set source "'0"
+        set source "functional_inputs\[[expr {$functional_bits + $width - 1}]:$functional_bits\]"
+        incr functional_bits $width
         lappend tied $name
       }
     }
@@ -216,7 +218,8 @@ puts $channel "  localparam int CHAINS = $chains;"
 puts $channel "  localparam int CORE_CONTROLS = $core_bits;"
 puts $channel "  localparam int RING_CONTROLS = $ring_bits;"
 puts $channel "  localparam int DATA_BITS = $data_bits;"
-puts $channel "  localparam int DATA_PORTS = [llength $data_names];\n"
+puts $channel "  localparam int DATA_PORTS = [llength $data_names];"
+puts $channel "  localparam int FUNCTIONAL_BITS = $functional_bits;\n"
 puts $channel "  localparam string CORE_CONTROL_NAMES \[CORE_CONTROLS\] = [string_list $core_names];"
 puts $channel "  localparam string RING_CONTROL_NAMES \[RING_CONTROLS\] = [string_list $ring_names];"
 puts $channel "  localparam string DATA_PORT_NAMES \[DATA_PORTS\] = [string_list $data_names];"
@@ -241,6 +244,7 @@ puts $channel "module netlist_harness
   input  logic                     scan_mode,
   input  logic                     scan_enable,
   input  logic                     tx_ready,
+  input  logic \[FUNCTIONAL_BITS-1:0\] functional_inputs,
   input  logic \[CHAINS-1:0\]        scan_in,
   output logic \[CHAINS-1:0\]        scan_out,
   output logic \[CORE_CONTROLS-1:0\] core_controls,
@@ -257,5 +261,5 @@ puts $channel "endmodule"
 close $channel
 
 puts "harness: $rx_clocks receive clocks, $chains chains, [llength $controls] core control outputs ($core_bits bits), $ring_bits ring control bits, $data_bits data bits"
-puts "harness: [llength $tied] other inputs held at zero"
+puts "harness: [llength $tied] other inputs ($functional_bits bits) on functional_inputs"
 puts "harness: written to $output_dir"

@@ -9,27 +9,35 @@ module scan_shift_tb;
 
   localparam realtime SCAN_PERIOD = 10.0;
 
-  logic              scan_clock;
-  logic [CHAINS-1:0] scan_in;
-  logic [CHAINS-1:0] scan_out;
+  logic                       scan_clock;
+  logic                       scan_enable;
+  logic                       tx_ready;
+  logic [FUNCTIONAL_BITS-1:0] functional_inputs;
+  logic [CHAINS-1:0]          scan_in;
+  logic [CHAINS-1:0]          scan_out;
 
-  // Shift mode with every other input idle
+  // Shift mode with the functional inputs toggling
+  // Every flop must load its scan input while scan_en is high, so new
+  // values on the functional inputs in every cycle must leave the chains'
+  // contents unchanged. This is the check behind the shift mode's false
+  // paths to D pins and to the partitions' functional inputs.
   netlist_harness u_harness (
-    .core_clock   (1'b0),
-    .rx_clock     ('0),
-    .ring_clock   (1'b0),
-    .scan_clock   (scan_clock),
-    .core_reset_n (1'b1),
-    .rx_reset_n   (1'b1),
-    .ring_reset_n (1'b1),
-    .scan_mode    (1'b1),
-    .scan_enable  (1'b1),
-    .tx_ready     (1'b0),
-    .scan_in      (scan_in),
-    .scan_out     (scan_out),
-    .core_controls(),
-    .ring_controls(),
-    .data_outputs ()
+    .core_clock       (1'b0),
+    .rx_clock         ('0),
+    .ring_clock       (1'b0),
+    .scan_clock       (scan_clock),
+    .core_reset_n     (1'b1),
+    .rx_reset_n       (1'b1),
+    .ring_reset_n     (1'b1),
+    .scan_mode        (1'b1),
+    .scan_enable      (scan_enable),
+    .tx_ready         (tx_ready),
+    .functional_inputs(functional_inputs),
+    .scan_in          (scan_in),
+    .scan_out         (scan_out),
+    .core_controls    (),
+    .ring_controls    (),
+    .data_outputs     ()
   );
 
   // Step one xorshift generator
@@ -42,9 +50,11 @@ module scan_shift_tb;
   endfunction
 
   int          cycles;
+  int          capture_cycle;
   string       trace_name;
   int          trace;
   logic [31:0] state [CHAINS];
+  logic [31:0] noise;
 
   initial begin
     if (!$value$plusargs("cycles=%d", cycles) || cycles <= 0) begin
@@ -52,6 +62,11 @@ module scan_shift_tb;
     end
     if (!$value$plusargs("trace=%s", trace_name)) begin
       $fatal(1, "scan: no +trace=FILE");
+    end
+
+    // Drop scan_en for one cycle only where a bad case asks for it
+    if (!$value$plusargs("capture_cycle=%d", capture_cycle)) begin
+      capture_cycle = -1;
     end
     trace = $fopen(trace_name, "w");
     if (trace == 0) begin
@@ -65,9 +80,17 @@ module scan_shift_tb;
       state[chain] = 32'h2545_F491 ^ (32'(chain + 1) * 32'h9E37_79B9);
     end
 
-    $display("scan: %s, %0d chains, %0d shift cycles", LEVEL, CHAINS, cycles);
+    $display("scan: %s, %0d chains, %0d shift cycles, %0d functional input bits toggling", LEVEL, CHAINS, cycles,
+             FUNCTIONAL_BITS);
+    if (capture_cycle >= 0) begin
+      $display("scan: scan_en low in cycle %0d", capture_cycle);
+    end
     scan_clock = 1'b0;
+    scan_enable = 1'b1;
     scan_in = '0;
+    tx_ready = 1'b0;
+    functional_inputs = '0;
+    noise = 32'h1234_5678;
 
     // Drive each bit in the low phase and sample scan_out before the rising edge
     // A lockup latch passes its bit while the clock is low, so the sample
@@ -77,6 +100,13 @@ module scan_shift_tb;
         state[chain] = next_state(state[chain]);
         scan_in[chain] = state[chain][0];
       end
+      for (int bit_index = 0; bit_index < FUNCTIONAL_BITS; bit_index++) begin
+        noise = next_state(noise);
+        functional_inputs[bit_index] = noise[0];
+      end
+      noise = next_state(noise);
+      tx_ready = noise[0];
+      scan_enable = (cycle != capture_cycle);
       #(SCAN_PERIOD / 2 - 1.0);
       $fwrite(trace, "%0d %b %b\n", cycle, scan_in, scan_out);
       #1.0;

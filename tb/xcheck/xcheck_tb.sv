@@ -26,21 +26,22 @@ module xcheck_tb;
 
   // Functional mode, every reset on one pin, idle inputs and a PCS that takes every beat
   netlist_harness u_harness (
-    .core_clock   (core_clock),
-    .rx_clock     (rx_clock),
-    .ring_clock   (ring_clock),
-    .scan_clock   (1'b0),
-    .core_reset_n (reset_n),
-    .rx_reset_n   (reset_n),
-    .ring_reset_n (reset_n),
-    .scan_mode    (1'b0),
-    .scan_enable  (1'b0),
-    .tx_ready     (1'b1),
-    .scan_in      ('0),
-    .scan_out     (),
-    .core_controls(core_controls),
-    .ring_controls(ring_controls),
-    .data_outputs (data_outputs)
+    .core_clock       (core_clock),
+    .rx_clock         (rx_clock),
+    .ring_clock       (ring_clock),
+    .scan_clock       (1'b0),
+    .core_reset_n     (reset_n),
+    .rx_reset_n       (reset_n),
+    .ring_reset_n     (reset_n),
+    .scan_mode        (1'b0),
+    .scan_enable      (1'b0),
+    .tx_ready         (1'b1),
+    .functional_inputs('0),
+    .scan_in          ('0),
+    .scan_out         (),
+    .core_controls    (core_controls),
+    .ring_controls    (ring_controls),
+    .data_outputs     (data_outputs)
   );
 
   // Run the clocks
