@@ -11,5 +11,16 @@ while {[gets $report line] >= 0} {
 }
 close $report
 
-# Look for opens and dead ends in the wiring
-set wiring_faults [check_wiring]
+# Look for opens, dead ends and loops in the wiring
+# A loop is a redundant piece of wire on a connected net, so it is counted
+# apart from the faults and listed with its net and place.
+utl::teeStringBegin
+set wiring_count [check_wiring]
+set wiring_text [utl::teeStringEnd]
+set wire_loops {}
+foreach line [split $wiring_text "\n"] {
+  if {[regexp {^Loop (\S+) (\S+) \(([^)]*)\)} $line -> net_name layer place]} {
+    lappend wire_loops [list $net_name $layer $place]
+  }
+}
+set wiring_faults [expr {$wiring_count - [llength $wire_loops]}]
