@@ -124,10 +124,13 @@ if {![info exists ::env(ROUTE_CHECK_HOOK)] || ![file exists $::env(ROUTE_CHECK_H
 }
 set route_check_report $build/reports/route_check.rpt
 source $::env(ROUTE_CHECK_HOOK)
-if {![info exists route_violations] || ![info exists wiring_faults]} {
+if {![info exists route_violations] || ![info exists wiring_faults] || ![info exists wire_loops]} {
   error "route: the router checks left no counts"
 }
-note "router violations $route_violations, wiring faults $wiring_faults"
+note "router violations $route_violations, wiring faults $wiring_faults, wire loops [llength $wire_loops]"
+foreach loop $wire_loops {
+  note "wire loop: [join $loop { }]"
+}
 
 # Count signal nets without wire
 set unrouted 0
