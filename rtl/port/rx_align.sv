@@ -868,7 +868,7 @@ module rx_align (
     end else begin
       buf_stat_valid <= status_pop;
       buf_stat_vl <= status_out[7:4];
-      buf_stat_bad <= |status_out[3:0];
+      buf_stat_bad <= status_pop & (|status_out[3:0]);
       ev_rx_pkt <= {1'b0, status_pop};
       ev_bad_end <= {1'b0, status_pop & status_out[1]};
       ev_vcrc_err <= {1'b0, status_pop & status_out[2]};
