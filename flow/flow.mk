@@ -154,6 +154,7 @@ $(TOP_DIR)/5_cts.odb: $(TOP_CTS_INPUT) $(TOP_FLOW)/cts.tcl $(ROOT)/constraints/s
 # and fill, at the slow and fast corners
 $(TOP_DIR)/6_route.odb: $(TOP_DIR)/5_cts.odb $(FLOW_DIR)/route.tcl $(ROUTE_CHECK_HOOK) $(ROUTED_REPAIR_HOOK) $(TOP_SCRIPTS)
 	$(top_env) FLOW_CORNER="$(TOP_REPAIR_CORNERS)" LEVEL_CONFIG=$(TOP_FLOW)/config.tcl STAGE_INPUT=$< STAGE_OUTPUT=$@ \
+	  SHIFT_SDC=$(ROOT)/constraints/stadel_ll.shift.sdc \
 	  $(call run_pnr,$(FLOW_DIR)/route.tcl,$(TOP_DIR)/route.log)
 
 # Final layout, netlist and parasitics, with the partitions' GDS merged in
@@ -266,6 +267,7 @@ route-port: $(PORT_DIR)/5_route.odb
 
 $(PORT_DIR)/5_route.odb: $(PORT_DIR)/4_cts.odb $(FLOW_DIR)/route.tcl $(ROUTE_CHECK_HOOK) $(ROUTED_REPAIR_HOOK) $(PORT_SCRIPTS)
 	$(port_env) FLOW_CORNER="$(PORT_REPAIR_CORNERS)" LEVEL_CONFIG=$(PORT_FLOW)/config.tcl STAGE_INPUT=$< STAGE_OUTPUT=$@ \
+	  SHIFT_SDC=$(ROOT)/constraints/ll_port.shift.sdc \
 	  $(call run_pnr,$(FLOW_DIR)/route.tcl,$(PORT_DIR)/route.log)
 
 $(PORT_DIR)/5_route.def: $(PORT_DIR)/5_route.odb
