@@ -1036,12 +1036,13 @@ module stadel_tb;
     check_counters('{1, 2, 3, 4, 5, 6, 7}, '{CNT_RX_PKTS, CNT_TX_PKTS});
   endtask
 
-  // Packets start on every lane and the crossbar's read of the first word waits for them
+  // Packets start on every lane and the crossbar's read of the first word waits for them. Each port has one
+  // packet in flight, so every packet is held to the latency budget. The first after reset is read from bank 0,
+  // a guess, because the first bank after a core reset is not specified.
   task automatic run_latency();
     int lengths[5] = '{6, 7, 15, 16, 40};
     watchdog_ns = 20000.0;
     power_up();
-    xbar.latency_probe = 1;
     xbar.bank_check = 1;
     xbar.vl15_alias[5] = 1;
     for (int p = 0; p < PORTS; p++) begin
@@ -1057,6 +1058,8 @@ module stadel_tb;
             item.start_lane = lane;
             item.preposted = 1;
             item.forward = 0;
+            item.latency_held = 1;
+            if (k == 0) xbar.post_guess(item, 0);
             partners[port].directed.push_back(item);
             while (!item.read_done) #5.0;
             #(random_range(5, 40) * 1.0 + 0.37 * k);
@@ -1066,8 +1069,11 @@ module stadel_tb;
       join_none
     end
     wait_forks(PORTS);
-    note($sformatf("%0d packets, latency %0.2f to %0.2f ns; statuses at most %0.2f ns after the last beat",
-                   xbar.latency_count, xbar.latency_min, xbar.latency_max, xbar.status_delay_max));
+    note($sformatf("%0d packets held to the budget, %0d read from a wrong guess; latency %0.2f to %0.2f ns; statuses at most %0.2f ns after the last beat",
+                   xbar.latency_count, xbar.latency_unheld, xbar.latency_min, xbar.latency_max, xbar.status_delay_max));
+    if (xbar.latency_count + xbar.latency_unheld != 20 * PORTS) begin
+      fail($sformatf("bench: %0d of %0d packets were held to the latency budget", xbar.latency_count, 20 * PORTS));
+    end
     $display("FIGURE latency_max_ns %0.2f", xbar.latency_max);
     drain(2000.0);
   endtask

@@ -142,6 +142,9 @@ package stadel_tb_pkg;
     realtime t_last = -1;
     realtime t_desc = -1;
     realtime t_first_word = -1;
+    realtime t_first_request = -1;
+    bit latency_held = 0;
+    bit bank_wrong = 0;
     bit seen_desc = 0;
     bit seen_status = 0;
     bit status_bad = 0;
@@ -1098,7 +1101,7 @@ package stadel_tb_pkg;
     realtime latency_max = 0;
     realtime latency_min = 1.0e9;
     int latency_count = 0;
-    bit latency_probe = 0;
+    int latency_unheld = 0;
     realtime status_delay_max = 0;
 
     // Bank of the next packet's first word: opposite the last word written on any VL
@@ -1306,6 +1309,7 @@ package stadel_tb_pkg;
         note($sformatf("port %0d DLID 0x%04h starts in bank %0d; its reads were posted for bank %0d, so its data is not checked",
                        port, dlid, bank, item.bank));
         item.known = 0;
+        item.bank_wrong = 1;
       end else if (item.preposted && bank != item.bank) begin
         fail($sformatf("port %0d DLID 0x%04h starts in bank %0d; its reads were posted for bank %0d", port, dlid, bank,
                        item.bank));
@@ -1380,6 +1384,32 @@ package stadel_tb_pkg;
       complete_item(item);
     endfunction
 
+    // First beat at the PCS pins to first word at the crossbar pins, for a packet whose read waits for it
+    // The budget holds only while the read is already waiting, so a read that moved after the first beat's
+    // bank write could have happened is a bench fault, not a latency.
+    function void check_latency(int port, rx_item item);
+      realtime budget = 11 * core_period + 2 * 1.28;
+      realtime latency = $realtime - item.t_first;
+      if (item.t_first <= 0 || item.t_first_request < 0 || item.t_first_request > item.t_first + 4 * core_period) begin
+        fail($sformatf("bench: the read of port %0d DLID 0x%04h was not waiting when its first beat arrived", port,
+                       item.dlid));
+        return;
+      end
+      if (item.bank_wrong) begin
+        note($sformatf("port %0d DLID 0x%04h was read from a wrongly guessed bank, so its latency is not held", port,
+                       item.dlid));
+        latency_unheld++;
+        return;
+      end
+      if (latency > latency_max) latency_max = latency;
+      if (latency < latency_min) latency_min = latency;
+      latency_count++;
+      if (latency > budget || breaking("latency", 5)) begin
+        fail($sformatf("port %0d packet DLID 0x%04h (VL%0d, PktLen %0d, start lane %0d) took %0.2f ns from its first beat at %0.3f ns to its first word at the crossbar, budget %0.2f ns",
+                       port, item.dlid, item.vl, item.pktlen, item.start_lane, latency, item.t_first, budget));
+      end
+    endfunction
+
     function void handle_read_data(int port, logic [255:0] data);
       read_request_t entry;
       rx_item item;
@@ -1399,12 +1429,7 @@ package stadel_tb_pkg;
         if (!item.seen_desc) begin
           fail($sformatf("port %0d returned the first word of DLID 0x%04h before its descriptor", port, item.dlid));
         end
-        if (latency_probe && item.preposted && item.t_first > 0) begin
-          realtime latency = $realtime - item.t_first;
-          if (latency > latency_max) latency_max = latency;
-          if (latency < latency_min) latency_min = latency;
-          latency_count++;
-        end
+        if (item.latency_held) check_latency(port, item);
       end
       if (board.fate_of(item) == CERTAIN) begin
         for (int k = 0; k < WORD_BYTES; k++) begin
@@ -1450,6 +1475,7 @@ package stadel_tb_pkg;
         request[port].moved = core_cycle;
         if (request[port].word == 0 && request[port].item.first_request_cycle < 0) begin
           request[port].item.first_request_cycle = core_cycle;
+          request[port].item.t_first_request = $realtime;
         end
         pending_reads[port].push_back(request[port]);
         if (request[port].last && request[port].item.vl == 15) board.vl15_freed(port, request[port].item.blocks);
