@@ -810,6 +810,28 @@ module stadel_tb;
       #0.05;
       guard = 0;
     end
+
+    // On the odd ports the reset falls behind a run of 62-byte packets of the right length with a bad end, each
+    // filling two beats, so that the reset cuts one of them. One whose status left before the fall counts as a bad
+    // end, and one that the reset may have cut counts as a bad end or a length error.
+    if (probe && port % 2 == 1) begin
+      partners[port].muted = 1;
+      partners[port].in_order = 1;
+      partners[port].no_gaps = 1;
+      while (partners[port].current != null && guard < 400) begin
+        @(posedge rx_clk[port]);
+        guard++;
+      end
+      for (int k = 0; k < 20; k++) begin
+        rx_item item = local_item(port, good_packet(port, k % 8, LNH_LOCAL, 15, port));
+        item.bad_end = 1;
+        item.start_lane = 0;
+        partners[port].directed.push_back(item);
+      end
+      while (partners[port].directed.size() > 8) @(posedge rx_clk[port]);
+      #0.05;
+      guard = 0;
+    end
     fall = $realtime;
     rx_rst_n[port] = 0;
     board.reset_log[port].push_back(open_reset(0));

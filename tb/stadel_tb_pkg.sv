@@ -143,6 +143,7 @@ package stadel_tb_pkg;
     realtime t_desc = -1;
     realtime t_first_word = -1;
     realtime t_first_request = -1;
+    realtime t_status = -1;
     bit latency_held = 0;
     bit bank_wrong = 0;
     bit seen_desc = 0;
@@ -215,6 +216,7 @@ package stadel_tb_pkg;
     int region_blocks[PORTS][REGIONS];
     int fc_interval[PORTS];
     int expected_counter[PORTS][COUNTERS];
+    int either_count[PORTS][COUNTERS];
     rx_item expect_q[PORTS][SLOTS][$];
     reset_window_t reset_log[PORTS][$];
     longint serial_next[PORTS];
@@ -259,13 +261,21 @@ package stadel_tb_pkg;
           region_blocks[p][r] = reset_region_blocks(r);
         end
         fc_interval[p] = RESET_FC_INTERVAL;
-        for (int c = 0; c < COUNTERS; c++) expected_counter[p][c] = 0;
+        for (int c = 0; c < COUNTERS; c++) begin
+          expected_counter[p][c] = 0;
+          either_count[p][c] = 0;
+        end
       end
     endfunction
 
     function void count_event(int port, int counter);
       if (counter < 0) return;
       if (expected_counter[port][counter] < COUNTER_MAX) expected_counter[port][counter]++;
+    endfunction
+
+    // One count in a bad packet's own counter or in CNT_LENGTH_ERR, whichever the reset left it
+    function void count_either(int port, int counter);
+      either_count[port][counter]++;
     endfunction
 
     function void flush();
@@ -290,6 +300,19 @@ package stadel_tb_pkg;
         if (item.t_first >= window.rise && item.t_first <= window.rise + after) fate = UNCERTAIN;
       end
       return fate;
+    endfunction
+
+    // A reset can cut a packet only if the packet was still open in the port when the reset fell. One whose status
+    // left before the fall was whole, and one that started after a release is stored whole or not at all.
+    function bit reset_may_cut(rx_item item);
+      for (int k = 0; k < reset_log[item.port].size(); k++) begin
+        reset_window_t window = reset_log[item.port][k];
+        if (item.t_first > window.fall + 8.0) continue;
+        if (item.t_last >= 0 && item.t_last < window.fall - cut_before) continue;
+        if (item.seen_status && item.t_status < window.fall) continue;
+        return 1;
+      end
+      return 0;
     endfunction
 
     // Expectation of a data packet as it starts on the link
@@ -1339,9 +1362,31 @@ package stadel_tb_pkg;
                          good_or_bad(item.status_bad), good_or_bad(want_bad)));
         end
         if (item.status_bad) board.count_event(port, item.counter);
+      end else if (!board.reset_may_cut(item)) begin
+        // Stored whole near a reset: its status and counter are its own, and its data is checked here
+        bit want_bad = item.bad ^ breaking("whole_near_reset", 1);
+        if (item.status_bad != want_bad) begin
+          fail($sformatf("port %0d packet DLID 0x%04h, stored whole near a reset, status %s, expected %s", port,
+                         item.dlid, good_or_bad(item.status_bad), good_or_bad(want_bad)));
+        end
+        if (item.status_bad) board.count_event(port, item.counter);
+        for (int k = 0; k < item.known; k++) begin
+          if (item.read_bytes[k] != item.image[k]) begin
+            fail($sformatf("port %0d packet DLID 0x%04h, stored whole near a reset, byte %0d is 0x%02h, expected 0x%02h",
+                           port, item.dlid, k, item.read_bytes[k], item.image[k]));
+            break;
+          end
+        end
       end else if (item.status_bad) begin
-        board.count_event(port, CNT_LENGTH_ERR);
+        // Cut by the reset it counts as a length error, and whole in its own counter
+        if (item.bad && item.counter != CNT_LENGTH_ERR) board.count_either(port, item.counter);
+        else board.count_event(port, CNT_LENGTH_ERR);
       end else begin
+        bit sent_bad = item.bad;
+        if (breaking("bad_near_reset", 1)) sent_bad = 1;
+        if (sent_bad) begin
+          fail($sformatf("port %0d packet DLID 0x%04h near a reset was sent bad but is marked good", port, item.dlid));
+        end
         for (int k = 0; k < item.image.size(); k++) begin
           if (item.read_bytes[k] != item.body[k]) begin
             fail($sformatf("port %0d packet DLID 0x%04h near a reset is marked good but byte %0d differs", port,
@@ -1373,6 +1418,7 @@ package stadel_tb_pkg;
       end
       item = status_wait[port][region].pop_front();
       item.seen_status = 1;
+      item.t_status = $realtime;
       item.status_bad = bad;
       if (board.fate_of(item) == CERTAIN && item.t_last > 0) begin
         realtime delay = $realtime - item.t_last;
@@ -2095,13 +2141,58 @@ package stadel_tb_pkg;
     endtask
 
     // Read counters of one port and compare them with the bench's count
+    // A packet that a reset may have cut counts in CNT_LENGTH_ERR or in its own counter. Both are then read, and
+    // each must lie within its open counts and their excesses must add up to exactly those counts.
     task check_counters(int port, int list[$]);
-      foreach (list[k]) begin
-        int expected = board.expected_counter[port][list[k]];
-        if (breaking("counter")) expected++;
-        ring.expect_read(port + 1, ADDR_COUNTER + list[k], expected, 32'h0000FFFF,
-                         $sformatf("port %0d %s", port, counter_names[list[k]]));
+      int open_total = 0;
+      int excess_total = 0;
+      bit all_read = 1;
+      bit wanted[COUNTERS];
+      int value[COUNTERS];
+      for (int c = 0; c < COUNTERS; c++) begin
+        wanted[c] = 0;
+        open_total += board.either_count[port][c];
       end
+      foreach (list[k]) wanted[list[k]] = 1;
+      if (open_total != 0) begin
+        bit involved = wanted[CNT_LENGTH_ERR];
+        for (int c = 0; c < COUNTERS; c++) if (board.either_count[port][c] != 0 && wanted[c]) involved = 1;
+        if (involved) begin
+          wanted[CNT_LENGTH_ERR] = 1;
+          for (int c = 0; c < COUNTERS; c++) if (board.either_count[port][c] != 0) wanted[c] = 1;
+        end
+      end
+      for (int c = 0; c < COUNTERS; c++) begin
+        logic [31:0] word;
+        int expected;
+        int open;
+        if (!wanted[c]) continue;
+        ring.read(port + 1, ADDR_COUNTER + c, word);
+        value[c] = word[15:0];
+        expected = board.expected_counter[port][c];
+        open = (c == CNT_LENGTH_ERR) ? open_total : board.either_count[port][c];
+        if (breaking("counter")) expected++;
+        if (value[c] < expected || value[c] > expected + open) begin
+          if (open == 0) begin
+            fail($sformatf("port %0d %s reads %0d, expected %0d", port, counter_names[c], value[c], expected));
+          end else begin
+            fail($sformatf("port %0d %s reads %0d, expected %0d to %0d", port, counter_names[c], value[c], expected,
+                           expected + open));
+          end
+        end
+        if (c == CNT_LENGTH_ERR || board.either_count[port][c] != 0) excess_total += value[c] - expected;
+      end
+      for (int c = 0; c < COUNTERS; c++) if (board.either_count[port][c] != 0 && !wanted[c]) all_read = 0;
+      if (open_total == 0 || !all_read) return;
+
+      // Keep the sum test in statements of its own; the simulator (Verilator 5.046) got it wrong as one condition
+      if (breaking("open_counts", 1)) excess_total++;
+      if (excess_total != open_total) begin
+        fail($sformatf("port %0d counted %0d packets that a reset may have cut, expected %0d", port, excess_total,
+                       open_total));
+      end
+      note($sformatf("port %0d counted %0d of %0d packets near a reset as length errors", port,
+                     value[CNT_LENGTH_ERR] - board.expected_counter[port][CNT_LENGTH_ERR], open_total));
     endtask
 
     // VL0 takes the first blocks of the buffer, and the VLs whose blocks it takes give them up
