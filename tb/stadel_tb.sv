@@ -409,6 +409,7 @@ module stadel_tb;
       partners[p].muted = 0;
       if (!partners[p].silent) partners[p].send_fc_round(OP_INIT);
     end
+    reset_tables();
     ring.access(CMD_EMPTY, HOP_PASSED, 0, 0, status_sink, value_sink, lost_sink);
     note("out of reset");
   endtask
@@ -629,6 +630,7 @@ module stadel_tb;
     xbar.reset();
     board.flush();
     board.reset_registers();
+    reset_tables();
     for (int p = 0; p < PORTS; p++) partners[p].link_reset();
     core_idle_check = 1;
 
@@ -1828,6 +1830,34 @@ module stadel_tb;
     partners[port].ready_mode = READY_PATTERN;
   endtask
 
+  // Arbitration tables and HIGH_LIMIT as the bench wrote them, for the reference arbiter
+  int table_vl[PORTS][2][stadel_pkg::ARB_TABLE_DEPTH];
+  int table_weight[PORTS][2][stadel_pkg::ARB_TABLE_DEPTH];
+  int high_limit_written[PORTS];
+
+  function automatic void reset_tables();
+    for (int p = 0; p < PORTS; p++) begin
+      for (int i = 0; i < stadel_pkg::ARB_TABLE_DEPTH; i++) begin
+        table_vl[p][1][i] = 0;
+        table_weight[p][1][i] = 0;
+        table_vl[p][0][i] = reset_low_table(i) >> 8;
+        table_weight[p][0][i] = reset_low_table(i) & 8'hFF;
+      end
+      high_limit_written[p] = RESET_HIGH_LIMIT;
+    end
+  endfunction
+
+  task automatic write_table(int port, bit high, int index, int vl, int weight);
+    ring.write(port + 1, (high ? ADDR_HIGH_TABLE : ADDR_LOW_TABLE) + index, table_value(vl, weight));
+    table_vl[port][high][index] = vl;
+    table_weight[port][high][index] = weight;
+  endtask
+
+  task automatic write_high_limit(int port, int limit);
+    ring.write(port + 1, ADDR_HIGH_LIMIT, limit);
+    high_limit_written[port] = limit;
+  endtask
+
   // Blocks granted per VL in a port's trace, against the reference arbiter granting the same blocks with VL0 to
   // VL2 always eligible, packets of the given blocks on each VL
   task automatic check_shares(int port, string name, int vl_blocks[3]);
@@ -1872,9 +1902,9 @@ module stadel_tb;
   // Low-table weights 4, 8 and 12 blocks for VL0 to VL2, with one-block packets and then with packets of 4, 3 and
   // 1 blocks, whose remainders reach zero and fall below it
   task automatic arb_weights(int port);
-    ring.write(port + 1, ADDR_LOW_TABLE + 0, table_value(0, 4));
-    ring.write(port + 1, ADDR_LOW_TABLE + 1, table_value(1, 8));
-    ring.write(port + 1, ADDR_LOW_TABLE + 2, table_value(2, 12));
+    write_table(port, 0, 0, 0, 4);
+    write_table(port, 0, 1, 1, 8);
+    write_table(port, 0, 2, 2, 12);
     wait_cycles(4);
     xbar.inject[port].enable = 1;
     xbar.inject[port].sl_list = '{0, 1, 2};
@@ -1902,9 +1932,9 @@ module stadel_tb;
 
   // VL3 only in the high table, with HIGH_LIMIT 1 and then 0; VL0 in the low table
   task automatic arb_limit(int port);
-    ring.write(port + 1, ADDR_HIGH_TABLE + 0, table_value(3, 16));
-    ring.write(port + 1, ADDR_LOW_TABLE + 3, 0);
-    ring.write(port + 1, ADDR_HIGH_LIMIT, 1);
+    write_table(port, 1, 0, 3, 16);
+    write_table(port, 0, 3, 0, 0);
+    write_high_limit(port, 1);
     wait_cycles(4);
     xbar.inject[port].enable = 1;
     xbar.inject[port].sl_list = '{3, 0};
@@ -1955,7 +1985,7 @@ module stadel_tb;
     end
 
     // HIGH_LIMIT 0 gives one high-priority packet between low-priority grants
-    ring.write(port + 1, ADDR_HIGH_LIMIT, 0);
+    write_high_limit(port, 0);
     #100.0;
     xbar.grant_trace[port].delete();
     xbar.trace_grants[port] = 1;
@@ -1993,10 +2023,10 @@ module stadel_tb;
     int runs = 0;
     bit low_seen = 0;
     for (int k = 1; k < 3; k++) begin
-      ring.write(port + 1, ADDR_HIGH_TABLE + entries[k], table_value(vls[k], weights[k]));
-      ring.write(port + 1, ADDR_LOW_TABLE + vls[k], 0);
+      write_table(port, 1, entries[k], vls[k], weights[k]);
+      write_table(port, 0, vls[k], 0, 0);
     end
-    ring.write(port + 1, ADDR_HIGH_LIMIT, 1);
+    write_high_limit(port, 1);
     wait_cycles(4);
     partners[port].ready_mode = READY_ALWAYS;
     xbar.grant_trace[port].delete();
@@ -2048,9 +2078,124 @@ module stadel_tb;
     if (runs < 6) fail($sformatf("port %0d made too few VL0 grants to judge the limit on 67-block packets", port));
     partners[port].ready_mode = READY_PATTERN;
     for (int k = 1; k < 3; k++) begin
-      ring.write(port + 1, ADDR_HIGH_TABLE + entries[k], 0);
-      ring.write(port + 1, ADDR_LOW_TABLE + vls[k], table_value(vls[k], 16));
+      write_table(port, 1, entries[k], 0, 0);
+      write_table(port, 0, vls[k], vls[k], 16);
     end
+  endtask
+
+  // Eight entries of one table, on the even ports the high table with HIGH_LIMIT 255 and on the odd ports the low
+  // table's second half, with multi-bit weights that together hold every weight bit. VL0 to VL3 appear at several entries, with
+  // packets of 1, 2, 3 and 5 blocks, VL6 has no traffic and one entry has weight 0. The grants must follow the
+  // reference arbiter exactly, from some start of its current entry and remaining weight, which the earlier cases
+  // leave unknown.
+  task automatic arb_table_walk(int port);
+    bit high = port % 2 == 0;
+    int order[4] = '{port % 4, (port + 1) % 4, (port + 2) % 4, (port + 3) % 4};
+    int sizes[4] = '{1, 2, 3, 5};
+    int pktlens[4] = '{6, 20, 40, 70};
+    int entry_vl[8] = '{order[0], order[1], order[2], order[3], 6, order[1], order[0], order[2]};
+    int entry_weight[8] = '{8'h03, 8'h26, 8'h0A, 8'h98, 8'h55, 8'h13, 8'h00, 8'h4C};
+    bit eligible[16];
+    int blocks[16];
+    int round = 0;
+    int total = 0;
+    int fits = 0;
+    int match_current = -1;
+    int match_remaining = -1;
+    int granted[4] = '{0, 0, 0, 0};
+    int depth = stadel_pkg::ARB_TABLE_DEPTH;
+    int index[8];
+    bit broken = breaking("table_walk", 1);
+    realtime start;
+    for (int v = 0; v < 16; v++) begin
+      eligible[v] = v < 4;
+      blocks[v] = 1;
+    end
+    for (int k = 0; k < 4; k++) begin
+      blocks[order[k]] = sizes[k];
+      xbar.inject[port].sl_pktlen[order[k]] = pktlens[k];
+    end
+
+    // Write the entries, and keep the other table from granting VL0 to VL3. The low table keeps its entries for
+    // VL4 to VL7, which the next case needs.
+    for (int j = 0; j < 8; j++) begin
+      int weight = (entry_weight[j] == 0) ? 0 : entry_weight[j] + port;
+      index[j] = high ? (3 * j + port) % depth : depth / 2 + (3 * j + port) % (depth / 2);
+      write_table(port, high, index[j], entry_vl[j], weight);
+    end
+    if (high) begin
+      write_high_limit(port, 255);
+    end else begin
+      for (int i = 0; i < stadel_pkg::ARB_TABLE_DEPTH; i++) begin
+        if (table_weight[port][1][i] != 0 && table_vl[port][1][i] < 4) write_table(port, 1, i, 0, 0);
+      end
+    end
+    for (int i = 0; i < stadel_pkg::ARB_TABLE_DEPTH; i++) begin
+      if (table_weight[port][high][i] != 0 && eligible[table_vl[port][high][i]]) round += table_weight[port][high][i];
+    end
+
+    // Keep every VL's queue full, then trace a round and a half of the table
+    xbar.inject[port].enable = 1;
+    xbar.inject[port].sl_list = '{0, 1, 2, 3};
+    xbar.inject[port].waiting_max = 8;
+    partners[port].ready_mode = READY_ALWAYS;
+    #200.0;
+    xbar.grant_trace[port].delete();
+    xbar.trace_grants[port] = 1;
+    start = $realtime;
+    while (total < round + round / 2 && $realtime - start < 3000.0) begin
+      #20.0;
+      total = 0;
+      foreach (xbar.grant_trace[port][n]) total += xbar.grant_trace[port][n].blocks;
+    end
+    xbar.trace_grants[port] = 0;
+    xbar.inject[port].enable = 0;
+
+    // Every start state of the walked table, against the whole trace
+    for (int current = 0; current < stadel_pkg::ARB_TABLE_DEPTH; current++) begin
+      for (int remaining = 0; remaining < 256; remaining++) begin
+        vl_arbiter_model model = new(stadel_pkg::ARB_TABLE_DEPTH);
+        bit from_high;
+        int n = 0;
+        for (int i = 0; i < stadel_pkg::ARB_TABLE_DEPTH; i++) begin
+          model.high_vl[i] = table_vl[port][1][i];
+          model.high_weight[i] = table_weight[port][1][i];
+          model.low_vl[i] = table_vl[port][0][i];
+          model.low_weight[i] = table_weight[port][0][i];
+        end
+        if (broken && high) model.high_weight[index[0]] += 1;
+        if (broken && !high) model.low_weight[index[0]] += 1;
+        model.high_limit = high_limit_written[port];
+        if (high) begin
+          model.high_current = current;
+          model.high_remaining = remaining;
+        end else begin
+          model.low_current = current;
+          model.low_remaining = remaining;
+        end
+        for (n = 0; n < xbar.grant_trace[port].size(); n++) begin
+          int vl = model.grant(eligible, blocks, from_high);
+          if (vl != xbar.grant_trace[port][n].vl) break;
+          if (from_high != high) break;
+        end
+        if (n == xbar.grant_trace[port].size()) begin
+          fits++;
+          match_current = current;
+          match_remaining = remaining;
+        end
+      end
+    end
+    foreach (xbar.grant_trace[port][n]) if (xbar.grant_trace[port][n].vl < 4) granted[xbar.grant_trace[port][n].vl]++;
+    note($sformatf("port %0d %s table walk: %0d grants (VL0 %0d, VL1 %0d, VL2 %0d, VL3 %0d) over %0d blocks of a %0d-block round; %0d start states fit, such as entry %0d with %0d left",
+                   port, high ? "high" : "low", xbar.grant_trace[port].size(), granted[0], granted[1], granted[2],
+                   granted[3], total, round, fits, match_current, match_remaining));
+    if (total < round + round / 2) fail($sformatf("port %0d granted too few blocks to judge its table walk", port));
+    if (fits == 0) begin
+      fail($sformatf("port %0d grants from the %s table differ from the reference arbiter for every start state", port,
+                     high ? "high" : "low"));
+    end
+    for (int k = 0; k < 4; k++) xbar.inject[port].sl_pktlen[order[k]] = 0;
+    stop_inject(port);
   endtask
 
   // SL5 and SL6 both on VL5, which has no credit, and SL7 on VL7, which must flow meanwhile
@@ -2118,8 +2263,8 @@ module stadel_tb;
     xbar.inject[port].limit = xbar.injected[port] + 40;
     #300.0;
     ring.write(port + 1, ADDR_SL2VL_LOW, 32'h01234567);
-    ring.write(port + 1, ADDR_LOW_TABLE + 1, table_value(3, 40));
-    ring.write(port + 1, ADDR_LOW_TABLE + 3, table_value(1, 2));
+    write_table(port, 0, 1, 3, 40);
+    write_table(port, 0, 3, 1, 2);
     #600.0;
     if (xbar.sl2vl_seen[port][31:0] != 32'h01234567) begin
       fail($sformatf("port %0d sl2vl reads 0x%08h after the write", port, xbar.sl2vl_seen[port][31:0]));
@@ -2137,6 +2282,7 @@ module stadel_tb;
         default: arb_stall(port);
       endcase
     end
+    arb_table_walk(port);
     arb_table_change(port);
   endtask
 
