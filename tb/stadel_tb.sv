@@ -441,6 +441,29 @@ module stadel_tb;
     wait_forks(ports.size());
   endtask
 
+  // Two sets at once, so that the frames of both share the ring
+  task automatic check_two_counter_sets(int ports_a[$], int list_a[$], int ports_b[$], int list_b[$]);
+    foreach (ports_a[k]) begin
+      fork
+        automatic int port = ports_a[k];
+        begin
+          setup.check_counters(port, list_a);
+          forks_done++;
+        end
+      join_none
+    end
+    foreach (ports_b[k]) begin
+      fork
+        automatic int port = ports_b[k];
+        begin
+          setup.check_counters(port, list_b);
+          forks_done++;
+        end
+      join_none
+    end
+    wait_forks(ports_a.size() + ports_b.size());
+  endtask
+
   task automatic check_all_counters(int ports[$]);
     int list[$];
     for (int c = 0; c < COUNTERS; c++) list.push_back(c);
@@ -1056,8 +1079,9 @@ module stadel_tb;
     drain(8000.0);
     wait_forks(PORTS);
     run_on_ports(JOB_QUIET_CREDIT, '{0, 1, 2, 3, 4, 5, 6, 7});
-    check_all_counters('{0});
-    check_counters('{1, 2, 3, 4, 5, 6, 7}, '{CNT_RX_PKTS, CNT_TX_PKTS});
+    check_two_counter_sets('{0}, '{CNT_RX_PKTS, CNT_VCRC_ERR, CNT_ICRC_ERR, CNT_BAD_END, CNT_LENGTH_ERR, CNT_DROP_VL,
+                                  CNT_DROP_FULL, CNT_LINK_ERR, CNT_TX_PKTS},
+                           '{1, 2, 3, 4, 5, 6, 7}, '{CNT_RX_PKTS, CNT_TX_PKTS});
   endtask
 
   // Packets start on every lane and the crossbar's read of the first word waits for them. Each port has one
@@ -2092,7 +2116,7 @@ module stadel_tb;
     bit high = port % 2 == 0;
     int order[4] = '{port % 4, (port + 1) % 4, (port + 2) % 4, (port + 3) % 4};
     int sizes[4] = '{1, 2, 3, 5};
-    int pktlens[4] = '{6, 20, 40, 70};
+    int pktlens[4] = '{14, 20, 40, 70};
     int entry_vl[8] = '{order[0], order[1], order[2], order[3], 6, order[1], order[0], order[2]};
     int entry_weight[8] = '{8'h03, 8'h26, 8'h0A, 8'h98, 8'h55, 8'h13, 8'h00, 8'h4C};
     bit eligible[16];
@@ -2102,6 +2126,9 @@ module stadel_tb;
     int fits = 0;
     int match_current = -1;
     int match_remaining = -1;
+    int longest = -1;
+    int longest_vl = -1;
+    int queued_min = 99;
     int granted[4] = '{0, 0, 0, 0};
     int depth = stadel_pkg::ARB_TABLE_DEPTH;
     int index[8];
@@ -2111,10 +2138,7 @@ module stadel_tb;
       eligible[v] = v < 4;
       blocks[v] = 1;
     end
-    for (int k = 0; k < 4; k++) begin
-      blocks[order[k]] = sizes[k];
-      xbar.inject[port].sl_pktlen[order[k]] = pktlens[k];
-    end
+    for (int k = 0; k < 4; k++) blocks[order[k]] = sizes[k];
 
     // Write the entries, and keep the other table from granting VL0 to VL3. The low table keeps its entries for
     // VL4 to VL7, which the next case needs.
@@ -2134,12 +2158,25 @@ module stadel_tb;
       if (table_weight[port][high][i] != 0 && eligible[table_vl[port][high][i]]) round += table_weight[port][high][i];
     end
 
-    // Keep every VL's queue full, then trace a round and a half of the table
-    xbar.inject[port].enable = 1;
-    xbar.inject[port].sl_list = '{0, 1, 2, 3};
-    xbar.inject[port].waiting_max = 8;
+    // Fill the four queues while the far end has no room, with more packets behind them than a round and a half can
+    // take, then give room to all four in one beat. The trace starts once the grants have settled on the table.
+    for (int v = 0; v < 4; v++) begin
+      partners[port].set_capacity(v, 0);
+      partners[port].send_fc(v);
+    end
+    wait_cycles(40);
+    for (int k = 0; k < 4; k++) begin
+      int weight = 0;
+      for (int i = 0; i < depth; i++) if (table_vl[port][high][i] == order[k]) weight += table_weight[port][high][i];
+      for (int n = 0; n < 2 * weight / sizes[k] + 24; n++) void'(queue_tx(port, order[k], pktlens[k]));
+    end
     partners[port].ready_mode = READY_ALWAYS;
-    #200.0;
+    wait_cycles(60);
+    for (int v = 0; v < 4; v++) begin
+      partners[port].set_capacity(v, 2048);
+      partners[port].send_fc(v);
+    end
+    wait_cycles(40);
     xbar.grant_trace[port].delete();
     xbar.trace_grants[port] = 1;
     start = $realtime;
@@ -2149,7 +2186,7 @@ module stadel_tb;
       foreach (xbar.grant_trace[port][n]) total += xbar.grant_trace[port][n].blocks;
     end
     xbar.trace_grants[port] = 0;
-    xbar.inject[port].enable = 0;
+    for (int v = 0; v < 4; v++) xbar.waiting[port][v].delete();
 
     // Every start state of the walked table, against the whole trace
     for (int current = 0; current < stadel_pkg::ARB_TABLE_DEPTH; current++) begin
@@ -2175,6 +2212,10 @@ module stadel_tb;
         end
         for (n = 0; n < xbar.grant_trace[port].size(); n++) begin
           int vl = model.grant(eligible, blocks, from_high);
+          if (n > longest) begin
+            longest = n;
+            longest_vl = vl;
+          end
           if (vl != xbar.grant_trace[port][n].vl) break;
           if (from_high != high) break;
         end
@@ -2185,16 +2226,20 @@ module stadel_tb;
         end
       end
     end
-    foreach (xbar.grant_trace[port][n]) if (xbar.grant_trace[port][n].vl < 4) granted[xbar.grant_trace[port][n].vl]++;
+    foreach (xbar.grant_trace[port][n]) begin
+      if (xbar.grant_trace[port][n].vl < 4) granted[xbar.grant_trace[port][n].vl]++;
+      if (xbar.grant_trace[port][n].queued_min < queued_min) queued_min = xbar.grant_trace[port][n].queued_min;
+    end
     note($sformatf("port %0d %s table walk: %0d grants (VL0 %0d, VL1 %0d, VL2 %0d, VL3 %0d) over %0d blocks of a %0d-block round; %0d start states fit, such as entry %0d with %0d left",
                    port, high ? "high" : "low", xbar.grant_trace[port].size(), granted[0], granted[1], granted[2],
                    granted[3], total, round, fits, match_current, match_remaining));
     if (total < round + round / 2) fail($sformatf("port %0d granted too few blocks to judge its table walk", port));
     if (fits == 0) begin
-      fail($sformatf("port %0d grants from the %s table differ from the reference arbiter for every start state", port,
-                     high ? "high" : "low"));
+      fail($sformatf("port %0d grants from the %s table differ from the reference arbiter for every start state; at best grant %0d of %0d, cycle %0d, went to VL%0d, not VL%0d",
+                     port, high ? "high" : "low", longest, xbar.grant_trace[port].size(),
+                     xbar.grant_trace[port][longest].cycle, xbar.grant_trace[port][longest].vl, longest_vl));
     end
-    for (int k = 0; k < 4; k++) xbar.inject[port].sl_pktlen[order[k]] = 0;
+    if (queued_min == 0) fail($sformatf("bench: port %0d ran out of descriptors on a VL during its table walk", port));
     stop_inject(port);
   endtask
 
@@ -2769,8 +2814,9 @@ module stadel_tb;
     start_traffic(10);
     #1000.0;
     drain(8000.0);
-    check_all_counters('{2});
-    check_counters('{5}, '{CNT_RX_PKTS, CNT_LENGTH_ERR});
+    check_two_counter_sets('{2}, '{CNT_RX_PKTS, CNT_VCRC_ERR, CNT_ICRC_ERR, CNT_BAD_END, CNT_LENGTH_ERR, CNT_DROP_VL,
+                                  CNT_DROP_FULL, CNT_LINK_ERR, CNT_TX_PKTS},
+                           '{5}, '{CNT_RX_PKTS, CNT_LENGTH_ERR});
   endtask
 
   // Credit-protocol cases
@@ -3336,8 +3382,7 @@ module stadel_tb;
     for (int p = 0; p < PORTS; p++) while (port_job[p] != JOB_NONE) #5.0;
     note("cases done");
     drain(6000.0);
-    check_counters('{6}, '{CNT_LINK_ERR, CNT_RX_PKTS});
-    check_counters('{0, 1, 2, 3, 4}, '{CNT_TX_PKTS});
+    check_two_counter_sets('{6}, '{CNT_LINK_ERR, CNT_RX_PKTS}, '{0, 1, 2, 3, 4}, '{CNT_TX_PKTS});
   endtask
 
   // Run selection

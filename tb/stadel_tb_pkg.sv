@@ -1170,6 +1170,7 @@ package stadel_tb_pkg;
       longint cycle;
       int vl;
       int blocks;
+      int queued_min;
     } grant_record_t;
     grant_record_t grant_trace[PORTS][$];
     bit trace_grants[PORTS];
@@ -1713,6 +1714,10 @@ package stadel_tb_pkg;
             record.cycle = core_cycle;
             record.vl = packet.vl;
             record.blocks = blocks_of_pktlen(packet.pktlen);
+            record.queued_min = 99;
+            for (int v = 0; v < 4; v++) begin
+              if (ungranted[port][v].size() < record.queued_min) record.queued_min = ungranted[port][v].size();
+            end
             grant_trace[port].push_back(record);
           end
         end
@@ -1872,9 +1877,15 @@ package stadel_tb_pkg;
     longint sent_cycle = 0;
     bit done = 0;
     bit lost = 0;
+    ring_frame after = null;
+    int gap = 0;
   endclass
 
   class ring_master;
+    // A fetch goes out this many RING_CLK cycles after its read request, so that it reaches the node about six
+    // cycles after the request's last byte, once the access has crossed to the core and back
+    localparam int FETCH_GAP = 13;
+
     ring_frame send_q[$];
     ring_frame flight_q[$];
     ring_frame sending;
@@ -1992,10 +2003,15 @@ package stadel_tb_pkg;
       // simulator (Verilator 5.046), which then sent a frame every cycle.
       if (!hold) begin
         if (sending == null && send_q.size() != 0) begin
-          sending = send_q.pop_front();
-          send_index = 0;
-          sending.sent_cycle = ring_cycle + 1;
-          flight_q.push_back(sending);
+          for (int k = 0; k < send_q.size(); k++) begin
+            if (!may_send(send_q[k])) continue;
+            sending = send_q[k];
+            send_q.delete(k);
+            send_index = 0;
+            sending.sent_cycle = ring_cycle + 1;
+            flight_q.push_back(sending);
+            break;
+          end
         end
       end
       if (sending != null) begin
@@ -2004,6 +2020,13 @@ package stadel_tb_pkg;
         send_index++;
         if (send_index == FRAME_BYTES) sending = null;
       end
+    endfunction
+
+    // A frame that follows another of its node waits for it, and for its gap after it
+    function bit may_send(ring_frame frame);
+      if (frame.after == null) return 1;
+      if (frame.after.sent_cycle == 0) return 0;
+      return ring_cycle + 1 >= frame.after.sent_cycle + frame.gap;
     endfunction
 
     function bit idle();
@@ -2098,13 +2121,58 @@ package stadel_tb_pkg;
       node_lock[hop] = 0;
     endtask
 
-    task read(input int hop, input int address, output logic [31:0] value);
-      bit ok = 0;
+    // Count a busy frame as a repeat would
+    function bit frame_ok(ring_frame frame, int hop);
+      if (frame.lost) return 0;
+      if (frame.returned[7] == STATUS_DONE) return 1;
+      if (frame.returned[7] == STATUS_BUSY) begin
+        busy_seen++;
+        busy_hop[hop]++;
+      end
+      return 0;
+    endfunction
+
+    // Read requests with their fetches behind them, each pair after the last. A value stands only when both of its
+    // frames came back done; any other address is read again one frame at a time.
+    task read_list(input int hop, input int addresses[$], output logic [31:0] values[$]);
+      ring_frame requests[$];
+      ring_frame fetches[$];
+      ring_frame previous = null;
       lock_node(hop);
-      value = 0;
-      until_done(CMD_READ, hop, address, 32'h0, value, ok);
-      if (ok) until_done(CMD_FETCH, hop, address, 32'h0, value, ok);
+      values.delete();
+      foreach (addresses[k]) begin
+        ring_frame request = make_frame(CMD_READ, hop, addresses[k], 32'h0, 8'h00);
+        ring_frame fetch = make_frame(CMD_FETCH, hop, addresses[k], 32'h0, 8'h00);
+        request.after = previous;
+        fetch.after = request;
+        fetch.gap = FETCH_GAP;
+        send_q.push_back(request);
+        send_q.push_back(fetch);
+        requests.push_back(request);
+        fetches.push_back(fetch);
+        previous = fetch;
+      end
+      foreach (fetches[k]) wait (requests[k].done && fetches[k].done);
+      foreach (addresses[k]) begin
+        logic [31:0] value = {fetches[k].returned[3], fetches[k].returned[4], fetches[k].returned[5],
+                              fetches[k].returned[6]};
+        bit ok = 0;
+        if (frame_ok(requests[k], hop) && frame_ok(fetches[k], hop)) ok = 1;
+        if (!ok) begin
+          until_done(CMD_READ, hop, addresses[k], 32'h0, value, ok);
+          if (ok) until_done(CMD_FETCH, hop, addresses[k], 32'h0, value, ok);
+        end
+        values.push_back(value);
+      end
       node_lock[hop] = 0;
+    endtask
+
+    task read(input int hop, input int address, output logic [31:0] value);
+      int addresses[$];
+      logic [31:0] values[$];
+      addresses.push_back(address);
+      read_list(hop, addresses, values);
+      value = values[0];
     endtask
 
     // Read and compare under a mask
@@ -2162,13 +2230,17 @@ package stadel_tb_pkg;
           for (int c = 0; c < COUNTERS; c++) if (board.either_count[port][c] != 0) wanted[c] = 1;
         end
       end
+      begin
+        int addresses[$];
+        logic [31:0] words[$];
+        for (int c = 0; c < COUNTERS; c++) if (wanted[c]) addresses.push_back(ADDR_COUNTER + c);
+        ring.read_list(port + 1, addresses, words);
+        foreach (addresses[k]) value[addresses[k] - ADDR_COUNTER] = words[k][15:0];
+      end
       for (int c = 0; c < COUNTERS; c++) begin
-        logic [31:0] word;
         int expected;
         int open;
         if (!wanted[c]) continue;
-        ring.read(port + 1, ADDR_COUNTER + c, word);
-        value[c] = word[15:0];
         expected = board.expected_counter[port][c];
         open = (c == CNT_LENGTH_ERR) ? open_total : board.either_count[port][c];
         if (breaking("counter")) expected++;
