@@ -409,6 +409,7 @@ module stadel_tb;
       partners[p].muted = 0;
       if (!partners[p].silent) partners[p].send_fc_round(OP_INIT);
     end
+    reset_tables();
     ring.access(CMD_EMPTY, HOP_PASSED, 0, 0, status_sink, value_sink, lost_sink);
     note("out of reset");
   endtask
@@ -438,6 +439,29 @@ module stadel_tb;
       join_none
     end
     wait_forks(ports.size());
+  endtask
+
+  // Two sets at once, so that the frames of both share the ring
+  task automatic check_two_counter_sets(int ports_a[$], int list_a[$], int ports_b[$], int list_b[$]);
+    foreach (ports_a[k]) begin
+      fork
+        automatic int port = ports_a[k];
+        begin
+          setup.check_counters(port, list_a);
+          forks_done++;
+        end
+      join_none
+    end
+    foreach (ports_b[k]) begin
+      fork
+        automatic int port = ports_b[k];
+        begin
+          setup.check_counters(port, list_b);
+          forks_done++;
+        end
+      join_none
+    end
+    wait_forks(ports_a.size() + ports_b.size());
   endtask
 
   task automatic check_all_counters(int ports[$]);
@@ -629,6 +653,7 @@ module stadel_tb;
     xbar.reset();
     board.flush();
     board.reset_registers();
+    reset_tables();
     for (int p = 0; p < PORTS; p++) partners[p].link_reset();
     core_idle_check = 1;
 
@@ -806,6 +831,28 @@ module stadel_tb;
       end
 
       // The run goes on past the fall, so that the beats still written after it have the same lanes
+      while (partners[port].directed.size() > 8) @(posedge rx_clk[port]);
+      #0.05;
+      guard = 0;
+    end
+
+    // On the odd ports the reset falls behind a run of 62-byte packets of the right length with a bad end, each
+    // filling two beats, so that the reset cuts one of them. One whose status left before the fall counts as a bad
+    // end, and one that the reset may have cut counts as a bad end or a length error.
+    if (probe && port % 2 == 1) begin
+      partners[port].muted = 1;
+      partners[port].in_order = 1;
+      partners[port].no_gaps = 1;
+      while (partners[port].current != null && guard < 400) begin
+        @(posedge rx_clk[port]);
+        guard++;
+      end
+      for (int k = 0; k < 20; k++) begin
+        rx_item item = local_item(port, good_packet(port, k % 8, LNH_LOCAL, 15, port));
+        item.bad_end = 1;
+        item.start_lane = 0;
+        partners[port].directed.push_back(item);
+      end
       while (partners[port].directed.size() > 8) @(posedge rx_clk[port]);
       #0.05;
       guard = 0;
@@ -1032,16 +1079,18 @@ module stadel_tb;
     drain(8000.0);
     wait_forks(PORTS);
     run_on_ports(JOB_QUIET_CREDIT, '{0, 1, 2, 3, 4, 5, 6, 7});
-    check_all_counters('{0});
-    check_counters('{1, 2, 3, 4, 5, 6, 7}, '{CNT_RX_PKTS, CNT_TX_PKTS});
+    check_two_counter_sets('{0}, '{CNT_RX_PKTS, CNT_VCRC_ERR, CNT_ICRC_ERR, CNT_BAD_END, CNT_LENGTH_ERR, CNT_DROP_VL,
+                                  CNT_DROP_FULL, CNT_LINK_ERR, CNT_TX_PKTS},
+                           '{1, 2, 3, 4, 5, 6, 7}, '{CNT_RX_PKTS, CNT_TX_PKTS});
   endtask
 
-  // Packets start on every lane and the crossbar's read of the first word waits for them
+  // Packets start on every lane and the crossbar's read of the first word waits for them. Each port has one
+  // packet in flight, so every packet is held to the latency budget. The first after reset is read from bank 0,
+  // a guess, because the first bank after a core reset is not specified.
   task automatic run_latency();
     int lengths[5] = '{6, 7, 15, 16, 40};
     watchdog_ns = 20000.0;
     power_up();
-    xbar.latency_probe = 1;
     xbar.bank_check = 1;
     xbar.vl15_alias[5] = 1;
     for (int p = 0; p < PORTS; p++) begin
@@ -1057,6 +1106,8 @@ module stadel_tb;
             item.start_lane = lane;
             item.preposted = 1;
             item.forward = 0;
+            item.latency_held = 1;
+            if (k == 0) xbar.post_guess(item, 0);
             partners[port].directed.push_back(item);
             while (!item.read_done) #5.0;
             #(random_range(5, 40) * 1.0 + 0.37 * k);
@@ -1066,8 +1117,11 @@ module stadel_tb;
       join_none
     end
     wait_forks(PORTS);
-    note($sformatf("%0d packets, latency %0.2f to %0.2f ns; statuses at most %0.2f ns after the last beat",
-                   xbar.latency_count, xbar.latency_min, xbar.latency_max, xbar.status_delay_max));
+    note($sformatf("%0d packets held to the budget, %0d read from a wrong guess; latency %0.2f to %0.2f ns; statuses at most %0.2f ns after the last beat",
+                   xbar.latency_count, xbar.latency_unheld, xbar.latency_min, xbar.latency_max, xbar.status_delay_max));
+    if (xbar.latency_count + xbar.latency_unheld != 20 * PORTS) begin
+      fail($sformatf("bench: %0d of %0d packets were held to the latency budget", xbar.latency_count, 20 * PORTS));
+    end
     $display("FIGURE latency_max_ns %0.2f", xbar.latency_max);
     drain(2000.0);
   endtask
@@ -1800,6 +1854,34 @@ module stadel_tb;
     partners[port].ready_mode = READY_PATTERN;
   endtask
 
+  // Arbitration tables and HIGH_LIMIT as the bench wrote them, for the reference arbiter
+  int table_vl[PORTS][2][stadel_pkg::ARB_TABLE_DEPTH];
+  int table_weight[PORTS][2][stadel_pkg::ARB_TABLE_DEPTH];
+  int high_limit_written[PORTS];
+
+  function automatic void reset_tables();
+    for (int p = 0; p < PORTS; p++) begin
+      for (int i = 0; i < stadel_pkg::ARB_TABLE_DEPTH; i++) begin
+        table_vl[p][1][i] = 0;
+        table_weight[p][1][i] = 0;
+        table_vl[p][0][i] = reset_low_table(i) >> 8;
+        table_weight[p][0][i] = reset_low_table(i) & 8'hFF;
+      end
+      high_limit_written[p] = RESET_HIGH_LIMIT;
+    end
+  endfunction
+
+  task automatic write_table(int port, bit high, int index, int vl, int weight);
+    ring.write(port + 1, (high ? ADDR_HIGH_TABLE : ADDR_LOW_TABLE) + index, table_value(vl, weight));
+    table_vl[port][high][index] = vl;
+    table_weight[port][high][index] = weight;
+  endtask
+
+  task automatic write_high_limit(int port, int limit);
+    ring.write(port + 1, ADDR_HIGH_LIMIT, limit);
+    high_limit_written[port] = limit;
+  endtask
+
   // Blocks granted per VL in a port's trace, against the reference arbiter granting the same blocks with VL0 to
   // VL2 always eligible, packets of the given blocks on each VL
   task automatic check_shares(int port, string name, int vl_blocks[3]);
@@ -1844,9 +1926,9 @@ module stadel_tb;
   // Low-table weights 4, 8 and 12 blocks for VL0 to VL2, with one-block packets and then with packets of 4, 3 and
   // 1 blocks, whose remainders reach zero and fall below it
   task automatic arb_weights(int port);
-    ring.write(port + 1, ADDR_LOW_TABLE + 0, table_value(0, 4));
-    ring.write(port + 1, ADDR_LOW_TABLE + 1, table_value(1, 8));
-    ring.write(port + 1, ADDR_LOW_TABLE + 2, table_value(2, 12));
+    write_table(port, 0, 0, 0, 4);
+    write_table(port, 0, 1, 1, 8);
+    write_table(port, 0, 2, 2, 12);
     wait_cycles(4);
     xbar.inject[port].enable = 1;
     xbar.inject[port].sl_list = '{0, 1, 2};
@@ -1874,9 +1956,9 @@ module stadel_tb;
 
   // VL3 only in the high table, with HIGH_LIMIT 1 and then 0; VL0 in the low table
   task automatic arb_limit(int port);
-    ring.write(port + 1, ADDR_HIGH_TABLE + 0, table_value(3, 16));
-    ring.write(port + 1, ADDR_LOW_TABLE + 3, 0);
-    ring.write(port + 1, ADDR_HIGH_LIMIT, 1);
+    write_table(port, 1, 0, 3, 16);
+    write_table(port, 0, 3, 0, 0);
+    write_high_limit(port, 1);
     wait_cycles(4);
     xbar.inject[port].enable = 1;
     xbar.inject[port].sl_list = '{3, 0};
@@ -1927,7 +2009,7 @@ module stadel_tb;
     end
 
     // HIGH_LIMIT 0 gives one high-priority packet between low-priority grants
-    ring.write(port + 1, ADDR_HIGH_LIMIT, 0);
+    write_high_limit(port, 0);
     #100.0;
     xbar.grant_trace[port].delete();
     xbar.trace_grants[port] = 1;
@@ -1965,10 +2047,10 @@ module stadel_tb;
     int runs = 0;
     bit low_seen = 0;
     for (int k = 1; k < 3; k++) begin
-      ring.write(port + 1, ADDR_HIGH_TABLE + entries[k], table_value(vls[k], weights[k]));
-      ring.write(port + 1, ADDR_LOW_TABLE + vls[k], 0);
+      write_table(port, 1, entries[k], vls[k], weights[k]);
+      write_table(port, 0, vls[k], 0, 0);
     end
-    ring.write(port + 1, ADDR_HIGH_LIMIT, 1);
+    write_high_limit(port, 1);
     wait_cycles(4);
     partners[port].ready_mode = READY_ALWAYS;
     xbar.grant_trace[port].delete();
@@ -2020,9 +2102,145 @@ module stadel_tb;
     if (runs < 6) fail($sformatf("port %0d made too few VL0 grants to judge the limit on 67-block packets", port));
     partners[port].ready_mode = READY_PATTERN;
     for (int k = 1; k < 3; k++) begin
-      ring.write(port + 1, ADDR_HIGH_TABLE + entries[k], 0);
-      ring.write(port + 1, ADDR_LOW_TABLE + vls[k], table_value(vls[k], 16));
+      write_table(port, 1, entries[k], 0, 0);
+      write_table(port, 0, vls[k], vls[k], 16);
     end
+  endtask
+
+  // Eight entries of one table, on the even ports the high table with HIGH_LIMIT 255 and on the odd ports the low
+  // table's second half, with multi-bit weights that together hold every weight bit. VL0 to VL3 appear at several entries, with
+  // packets of 1, 2, 3 and 5 blocks, VL6 has no traffic and one entry has weight 0. The grants must follow the
+  // reference arbiter exactly, from some start of its current entry and remaining weight, which the earlier cases
+  // leave unknown.
+  task automatic arb_table_walk(int port);
+    bit high = port % 2 == 0;
+    int order[4] = '{port % 4, (port + 1) % 4, (port + 2) % 4, (port + 3) % 4};
+    int sizes[4] = '{1, 2, 3, 5};
+    int pktlens[4] = '{14, 20, 40, 70};
+    int entry_vl[8] = '{order[0], order[1], order[2], order[3], 6, order[1], order[0], order[2]};
+    int entry_weight[8] = '{8'h03, 8'h26, 8'h0A, 8'h98, 8'h55, 8'h13, 8'h00, 8'h4C};
+    bit eligible[16];
+    int blocks[16];
+    int round = 0;
+    int total = 0;
+    int fits = 0;
+    int match_current = -1;
+    int match_remaining = -1;
+    int longest = -1;
+    int longest_vl = -1;
+    int queued_min = 99;
+    int granted[4] = '{0, 0, 0, 0};
+    int depth = stadel_pkg::ARB_TABLE_DEPTH;
+    int index[8];
+    bit broken = breaking("table_walk", 1);
+    realtime start;
+    for (int v = 0; v < 16; v++) begin
+      eligible[v] = v < 4;
+      blocks[v] = 1;
+    end
+    for (int k = 0; k < 4; k++) blocks[order[k]] = sizes[k];
+
+    // Write the entries, and keep the other table from granting VL0 to VL3. The low table keeps its entries for
+    // VL4 to VL7, which the next case needs.
+    for (int j = 0; j < 8; j++) begin
+      int weight = (entry_weight[j] == 0) ? 0 : entry_weight[j] + port;
+      index[j] = high ? (3 * j + port) % depth : depth / 2 + (3 * j + port) % (depth / 2);
+      write_table(port, high, index[j], entry_vl[j], weight);
+    end
+    if (high) begin
+      write_high_limit(port, 255);
+    end else begin
+      for (int i = 0; i < stadel_pkg::ARB_TABLE_DEPTH; i++) begin
+        if (table_weight[port][1][i] != 0 && table_vl[port][1][i] < 4) write_table(port, 1, i, 0, 0);
+      end
+    end
+    for (int i = 0; i < stadel_pkg::ARB_TABLE_DEPTH; i++) begin
+      if (table_weight[port][high][i] != 0 && eligible[table_vl[port][high][i]]) round += table_weight[port][high][i];
+    end
+
+    // Fill the four queues while the far end has no room, with more packets behind them than a round and a half can
+    // take, then give room to all four in one beat. The trace starts once the grants have settled on the table.
+    for (int v = 0; v < 4; v++) begin
+      partners[port].set_capacity(v, 0);
+      partners[port].send_fc(v);
+    end
+    wait_cycles(40);
+    for (int k = 0; k < 4; k++) begin
+      int weight = 0;
+      for (int i = 0; i < depth; i++) if (table_vl[port][high][i] == order[k]) weight += table_weight[port][high][i];
+      for (int n = 0; n < 2 * weight / sizes[k] + 24; n++) void'(queue_tx(port, order[k], pktlens[k]));
+    end
+    partners[port].ready_mode = READY_ALWAYS;
+    wait_cycles(60);
+    for (int v = 0; v < 4; v++) begin
+      partners[port].set_capacity(v, 2048);
+      partners[port].send_fc(v);
+    end
+    wait_cycles(40);
+    xbar.grant_trace[port].delete();
+    xbar.trace_grants[port] = 1;
+    start = $realtime;
+    while (total < round + round / 2 && $realtime - start < 3000.0) begin
+      #20.0;
+      total = 0;
+      foreach (xbar.grant_trace[port][n]) total += xbar.grant_trace[port][n].blocks;
+    end
+    xbar.trace_grants[port] = 0;
+    for (int v = 0; v < 4; v++) xbar.waiting[port][v].delete();
+
+    // Every start state of the walked table, against the whole trace
+    for (int current = 0; current < stadel_pkg::ARB_TABLE_DEPTH; current++) begin
+      for (int remaining = 0; remaining < 256; remaining++) begin
+        vl_arbiter_model model = new(stadel_pkg::ARB_TABLE_DEPTH);
+        bit from_high;
+        int n = 0;
+        for (int i = 0; i < stadel_pkg::ARB_TABLE_DEPTH; i++) begin
+          model.high_vl[i] = table_vl[port][1][i];
+          model.high_weight[i] = table_weight[port][1][i];
+          model.low_vl[i] = table_vl[port][0][i];
+          model.low_weight[i] = table_weight[port][0][i];
+        end
+        if (broken && high) model.high_weight[index[0]] += 1;
+        if (broken && !high) model.low_weight[index[0]] += 1;
+        model.high_limit = high_limit_written[port];
+        if (high) begin
+          model.high_current = current;
+          model.high_remaining = remaining;
+        end else begin
+          model.low_current = current;
+          model.low_remaining = remaining;
+        end
+        for (n = 0; n < xbar.grant_trace[port].size(); n++) begin
+          int vl = model.grant(eligible, blocks, from_high);
+          if (n > longest) begin
+            longest = n;
+            longest_vl = vl;
+          end
+          if (vl != xbar.grant_trace[port][n].vl) break;
+          if (from_high != high) break;
+        end
+        if (n == xbar.grant_trace[port].size()) begin
+          fits++;
+          match_current = current;
+          match_remaining = remaining;
+        end
+      end
+    end
+    foreach (xbar.grant_trace[port][n]) begin
+      if (xbar.grant_trace[port][n].vl < 4) granted[xbar.grant_trace[port][n].vl]++;
+      if (xbar.grant_trace[port][n].queued_min < queued_min) queued_min = xbar.grant_trace[port][n].queued_min;
+    end
+    note($sformatf("port %0d %s table walk: %0d grants (VL0 %0d, VL1 %0d, VL2 %0d, VL3 %0d) over %0d blocks of a %0d-block round; %0d start states fit, such as entry %0d with %0d left",
+                   port, high ? "high" : "low", xbar.grant_trace[port].size(), granted[0], granted[1], granted[2],
+                   granted[3], total, round, fits, match_current, match_remaining));
+    if (total < round + round / 2) fail($sformatf("port %0d granted too few blocks to judge its table walk", port));
+    if (fits == 0) begin
+      fail($sformatf("port %0d grants from the %s table differ from the reference arbiter for every start state; at best grant %0d of %0d, cycle %0d, went to VL%0d, not VL%0d",
+                     port, high ? "high" : "low", longest, xbar.grant_trace[port].size(),
+                     xbar.grant_trace[port][longest].cycle, xbar.grant_trace[port][longest].vl, longest_vl));
+    end
+    if (queued_min == 0) fail($sformatf("bench: port %0d ran out of descriptors on a VL during its table walk", port));
+    stop_inject(port);
   endtask
 
   // SL5 and SL6 both on VL5, which has no credit, and SL7 on VL7, which must flow meanwhile
@@ -2090,8 +2308,8 @@ module stadel_tb;
     xbar.inject[port].limit = xbar.injected[port] + 40;
     #300.0;
     ring.write(port + 1, ADDR_SL2VL_LOW, 32'h01234567);
-    ring.write(port + 1, ADDR_LOW_TABLE + 1, table_value(3, 40));
-    ring.write(port + 1, ADDR_LOW_TABLE + 3, table_value(1, 2));
+    write_table(port, 0, 1, 3, 40);
+    write_table(port, 0, 3, 1, 2);
     #600.0;
     if (xbar.sl2vl_seen[port][31:0] != 32'h01234567) begin
       fail($sformatf("port %0d sl2vl reads 0x%08h after the write", port, xbar.sl2vl_seen[port][31:0]));
@@ -2109,6 +2327,7 @@ module stadel_tb;
         default: arb_stall(port);
       endcase
     end
+    arb_table_walk(port);
     arb_table_change(port);
   endtask
 
@@ -2595,8 +2814,9 @@ module stadel_tb;
     start_traffic(10);
     #1000.0;
     drain(8000.0);
-    check_all_counters('{2});
-    check_counters('{5}, '{CNT_RX_PKTS, CNT_LENGTH_ERR});
+    check_two_counter_sets('{2}, '{CNT_RX_PKTS, CNT_VCRC_ERR, CNT_ICRC_ERR, CNT_BAD_END, CNT_LENGTH_ERR, CNT_DROP_VL,
+                                  CNT_DROP_FULL, CNT_LINK_ERR, CNT_TX_PKTS},
+                           '{5}, '{CNT_RX_PKTS, CNT_LENGTH_ERR});
   endtask
 
   // Credit-protocol cases
@@ -3162,8 +3382,7 @@ module stadel_tb;
     for (int p = 0; p < PORTS; p++) while (port_job[p] != JOB_NONE) #5.0;
     note("cases done");
     drain(6000.0);
-    check_counters('{6}, '{CNT_LINK_ERR, CNT_RX_PKTS});
-    check_counters('{0, 1, 2, 3, 4}, '{CNT_TX_PKTS});
+    check_two_counter_sets('{6}, '{CNT_LINK_ERR, CNT_RX_PKTS}, '{0, 1, 2, 3, 4}, '{CNT_TX_PKTS});
   endtask
 
   // Run selection

@@ -142,6 +142,10 @@ package stadel_tb_pkg;
     realtime t_last = -1;
     realtime t_desc = -1;
     realtime t_first_word = -1;
+    realtime t_first_request = -1;
+    realtime t_status = -1;
+    bit latency_held = 0;
+    bit bank_wrong = 0;
     bit seen_desc = 0;
     bit seen_status = 0;
     bit status_bad = 0;
@@ -212,6 +216,7 @@ package stadel_tb_pkg;
     int region_blocks[PORTS][REGIONS];
     int fc_interval[PORTS];
     int expected_counter[PORTS][COUNTERS];
+    int either_count[PORTS][COUNTERS];
     rx_item expect_q[PORTS][SLOTS][$];
     reset_window_t reset_log[PORTS][$];
     longint serial_next[PORTS];
@@ -256,13 +261,21 @@ package stadel_tb_pkg;
           region_blocks[p][r] = reset_region_blocks(r);
         end
         fc_interval[p] = RESET_FC_INTERVAL;
-        for (int c = 0; c < COUNTERS; c++) expected_counter[p][c] = 0;
+        for (int c = 0; c < COUNTERS; c++) begin
+          expected_counter[p][c] = 0;
+          either_count[p][c] = 0;
+        end
       end
     endfunction
 
     function void count_event(int port, int counter);
       if (counter < 0) return;
       if (expected_counter[port][counter] < COUNTER_MAX) expected_counter[port][counter]++;
+    endfunction
+
+    // One count in a bad packet's own counter or in CNT_LENGTH_ERR, whichever the reset left it
+    function void count_either(int port, int counter);
+      either_count[port][counter]++;
     endfunction
 
     function void flush();
@@ -287,6 +300,19 @@ package stadel_tb_pkg;
         if (item.t_first >= window.rise && item.t_first <= window.rise + after) fate = UNCERTAIN;
       end
       return fate;
+    endfunction
+
+    // A reset can cut a packet only if the packet was still open in the port when the reset fell. One whose status
+    // left before the fall was whole, and one that started after a release is stored whole or not at all.
+    function bit reset_may_cut(rx_item item);
+      for (int k = 0; k < reset_log[item.port].size(); k++) begin
+        reset_window_t window = reset_log[item.port][k];
+        if (item.t_first > window.fall + 8.0) continue;
+        if (item.t_last >= 0 && item.t_last < window.fall - cut_before) continue;
+        if (item.seen_status && item.t_status < window.fall) continue;
+        return 1;
+      end
+      return 0;
     endfunction
 
     // Expectation of a data packet as it starts on the link
@@ -1098,7 +1124,7 @@ package stadel_tb_pkg;
     realtime latency_max = 0;
     realtime latency_min = 1.0e9;
     int latency_count = 0;
-    bit latency_probe = 0;
+    int latency_unheld = 0;
     realtime status_delay_max = 0;
 
     // Bank of the next packet's first word: opposite the last word written on any VL
@@ -1144,6 +1170,7 @@ package stadel_tb_pkg;
       longint cycle;
       int vl;
       int blocks;
+      int queued_min;
     } grant_record_t;
     grant_record_t grant_trace[PORTS][$];
     bit trace_grants[PORTS];
@@ -1306,6 +1333,7 @@ package stadel_tb_pkg;
         note($sformatf("port %0d DLID 0x%04h starts in bank %0d; its reads were posted for bank %0d, so its data is not checked",
                        port, dlid, bank, item.bank));
         item.known = 0;
+        item.bank_wrong = 1;
       end else if (item.preposted && bank != item.bank) begin
         fail($sformatf("port %0d DLID 0x%04h starts in bank %0d; its reads were posted for bank %0d", port, dlid, bank,
                        item.bank));
@@ -1335,9 +1363,31 @@ package stadel_tb_pkg;
                          good_or_bad(item.status_bad), good_or_bad(want_bad)));
         end
         if (item.status_bad) board.count_event(port, item.counter);
+      end else if (!board.reset_may_cut(item)) begin
+        // Stored whole near a reset: its status and counter are its own, and its data is checked here
+        bit want_bad = item.bad ^ breaking("whole_near_reset", 1);
+        if (item.status_bad != want_bad) begin
+          fail($sformatf("port %0d packet DLID 0x%04h, stored whole near a reset, status %s, expected %s", port,
+                         item.dlid, good_or_bad(item.status_bad), good_or_bad(want_bad)));
+        end
+        if (item.status_bad) board.count_event(port, item.counter);
+        for (int k = 0; k < item.known; k++) begin
+          if (item.read_bytes[k] != item.image[k]) begin
+            fail($sformatf("port %0d packet DLID 0x%04h, stored whole near a reset, byte %0d is 0x%02h, expected 0x%02h",
+                           port, item.dlid, k, item.read_bytes[k], item.image[k]));
+            break;
+          end
+        end
       end else if (item.status_bad) begin
-        board.count_event(port, CNT_LENGTH_ERR);
+        // Cut by the reset it counts as a length error, and whole in its own counter
+        if (item.bad && item.counter != CNT_LENGTH_ERR) board.count_either(port, item.counter);
+        else board.count_event(port, CNT_LENGTH_ERR);
       end else begin
+        bit sent_bad = item.bad;
+        if (breaking("bad_near_reset", 1)) sent_bad = 1;
+        if (sent_bad) begin
+          fail($sformatf("port %0d packet DLID 0x%04h near a reset was sent bad but is marked good", port, item.dlid));
+        end
         for (int k = 0; k < item.image.size(); k++) begin
           if (item.read_bytes[k] != item.body[k]) begin
             fail($sformatf("port %0d packet DLID 0x%04h near a reset is marked good but byte %0d differs", port,
@@ -1369,6 +1419,7 @@ package stadel_tb_pkg;
       end
       item = status_wait[port][region].pop_front();
       item.seen_status = 1;
+      item.t_status = $realtime;
       item.status_bad = bad;
       if (board.fate_of(item) == CERTAIN && item.t_last > 0) begin
         realtime delay = $realtime - item.t_last;
@@ -1378,6 +1429,32 @@ package stadel_tb_pkg;
         end
       end
       complete_item(item);
+    endfunction
+
+    // First beat at the PCS pins to first word at the crossbar pins, for a packet whose read waits for it
+    // The budget holds only while the read is already waiting, so a read that moved after the first beat's
+    // bank write could have happened is a bench fault, not a latency.
+    function void check_latency(int port, rx_item item);
+      realtime budget = 11 * core_period + 2 * 1.28;
+      realtime latency = $realtime - item.t_first;
+      if (item.t_first <= 0 || item.t_first_request < 0 || item.t_first_request > item.t_first + 4 * core_period) begin
+        fail($sformatf("bench: the read of port %0d DLID 0x%04h was not waiting when its first beat arrived", port,
+                       item.dlid));
+        return;
+      end
+      if (item.bank_wrong) begin
+        note($sformatf("port %0d DLID 0x%04h was read from a wrongly guessed bank, so its latency is not held", port,
+                       item.dlid));
+        latency_unheld++;
+        return;
+      end
+      if (latency > latency_max) latency_max = latency;
+      if (latency < latency_min) latency_min = latency;
+      latency_count++;
+      if (latency > budget || breaking("latency", 5)) begin
+        fail($sformatf("port %0d packet DLID 0x%04h (VL%0d, PktLen %0d, start lane %0d) took %0.2f ns from its first beat at %0.3f ns to its first word at the crossbar, budget %0.2f ns",
+                       port, item.dlid, item.vl, item.pktlen, item.start_lane, latency, item.t_first, budget));
+      end
     endfunction
 
     function void handle_read_data(int port, logic [255:0] data);
@@ -1399,12 +1476,7 @@ package stadel_tb_pkg;
         if (!item.seen_desc) begin
           fail($sformatf("port %0d returned the first word of DLID 0x%04h before its descriptor", port, item.dlid));
         end
-        if (latency_probe && item.preposted && item.t_first > 0) begin
-          realtime latency = $realtime - item.t_first;
-          if (latency > latency_max) latency_max = latency;
-          if (latency < latency_min) latency_min = latency;
-          latency_count++;
-        end
+        if (item.latency_held) check_latency(port, item);
       end
       if (board.fate_of(item) == CERTAIN) begin
         for (int k = 0; k < WORD_BYTES; k++) begin
@@ -1450,6 +1522,7 @@ package stadel_tb_pkg;
         request[port].moved = core_cycle;
         if (request[port].word == 0 && request[port].item.first_request_cycle < 0) begin
           request[port].item.first_request_cycle = core_cycle;
+          request[port].item.t_first_request = $realtime;
         end
         pending_reads[port].push_back(request[port]);
         if (request[port].last && request[port].item.vl == 15) board.vl15_freed(port, request[port].item.blocks);
@@ -1641,6 +1714,10 @@ package stadel_tb_pkg;
             record.cycle = core_cycle;
             record.vl = packet.vl;
             record.blocks = blocks_of_pktlen(packet.pktlen);
+            record.queued_min = 99;
+            for (int v = 0; v < 4; v++) begin
+              if (ungranted[port][v].size() < record.queued_min) record.queued_min = ungranted[port][v].size();
+            end
             grant_trace[port].push_back(record);
           end
         end
@@ -1800,9 +1877,15 @@ package stadel_tb_pkg;
     longint sent_cycle = 0;
     bit done = 0;
     bit lost = 0;
+    ring_frame after = null;
+    int gap = 0;
   endclass
 
   class ring_master;
+    // A fetch goes out this many RING_CLK cycles after its read request, so that it reaches the node about six
+    // cycles after the request's last byte, once the access has crossed to the core and back
+    localparam int FETCH_GAP = 13;
+
     ring_frame send_q[$];
     ring_frame flight_q[$];
     ring_frame sending;
@@ -1920,10 +2003,15 @@ package stadel_tb_pkg;
       // simulator (Verilator 5.046), which then sent a frame every cycle.
       if (!hold) begin
         if (sending == null && send_q.size() != 0) begin
-          sending = send_q.pop_front();
-          send_index = 0;
-          sending.sent_cycle = ring_cycle + 1;
-          flight_q.push_back(sending);
+          for (int k = 0; k < send_q.size(); k++) begin
+            if (!may_send(send_q[k])) continue;
+            sending = send_q[k];
+            send_q.delete(k);
+            send_index = 0;
+            sending.sent_cycle = ring_cycle + 1;
+            flight_q.push_back(sending);
+            break;
+          end
         end
       end
       if (sending != null) begin
@@ -1932,6 +2020,13 @@ package stadel_tb_pkg;
         send_index++;
         if (send_index == FRAME_BYTES) sending = null;
       end
+    endfunction
+
+    // A frame that follows another of its node waits for it, and for its gap after it
+    function bit may_send(ring_frame frame);
+      if (frame.after == null) return 1;
+      if (frame.after.sent_cycle == 0) return 0;
+      return ring_cycle + 1 >= frame.after.sent_cycle + frame.gap;
     endfunction
 
     function bit idle();
@@ -2026,13 +2121,58 @@ package stadel_tb_pkg;
       node_lock[hop] = 0;
     endtask
 
-    task read(input int hop, input int address, output logic [31:0] value);
-      bit ok = 0;
+    // Count a busy frame as a repeat would
+    function bit frame_ok(ring_frame frame, int hop);
+      if (frame.lost) return 0;
+      if (frame.returned[7] == STATUS_DONE) return 1;
+      if (frame.returned[7] == STATUS_BUSY) begin
+        busy_seen++;
+        busy_hop[hop]++;
+      end
+      return 0;
+    endfunction
+
+    // Read requests with their fetches behind them, each pair after the last. A value stands only when both of its
+    // frames came back done; any other address is read again one frame at a time.
+    task read_list(input int hop, input int addresses[$], output logic [31:0] values[$]);
+      ring_frame requests[$];
+      ring_frame fetches[$];
+      ring_frame previous = null;
       lock_node(hop);
-      value = 0;
-      until_done(CMD_READ, hop, address, 32'h0, value, ok);
-      if (ok) until_done(CMD_FETCH, hop, address, 32'h0, value, ok);
+      values.delete();
+      foreach (addresses[k]) begin
+        ring_frame request = make_frame(CMD_READ, hop, addresses[k], 32'h0, 8'h00);
+        ring_frame fetch = make_frame(CMD_FETCH, hop, addresses[k], 32'h0, 8'h00);
+        request.after = previous;
+        fetch.after = request;
+        fetch.gap = FETCH_GAP;
+        send_q.push_back(request);
+        send_q.push_back(fetch);
+        requests.push_back(request);
+        fetches.push_back(fetch);
+        previous = fetch;
+      end
+      foreach (fetches[k]) wait (requests[k].done && fetches[k].done);
+      foreach (addresses[k]) begin
+        logic [31:0] value = {fetches[k].returned[3], fetches[k].returned[4], fetches[k].returned[5],
+                              fetches[k].returned[6]};
+        bit ok = 0;
+        if (frame_ok(requests[k], hop) && frame_ok(fetches[k], hop)) ok = 1;
+        if (!ok) begin
+          until_done(CMD_READ, hop, addresses[k], 32'h0, value, ok);
+          if (ok) until_done(CMD_FETCH, hop, addresses[k], 32'h0, value, ok);
+        end
+        values.push_back(value);
+      end
       node_lock[hop] = 0;
+    endtask
+
+    task read(input int hop, input int address, output logic [31:0] value);
+      int addresses[$];
+      logic [31:0] values[$];
+      addresses.push_back(address);
+      read_list(hop, addresses, values);
+      value = values[0];
     endtask
 
     // Read and compare under a mask
@@ -2069,13 +2209,62 @@ package stadel_tb_pkg;
     endtask
 
     // Read counters of one port and compare them with the bench's count
+    // A packet that a reset may have cut counts in CNT_LENGTH_ERR or in its own counter. Both are then read, and
+    // each must lie within its open counts and their excesses must add up to exactly those counts.
     task check_counters(int port, int list[$]);
-      foreach (list[k]) begin
-        int expected = board.expected_counter[port][list[k]];
-        if (breaking("counter")) expected++;
-        ring.expect_read(port + 1, ADDR_COUNTER + list[k], expected, 32'h0000FFFF,
-                         $sformatf("port %0d %s", port, counter_names[list[k]]));
+      int open_total = 0;
+      int excess_total = 0;
+      bit all_read = 1;
+      bit wanted[COUNTERS];
+      int value[COUNTERS];
+      for (int c = 0; c < COUNTERS; c++) begin
+        wanted[c] = 0;
+        open_total += board.either_count[port][c];
       end
+      foreach (list[k]) wanted[list[k]] = 1;
+      if (open_total != 0) begin
+        bit involved = wanted[CNT_LENGTH_ERR];
+        for (int c = 0; c < COUNTERS; c++) if (board.either_count[port][c] != 0 && wanted[c]) involved = 1;
+        if (involved) begin
+          wanted[CNT_LENGTH_ERR] = 1;
+          for (int c = 0; c < COUNTERS; c++) if (board.either_count[port][c] != 0) wanted[c] = 1;
+        end
+      end
+      begin
+        int addresses[$];
+        logic [31:0] words[$];
+        for (int c = 0; c < COUNTERS; c++) if (wanted[c]) addresses.push_back(ADDR_COUNTER + c);
+        ring.read_list(port + 1, addresses, words);
+        foreach (addresses[k]) value[addresses[k] - ADDR_COUNTER] = words[k][15:0];
+      end
+      for (int c = 0; c < COUNTERS; c++) begin
+        int expected;
+        int open;
+        if (!wanted[c]) continue;
+        expected = board.expected_counter[port][c];
+        open = (c == CNT_LENGTH_ERR) ? open_total : board.either_count[port][c];
+        if (breaking("counter")) expected++;
+        if (value[c] < expected || value[c] > expected + open) begin
+          if (open == 0) begin
+            fail($sformatf("port %0d %s reads %0d, expected %0d", port, counter_names[c], value[c], expected));
+          end else begin
+            fail($sformatf("port %0d %s reads %0d, expected %0d to %0d", port, counter_names[c], value[c], expected,
+                           expected + open));
+          end
+        end
+        if (c == CNT_LENGTH_ERR || board.either_count[port][c] != 0) excess_total += value[c] - expected;
+      end
+      for (int c = 0; c < COUNTERS; c++) if (board.either_count[port][c] != 0 && !wanted[c]) all_read = 0;
+      if (open_total == 0 || !all_read) return;
+
+      // Keep the sum test in statements of its own; the simulator (Verilator 5.046) got it wrong as one condition
+      if (breaking("open_counts", 1)) excess_total++;
+      if (excess_total != open_total) begin
+        fail($sformatf("port %0d counted %0d packets that a reset may have cut, expected %0d", port, excess_total,
+                       open_total));
+      end
+      note($sformatf("port %0d counted %0d of %0d packets near a reset as length errors", port,
+                     value[CNT_LENGTH_ERR] - board.expected_counter[port][CNT_LENGTH_ERR], open_total));
     endtask
 
     // VL0 takes the first blocks of the buffer, and the VLs whose blocks it takes give them up
