@@ -191,6 +191,18 @@ proc by_y {members} {
   return [lmap entry [lsort -integer -index 0 $placed] {lindex $entry 1}]
 }
 
+# Count the flops that are no synchronizer first stage
+proc other_flops {flops} {
+  global first_stages
+  set count 0
+  foreach flop $flops {
+    if {![dict exists $first_stages $flop]} {
+      incr count
+    }
+  }
+  return $count
+}
+
 # Order a chain piece
 # A piece that ends at a scan_out port runs west to east. A piece in front
 # of a partition loops out from the partition's chain input and back, first
@@ -199,6 +211,8 @@ proc by_y {members} {
 # A first stage that would end the piece changes places with the last flop
 # before it that is not one.
 set moved_ends 0
+set merged_segments 0
+set traded_flops 0
 proc order_piece {members anchor} {
   global first_stages moved_ends
   if {$anchor eq ""} {
@@ -602,6 +616,31 @@ dict for {port range} $scan_chain_plan {
     dict lappend segment_flops $segment $flop
   }
 
+  # Give a segment of first stages alone to the nearest segment with other flops
+  # Such a segment would end its piece on a first stage, whatever its order.
+  for {set s 0} {$s < $segments} {incr s} {
+    set flops [dict get $segment_flops $s]
+    if {[llength $flops] == 0 || [other_flops $flops] > 0} {
+      continue
+    }
+    set target -1
+    for {set other 0} {$other < $segments} {incr other} {
+      set others [dict get $segment_flops $other]
+      if {$other == $s || [other_flops $others] == 0} {
+        continue
+      }
+      if {$target < 0 || abs([lindex $anchors $other] - [lindex $anchors $s]) < abs([lindex $anchors $target] - [lindex $anchors $s])} {
+        set target $other
+      }
+    }
+    if {$target < 0} {
+      fail "every flop of $port's own flops is a synchronizer first stage"
+    }
+    dict set segment_flops $target [concat [dict get $segment_flops $target] $flops]
+    dict set segment_flops $s {}
+    incr merged_segments
+  }
+
   # Share each segment in proportion to what each chain still needs
   set left [llength $members]
   for {set s 0} {$s < $segments} {incr s} {
@@ -634,6 +673,36 @@ dict for {port range} $scan_chain_plan {
     }
     set by_pin [lmap entry [lsort -integer -index 1 $pins] {lindex $entry 0}]
     set bands [bands_of [dict get $segment_flops $s] [lmap index $by_pin {dict get $given $index}]]
+
+    # Trade a flop into any band of first stages alone
+    # Such a band would end its piece on a first stage, so it takes a flop
+    # that is no first stage from the nearest band that can spare one.
+    for {set b 0} {$b < [llength $bands]} {incr b} {
+      set band [lindex $bands $b]
+      if {[llength $band] == 0 || [other_flops $band] > 0} {
+        continue
+      }
+      set donor -1
+      for {set step 1} {$step < [llength $bands] && $donor < 0} {incr step} {
+        foreach other [list [expr {$b - $step}] [expr {$b + $step}]] {
+          if {$other >= 0 && $other < [llength $bands] && [other_flops [lindex $bands $other]] > 1} {
+            set donor $other
+            break
+          }
+        }
+      }
+      if {$donor < 0} {
+        fail "no band of $port can spare a flop for a band of first stages alone"
+      }
+      set given_band [lindex $bands $donor]
+      for {set i 0} {[dict exists $first_stages [lindex $given_band $i]]} {incr i} {}
+      set traded [lindex $given_band $i]
+      lset given_band $i [lindex $band end]
+      lset band end $traded
+      lset bands $donor $given_band
+      lset bands $b $band
+      incr traded_flops
+    }
     foreach index $by_pin band $bands {
       dict set plan $index pieces [linsert [dict get $plan $index pieces] end [order_piece $band [lindex $anchors $s]]]
       dict incr need $index [expr {-[dict get $given $index]}]
@@ -643,6 +712,8 @@ dict for {port range} $scan_chain_plan {
 }
 
 puts "scan: $moved_ends chain pieces would have ended on a first stage and were reordered"
+puts "scan: $merged_segments segments of first stages alone joined a neighbouring segment"
+puts "scan: $traded_flops bands of first stages alone traded a flop with a neighbouring band"
 
 # Check every chain against the limit before any change
 set over {}
