@@ -97,19 +97,22 @@ note [format "extracted routes after repair: setup worst %.1f ps, total %.1f ps;
 # Repair the shift mode on the extracted routes
 # The chains' scan paths are timed in shift mode alone, and their hold was
 # last repaired on global routes, which left the partition 6.8 ps short at
-# FF after extraction. The same repair runs in that mode, and the functional
-# constraints are then read again into a mode of their own.
-set_mode shift
-set ::clock_tree_built 1
-read_sdc $::env(SHIFT_SDC)
-set_propagated_clock [all_clocks]
-source $::env(ROUTED_REPAIR_HOOK)
-note [format "shift mode on extracted routes after repair: setup worst %.1f ps; hold worst %.1f ps, total %.1f ps" \
-  [expr {[sta::worst_slack_cmd max] * 1e12}] [expr {[sta::worst_slack_cmd min] * 1e12}] \
-  [expr {[sta::total_negative_slack_cmd min] * 1e12}]]
-set_mode func
-read_sdc $func_sdc
-set_propagated_clock [all_clocks]
+# FF after extraction. Where the level asks for it, the same repair runs in
+# that mode, and the functional constraints are then read again into a mode
+# of their own.
+if {$routed_shift_repair} {
+  set_mode shift
+  set ::clock_tree_built 1
+  read_sdc $::env(SHIFT_SDC)
+  set_propagated_clock [all_clocks]
+  source $::env(ROUTED_REPAIR_HOOK)
+  note [format "shift mode on extracted routes after repair: setup worst %.1f ps; hold worst %.1f ps, total %.1f ps" \
+    [expr {[sta::worst_slack_cmd max] * 1e12}] [expr {[sta::worst_slack_cmd min] * 1e12}] \
+    [expr {[sta::total_negative_slack_cmd min] * 1e12}]]
+  set_mode func
+  read_sdc $func_sdc
+  set_propagated_clock [all_clocks]
+}
 
 # Check the antenna rules
 # The check only judges layers that carry antenna rules, so their count is

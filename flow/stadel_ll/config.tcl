@@ -93,6 +93,13 @@ set clock_skew_limit {CORE_CLK 100 RX_CLK* 80 RING_CLK 100}
 # there too.
 set hold_margin 15
 set routed_hold_margin 5
+
+# The top's shift-mode hold misses lie on ports and partition pins that the
+# functional paths share, and a repair in shift mode alone, which sees ten
+# nanoseconds of setup there, strung delay cells on the bank write data and
+# lost 324 ps of functional setup. The top's shift hold is repaired on the
+# global routes only.
+set routed_shift_repair 0
 set hold_delay_cells {*/HB*}
 set hold_buffer_limit_pct 10.0
 set slvt_limit_pct 25.0
