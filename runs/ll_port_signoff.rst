@@ -1,15 +1,34 @@
 Sign-off runs
 =============
 
-The partition ``ll_port`` passed the sign-off command's whole run
+The partition ``ll_port`` passes the sign-off command's whole run
 (``signoff run signoff/ll_port.toml --record``, SIGNOFF PASS) on the layout
-of commit e04f351's flow and the RTL of commit 2a0f62d. The excerpt of its
-report is ``runs/signoff/ll_port.txt``, written by ``runs/signoff/excerpt.py``
-from the report, and ``runs/signoff.csv`` holds the figures that the command
-recorded. Its main figures: setup +32.6 ps and hold +2.5 ps over every mode
-and corner, 23.6 mW on the workload, 53,567 synthesized cells, static IR
-within the partition's 1% on both rails, the DRC deck clean on the 44 of 217
-windows it drew.
+built at commit a6e7122, which holds the status fix of commit f1d3402 and
+the shift-mode repair on extracted routes of commit e27b395. The excerpt of
+its report is ``runs/signoff/ll_port.txt``, written by
+``runs/signoff/excerpt.py`` from the report, and ``runs/signoff.csv`` holds
+the figures that the command recorded. Its main figures: setup +26.3 ps and
+hold +11.8 ps over every mode and corner, 26.2 mW on the workload, 54,013
+synthesized cells, static IR within the partition's 1% on both rails, and the
+DRC deck clean on the 44 of 217 windows it drew (21,087 markers in 12 rules
+that stock blocks also break, which the command does not judge). The run
+took 81 minutes at three jobs.
+
+The later commits up to ec95712 leave the partition's layout as it was. A
+rebuild of the partition from a clean folder at commit ec95712 gave a
+netlist and DEF byte for byte equal to the signed-off ones (the GDS differs
+in its header only).
+
+The first whole run of this layout's predecessor, built at commit f1d3402,
+failed one item: shift-mode hold at FF, -6.8 ps from
+``u_rx_lanes.crc_lane[4]`` to the SI pin of ``u_rx_lanes.lane_data[99]``,
+and the same path at TT. The scan paths are timed in shift mode alone, whose
+hold the flow had last repaired on global routes. The route stage now repairs
+that mode on the extracted routes too, which brought the partition's shift
+hold to +12.1 ps in the flow and the item to a pass.
+
+The previous pass, on the layout of commit e04f351's flow and the RTL of
+commit 2a0f62d, gave setup +32.6 ps, hold +2.5 ps and 23.6 mW.
 
 Four earlier whole runs of the partition failed, each on an item mended
 before the next:

@@ -19,16 +19,16 @@ ll_port,bench_stream_66_gbps,192.6
 ll_port,bench_tx_gbps_min,200
 ll_port,bench_window_end_ns,9585
 ll_port,bench_window_start_ns,4585
-ll_port,cell_area_um2,10532.8
-ll_port,core_area_um2,18689.7
-ll_port,die_area_um2,19487.7
+ll_port,cell_area_um2,10671.1
+ll_port,core_area_um2,18772.4
+ll_port,die_area_um2,19571
 ll_port,excepted_endpoints,28228
 ll_port,exceptions,12
-ll_port,hold_slack_ns,0.002487
+ll_port,hold_slack_ns,0.011837
 ll_port,max_delays_ns,0.888
 ll_port,period_ns,0.88888
-ll_port,power_mw,23.6195
-ll_port,setup_slack_ns,0.032627
-ll_port,synth_cells,53567
+ll_port,power_mw,26.1622
+ll_port,setup_slack_ns,0.026257
+ll_port,synth_cells,54013
 ll_port,timed_endpoints,30062
-ll_port,wire_length_um,490261
+ll_port,wire_length_um,489187
