@@ -26,11 +26,54 @@ lef = "build/ll_port/views/ll_port.lef"
 gds = "build/ll_port/final/ll_port.gds"
 lib = { slow = "build/ll_port/views/ll_port_slow.lib", typical = "build/ll_port/views/ll_port_typical.lib", fast = "build/ll_port/views/ll_port_fast.lib" }
 
+# Resets
+# Each receive reset pin runs straight into its partition, whose own
+# sign-off run checks the receive reset synchronizer behind it.
+[[crossing]]
+scheme = "other"
+from = ["RX_RST_N*"]
+to = ["u_port*.RX_RST_N"]
+modes = ["func"]
+reason = "each receive reset pin feeds only its partition's RX_RST_N pin, behind which the partition's checked reset synchronizer lies"
+
 [[crossing]]
 scheme = "reset"
-from = ["CORE_RST_N", "RING_RST_N", "RX_RST_N*"]
+from = ["CORE_RST_N", "RING_RST_N"]
 modes = ["func"]
-reason = "the reset pins are asynchronous and feed only reset synchronizers"
+reason = "the core and ring reset pins are asynchronous and feed only reset synchronizers"
+
+[[crossing]]
+scheme = "reset"
+from = ["core_reset"]
+to = ["u_ring_hub.u_core_reset_sync.stage"]
+modes = ["func"]
+reason = "the synchronized core reset enters the ring domain only through the ring hub's reset synchronizer"
+
+[[crossing]]
+scheme = "other"
+from = ["core_reset"]
+to = ["u_port*.core_rst_n"]
+modes = ["func"]
+reason = "each partition's core reset pin enters its ring and receive domains only through reset synchronizers, which the partition's own sign-off run checks"
+
+# Ring hub handshake
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_ring_hub.acknowledge", "u_ring_hub.request"]
+reason = "the ring hub's handshake request and acknowledge toggles"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_ring_hub.core_read_data", "u_ring_hub.access_write", "u_ring_hub.access_data", "u_ring_hub.access_address"]
+reason = "the ring handshake holds each access word stable from before its request toggles until the synchronized acknowledge returns"
+
+# Scan chains in functional mode
+[[crossing]]
+scheme = "static"
+from = ["scan_in", "u_port*.scan_out"]
+to = ["u_port*.scan_in", "scan_out"]
+modes = ["func"]
+reason = "the chains carry no data in functional mode, where scan_en is 0 and no SI pin is read, as the equivalence runs prove"
 
 [[inserted]]
 hold = { scan_en = 0 }
