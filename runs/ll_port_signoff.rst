@@ -55,17 +55,4 @@ where no SI pin is read. The shift-mode false path to their D pins rests on
 the netlist scan shift simulation, which shifts a pattern through every chain
 (``make netlist-checks``).
 
-The top's whole run (``signoff run signoff/stadel_ll.toml``) was made twice.
-The first was stopped after 2,128 s when the machine's memory ran out while
-the partition's run and CI shared it; it had passed lock, size, structure,
-design, coverage, bench and gatesim. Its equiv and rtl checks each failed one
-item: 383 of 9,672 partition inputs (``u_port<p>/scan_in[*]``) differ,
-because the stitching after synthesis feeds them from the top's lockup
-latches, and ``[[inserted]]`` can name only the top's own ports. Listing the
-latches under ``[[retimed]]`` did not set the inputs aside, and was dropped.
-The second run, started alone at commit 5da69a0, had passed lock, size,
-structure and design after 15 minutes, and was stopped then to free the
-machine for the top's mutant run and CI. The top's whole run is therefore
-still open, and listed in ``signoff/pending``. The mutant run alone
-(``--only mutants``, commit 52b4954) passed with 26 of 30 mutants caught and
-18 of 20 in control logic.
+The top's whole runs are described in ``runs/stadel_ll_status_fix.rst``.

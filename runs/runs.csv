@@ -14,3 +14,11 @@ stadel_ll_routed_trunk,9e5235f,final DEF and GDS,-0.0094 (SS flat),-0.0094,-0.02
 stadel_ll_hold_margin_10,9e5235f (working tree),detailed route (gate failed),-0.021 (extracted routes),-1.377,-0.023 (extracted routes),0,1 (router),not finished,hold margin 10 ps and delay cells at the route stage; one spacing violation left after the repair on extracted routes; not kept
 stadel_ll_gr_hold_trial,f58a62f (working tree),final DEF and GDS,-0.0524 (SS flat),-1.025,-0.034 (FF flat),0,0 (router),13931.5 own cells,tree-stage hold on global routes on the earlier partition; hold buffers 13.04%; flat shift hold -38.8 ps at FF
 stadel_ll_routed_gr_hold,e04f351,final DEF and GDS,-0.0135 (SS flat),-2.374,-0.0187 (FF flat),0,0 (router),13912.2 own cells,tree-stage hold on global routes; CORE_CLK insertion 621.3 ps; skew 97.2 ps; hold buffers 13.20%; SLVT 7.9%; 43.1% utilization
+ll_port_pcs_tx_hold_trial,dbcf3d4,final DEF and GDS; abstract and three timing views,+0.0059 (SS routed),0.000,+0.0121 (FF routed),0,0 (router),10592.1,pcs_tx_ready hold budget -80 ps: the pin's fast hold fell from 65.1 to -2.0 ps but its slow setup rose from 225 to 275 ps; reverted
+stadel_ll_pcs_tx_hold_trial,dbcf3d4,detailed route (gate failed),-0.110 (extracted routes),-117.1,+0.0167 (extracted routes),0,1 (router),not finished,top on the trial partition: setup -139.7 ps on pcs_tx_ready at global route; not kept
+stadel_ll_shift_false_path,59ca912,final DEF and GDS,-0.0087 (SS flat),-0.506,-0.0216 (FF flat),0,0 (router),13790.4 own cells,false path to the partitions' functional inputs in shift mode; CORE_CLK insertion 621.5 ps; skew 92.9 ps; RING_CLK skew 105.5 ps; hold buffers 12.48%; old RTL
+ll_port_status_fix,a6e7122,final DEF and GDS; abstract and three timing views,+0.0192 (SS routed),0.000,+0.0144 (FF routed),0,0 (router),10671.1,68914 cells; status bit fix; shift-mode repair on extracted routes; hold buffers 6.73%; CORE_CLK insertion 182.8 ps; SLVT 10.7%; 56.8% utilization; SIGNOFF PASS
+stadel_ll_status_fix_first,f1d3402,final DEF and GDS,-0.0833 (SS flat),-74.67,-0.0488 (FF flat),0,0 (router),14095.7 own cells,one gated branch left 51.5 ps late; CORE_CLK insertion 678.2 ps; skew 141.1 ps; hold buffers 16.25%; not kept
+stadel_ll_status_fix,ec95712,final DEF and GDS,-0.0437 (SS flat),-12.83,-0.0276 (FF flat),0,0 (router),14331.2 own cells,CORE_CLK insertion 641.9 ps; skew 108.6 ps; hold buffers 15.85%; SLVT 7.4%; 43.3% utilization; whole sign-off run
+stadel_ll_signoff_ec95712,ec95712,whole sign-off run stopped in its routing check,-0.0687 (SS sign-off func; other corners unfinished),not reported,-0.0288 (TT sign-off func),0,not reached,14331.2 own cells,passed lock size structure design bench coverage gatesim mutants; equiv and rtl open (listed); crossings failed (entries added since)
+ll_port_signoff_a6e7122,a6e7122,whole sign-off run: SIGNOFF PASS,+0.0263 (sign-off; every mode and corner),0.000,+0.0118 (sign-off; every mode and corner),0,0 (DRC on 44 windows),10671.1,26 checks passed; 26.2 mW; rebuilt netlist and DEF at ec95712 identical
