@@ -20,5 +20,5 @@ stadel_ll_shift_false_path,59ca912,final DEF and GDS,-0.0087 (SS flat),-0.506,-0
 ll_port_status_fix,a6e7122,final DEF and GDS; abstract and three timing views,+0.0192 (SS routed),0.000,+0.0144 (FF routed),0,0 (router),10671.1,68914 cells; status bit fix; shift-mode repair on extracted routes; hold buffers 6.73%; CORE_CLK insertion 182.8 ps; SLVT 10.7%; 56.8% utilization; SIGNOFF PASS
 stadel_ll_status_fix_first,f1d3402,final DEF and GDS,-0.0833 (SS flat),-74.67,-0.0488 (FF flat),0,0 (router),14095.7 own cells,one gated branch left 51.5 ps late; CORE_CLK insertion 678.2 ps; skew 141.1 ps; hold buffers 16.25%; not kept
 stadel_ll_status_fix,ec95712,final DEF and GDS,-0.0437 (SS flat),-12.83,-0.0276 (FF flat),0,0 (router),14331.2 own cells,CORE_CLK insertion 641.9 ps; skew 108.6 ps; hold buffers 15.85%; SLVT 7.4%; 43.3% utilization; whole sign-off run
-stadel_ll_signoff_ec95712,ec95712,whole sign-off run stopped in its routing check,-0.0687 (SS sign-off func; other corners unfinished),not reported,-0.0288 (TT sign-off func),0,not reached,14331.2 own cells,passed lock size structure design bench coverage gatesim mutants; equiv and rtl open (listed); crossings failed (entries added since)
+stadel_ll_signoff_ec95712,ec95712,whole sign-off run killed by the machine's memory in its routing check,-0.0687 (SS sign-off func; other corners unfinished),not reported,-0.0288 (TT sign-off func),0,not reached,14331.2 own cells,passed lock size structure design bench coverage gatesim mutants; equiv and rtl open (listed); crossings failed (entries added since)
 ll_port_signoff_a6e7122,a6e7122,whole sign-off run: SIGNOFF PASS,+0.0263 (sign-off; every mode and corner),0.000,+0.0118 (sign-off; every mode and corner),0,0 (DRC on 44 windows),10671.1,26 checks passed; 26.2 mW; rebuilt netlist and DEF at ec95712 identical

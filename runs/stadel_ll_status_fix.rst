@@ -82,9 +82,11 @@ The whole sign-off run
 
 The sign-off command's whole run of the top (``signoff run
 signoff/stadel_ll.toml -j 3 --record``) started at commit ec95712 at the
-same time as the partition's, which passed. It was stopped after about two
-and a half hours, inside its routing check, so that this work could land,
-and wrote no report. Its console log is excerpted in
+same time as the partition's, which passed. The machine's memory killed it
+after 132 minutes, inside its routing check, and it wrote no report: its own
+process had reached 31 GB while CI shared the machine, and its grid check's
+openroad (24 GB) had been killed at 53 minutes while a crossings-only run
+shared it. The top's whole run needs the machine to itself. Its console log is excerpted in
 ``runs/signoff/stadel_ll.txt`` (``runs/signoff/log_excerpt.py``):
 
 =============================== ===============================================
@@ -100,7 +102,7 @@ crossings                       fail: 172 crossings without an entry, listed
                                 alone (9 of 9 items)
 timing (partial)                func setup -68.7 ps at SS, func hold -28.8 ps
                                 at TT; the other corners and modes unfinished
-grid, routing, power, ir, drc,  not finished
+grid, routing, power, ir, drc,  not finished (grid's process killed)
 lvs, slack, electrical and the
 rest
 =============================== ===============================================
