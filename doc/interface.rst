@@ -268,6 +268,17 @@ becomes readable. Statuses leave in the same order as descriptors within each
 VL, at most 12 core cycles after the packet's last lane is taken into the
 core domain. The two may leave in the same cycle for different packets.
 
+A port sends at most one status a cycle. While ``RX_RST_N<p>`` is low, every
+status of port ``p`` leaves within 11 core cycles (9.78 ns) of the reset's
+fall, or in the cycle after the status ahead of it when statuses queue. The
+last of them is the bad status of the packet that the reset cut, if a stored
+packet was still open. The 11 cycles are three for the port's reset
+synchronizer with up to one cycle of phase, one to mark the cut at the FIFO's
+read side, two of lane decode, two waiting for the CRC results, and one each
+for the status queue, the partition's output register and the crossbar output
+register. The bound matters because the transmit port that forwards a packet
+holds its last lane until the packet's status arrives.
+
 Buffer read
 ~~~~~~~~~~~
 
