@@ -181,6 +181,34 @@ module stadel_tb;
     forever #5.0 scan_clk = ~scan_clk;
   end
 
+  // Statuses while RX_RST_N is low
+  // Only a fall with CORE_RST_N high opens a window, because a core reset clears the status path as well. A
+  // status that leaves in the cycle after another may be late, because statuses leave one a cycle.
+  localparam int RX_RESET_STATUS_CYCLES = 11;
+  realtime rx_fall_time [PORTS];
+  bit rx_fall_open [PORTS];
+  realtime last_status_time [PORTS];
+  int rx_reset_statuses [PORTS];
+  realtime rx_reset_status_latest = 0;
+
+  always @(negedge core_rst_n) begin
+    for (int p = 0; p < PORTS; p++) rx_fall_open[p] = 0;
+  end
+
+  function automatic void check_rx_reset_status(int port);
+    realtime after = $realtime - rx_fall_time[port];
+    bit queued = $realtime - last_status_time[port] < 1.5 * core_period;
+    if (rx_fall_open[port]) begin
+      rx_reset_statuses[port]++;
+      if (after > rx_reset_status_latest) rx_reset_status_latest = after;
+      if (after > RX_RESET_STATUS_CYCLES * core_period + 0.01 && !queued) begin
+        fail($sformatf("port %0d sent a status %0.2f ns (%0.2f core cycles) after RX_RST_N%0d fell, later than %0d core cycles and not behind another status",
+                       port, after, after / core_period, port, RX_RESET_STATUS_CYCLES));
+      end
+    end
+    last_status_time[port] = $realtime;
+  endfunction
+
   for (genvar p = 0; p < PORTS; p++) begin : rx_side
     initial begin
       rx_clk[p] = 0;
@@ -199,6 +227,16 @@ module stadel_tb;
     always @(posedge rx_clk[p]) begin
       if (partners[p] != null) partners[p].rx_edge($realtime);
     end
+
+    // Open a status window at each fall of RX_RST_N alone
+    always @(negedge rx_rst_n[p]) begin
+      if (core_rst_n === 1'b1) begin
+        rx_fall_time[p] = $realtime;
+        rx_fall_open[p] = 1;
+      end
+    end
+
+    always @(posedge rx_rst_n[p]) rx_fall_open[p] = 0;
 
     always @(negedge rx_clk[p]) begin
       if (partners[p] != null) begin
@@ -229,6 +267,7 @@ module stadel_tb;
           partners[p].tx_edge(pcs_tx_valid[p], pcs_tx_data[p], pcs_tx_dstart[p], pcs_tx_lstart[p], pcs_tx_gend[p],
                               pcs_tx_bend[p]);
           partners[p].partner_edge();
+          if (rxs_valid[p] === 1'b1) check_rx_reset_status(p);
           xbar.rx_edge(p, rxd_valid[p], rxd_vl[p], rxd_sl[p], rxd_dlid[p], rxd_pktlen[p], rxd_bank[p], rxs_valid[p],
                        rxs_vl[p], rxs_bad[p], rd_ready[p], rdata_valid[p], rdata[p]);
           xbar.tx_edge(p, sl2vl[p], txd_credit_valid[p], txd_credit_vl[p], grant_valid[p], grant_tag[p],
@@ -2707,6 +2746,20 @@ module stadel_tb;
     for (int round = 0; round < 4; round++) begin
       rx_release_sweep(round);
       #300.0;
+    end
+
+    // Every port sent statuses after its RX resets fell
+    begin
+      int total = 0;
+      for (int p = 0; p < PORTS; p++) begin
+        total += rx_reset_statuses[p];
+        if (rx_reset_statuses[p] == 0) begin
+          fail($sformatf("bench: port %0d sent no status while its RX_RST_N was low, so the bound after the fall was not held",
+                         p));
+        end
+      end
+      note($sformatf("%0d statuses while RX_RST_N was low, the latest %0.2f ns (%0.2f core cycles) after the fall, against %0d core cycles",
+                     total, rx_reset_status_latest, rx_reset_status_latest / core_period, RX_RESET_STATUS_CYCLES));
     end
 
     // Every packet that an RX reset cut after its storage was decided counts as a length error
