@@ -229,9 +229,11 @@ module stadel_tb;
     end
 
     // Open a status window at each fall of RX_RST_N alone
+    // The switch +break=rx_reset_status moves the first odd port's fall one core cycle earlier.
     always @(negedge rx_rst_n[p]) begin
       if (core_rst_n === 1'b1) begin
         rx_fall_time[p] = $realtime;
+        if (breaking("rx_reset_status", 5)) rx_fall_time[p] = rx_fall_time[p] - core_period;
         rx_fall_open[p] = 1;
       end
     end
