@@ -38,10 +38,66 @@ if {$trunk_master eq "NULL"} {
   error "cts: no trunk cell $clock_trunk_cell"
 }
 
+# Find the M7 straps
+# A trunk cell under a pair of M7 straps leaves its gcell no vertical track
+# and two horizontal ones, against five for a wide-rule wire, so the global
+# route gave up the rule on the six nets that met there (run
+# stadel_ll_trunk_first). Each trunk cell keeps a gcell clear of them.
+set strap_spans {}
+foreach net [$block getNets] {
+  if {![$net isSpecial]} {
+    continue
+  }
+  foreach swire [$net getSWires] {
+    foreach box [$swire getWires] {
+      if {[$box isVia] || [[$box getTechLayer] getName] ne "M7"} {
+        continue
+      }
+      if {[$box getDY] > 10 * [$box getDX]} {
+        lappend strap_spans [list [$box xMin] [$box xMax]]
+      }
+    }
+  }
+}
+set strap_clearance [expr {round(1.0 * $dbu)}]
+
+# Merge spans that leave no room for a cell between them
+set merged {}
+foreach span [lsort -integer -index 0 -unique $strap_spans] {
+  lassign $span low high
+  if {[llength $merged] > 0} {
+    lassign [lindex $merged end] last_low last_high
+    if {$low - $last_high < 2 * $strap_clearance + [$trunk_master getWidth]} {
+      lset merged end [list $last_low [expr {max($high, $last_high)}]]
+      continue
+    }
+  }
+  lappend merged $span
+}
+set strap_spans $merged
+puts "cts: [llength $strap_spans] M7 strap spans found"
+
+proc clear_of_straps {left width} {
+  global strap_spans strap_clearance
+  foreach span $strap_spans {
+    lassign $span low high
+    if {$left + $width + $strap_clearance > $low && $left - $strap_clearance < $high} {
+      set to_left [expr {$low - $strap_clearance - $width}]
+      set to_right [expr {$high + $strap_clearance}]
+      if {$left - $to_left <= $to_right - $left} {
+        return $to_left
+      }
+      return $to_right
+    }
+  }
+  return $left
+}
+
 proc trunk_stage {name x y input} {
   global block dbu trunk_master
   set inst [odb::dbInst_create $block $trunk_master $name]
   set left [expr {round($x * $dbu) - [$trunk_master getWidth] / 2}]
+  set left [clear_of_straps $left [$trunk_master getWidth]]
   $inst setLocation $left [expr {round($y * $dbu)}]
   $inst setPlacementStatus PLACED
   [$inst findITerm A] connect $input
