@@ -21,6 +21,17 @@ set dbu [$block getDbUnitsPerMicron]
 # The PCS buffers land in the band under the partitions, the crossbar ones
 # under the north edge.
 buffer_ports
+set buffered_ports {}
+foreach bterm [$block getBTerms] {
+  set net [$bterm getNet]
+  if {$net eq "NULL" || [string match scan_* [$bterm getName]]} {
+    continue
+  }
+  set loads [lmap iterm [$net getITerms] {[[$iterm getInst] getMaster] getName}]
+  if {[llength $loads] > 0 && [llength [lsearch -all -not -regexp $loads {^BUF}]] == 0} {
+    lappend buffered_ports [$bterm getName]
+  }
+}
 
 # Place the top's own cells around the fixed macros
 global_placement -timing_driven -density $place_density
@@ -63,6 +74,30 @@ estimate_parasitics -placement
 # die, so their long nets need sized repeaters rather than slew buffers.
 repair_design -slew_margin 10
 repair_timing -setup -skip_pin_swap
+
+# Buffer again the ports that setup repair left on logic
+# Setup repair takes out buffers that it finds useless, port buffers too,
+# and left four crossbar inputs meeting logic directly in run
+# stadel_ll_trunk_first. Kept from repair, the port buffers could not be
+# sized, and hold repair then loaded pcs4_tx_ready with delay cells.
+set port_buffer_cell BUFx3_ASAP7_75t_SL
+set rebuffered {}
+foreach name $buffered_ports {
+  set bterm [$block findBTerm $name]
+  set net [$bterm getNet]
+  set bare 0
+  foreach iterm [$net getITerms] {
+    set master [[$iterm getInst] getMaster]
+    if {![$master isBlock] && ![$master isSequential] && ![regexp {^(BUF|HB)} [$master getName]]} {
+      set bare 1
+    }
+  }
+  if {$bare} {
+    insert_buffer -buffer_cell $port_buffer_cell -net [get_nets [$net getName]] -buffer_name port_buffer
+    lappend rebuffered [$bterm getName]
+  }
+}
+puts "place: [llength $rebuffered] ports buffered again: [join $rebuffered {, }]"
 detailed_placement
 check_placement -verbose
 write_db $build/4_place.odb
