@@ -72,8 +72,11 @@ set clock_wire_layers {M6 M7}
 set clock_trunk_layers M6-M7
 set clock_trunk_ndr_layers M6:M7
 set clock_trunk_width 0.16
+# BUFx4 is left out: in run stadel_ll_strap_clear one drove 55 fF of routed
+# column wire at a 154 ps slew, and the gated bank branch behind it became
+# the latest sink of CORE_CLK at 651 ps.
 set clock_buffers {
-  BUFx4_ASAP7_75t_SL BUFx6f_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx10_ASAP7_75t_SL
+  BUFx6f_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx10_ASAP7_75t_SL
   BUFx12_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL BUFx24_ASAP7_75t_SL
 }
 set clock_root_buffer BUFx24_ASAP7_75t_SL
