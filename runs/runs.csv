@@ -28,3 +28,6 @@ stadel_ll_trunk_rule_trial,9af23cd,tree stage (stopped),not routed,not routed,-0
 stadel_ll_trunk_first,43d0f09,final DEF and GDS,-0.0099 (SS flat),-2.64,-0.0163 (FF flat),0,0 (router),14838.1 own cells,trunk routed alone before hold repair; column taps 452 to 494 ps at SS; CORE_CLK insertion 628.2 ps; skew 93.5 ps; RING_CLK skew 106.1 ps; hold buffers 19.04%; SLVT 8.4%; 43.4% utilization
 stadel_ll_signoff_fb4ecaf,05c45a8,whole sign-off run ended by a full disk after 40 minutes,not reached,not reached,not reached,0,not reached,14465.8 own cells,passed lock size structure design equiv rtl crossings bench coverage; mutants errored (no space left on device); restarted on the layout of commit 43d0f09
 stadel_ll_signoff_43d0f09,43d0f09,whole sign-off run stopped after 230 minutes in its drc check (353 of 1028 windows),-0.0179 (SS sign-off func; partitions by their views),-1.775,-0.0645 (FF sign-off func),0,not finished,14838.1 own cells,passed 16 checks up to corners; electrical failed on 4 unbuffered ports; slack failed (pcs_tx_ready hold and crossbar inputs setup); ir routing lvs drc and the timing audits unfinished
+stadel_ll_port_buffers_held,6a45907 with the trunk fix and port buffers held from repair (not committed),final DEF and GDS,-0.1941 (SS flow extraction),-8.064,+0.0053 (flow extraction),0,0 (router),not measured,port buffers held from repair could not be sized; hold repair put two delay cells ahead of pcs4_tx_ready's buffer; dropped
+stadel_ll_strap_clear,d66a775,final DEF and GDS,-0.0261 (SS flat),-2.81,-0.0210 (FF flat),0,0 (router),14612.5 own cells,trunk cells clear of the M7 straps (no wide rule given up; taps 443.7 to 470.5 ps); 14 ports buffered again; CORE_CLK insertion 651.0 ps; skew 112.7 ps; RING_CLK skew 103.0 ps; hold buffers 18.07%
+stadel_ll_clock_buffers,a6f617c,final DEF and GDS,-0.0168 (SS flat),-9.67,-0.0116 (FF flat),0,0 (router),14898.4 own cells,BUFx4 left out of the clock buffers; CORE_CLK insertion 609.3 ps; skew 83.5 ps; RING_CLK skew 64.9 ps; bank clocks 15.3 ps off; hold buffers 19.73%; SLVT 7.4%; 43.4% utilization; no wire loop
