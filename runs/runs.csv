@@ -31,3 +31,4 @@ stadel_ll_signoff_43d0f09,43d0f09,whole sign-off run stopped after 230 minutes i
 stadel_ll_port_buffers_held,6a45907 with the trunk fix and port buffers held from repair (not committed),final DEF and GDS,-0.1941 (SS flow extraction),-8.064,+0.0053 (flow extraction),0,0 (router),not measured,port buffers held from repair could not be sized; hold repair put two delay cells ahead of pcs4_tx_ready's buffer; dropped
 stadel_ll_strap_clear,d66a775,final DEF and GDS,-0.0261 (SS flat),-2.81,-0.0210 (FF flat),0,0 (router),14612.5 own cells,trunk cells clear of the M7 straps (no wide rule given up; taps 443.7 to 470.5 ps); 14 ports buffered again; CORE_CLK insertion 651.0 ps; skew 112.7 ps; RING_CLK skew 103.0 ps; hold buffers 18.07%
 stadel_ll_clock_buffers,a6f617c,final DEF and GDS,-0.0168 (SS flat),-9.67,-0.0116 (FF flat),0,0 (router),14898.4 own cells,BUFx4 left out of the clock buffers; CORE_CLK insertion 609.3 ps; skew 83.5 ps; RING_CLK skew 64.9 ps; bank clocks 15.3 ps off; hold buffers 19.73%; SLVT 7.4%; 43.4% utilization; no wire loop
+stadel_ll_trunk_guides,174ea34 with every other net's guides dropped before the trunk stage's detailed route (not committed),hold stage (stopped),not routed,not routed,not routed,0,not routed,not measured,no guide was stored on any other net (0 dropped); the trunk stage's detailed route still laid 2.08 m of wire and the column taps were those of stadel_ll_clock_buffers; stopped and dropped

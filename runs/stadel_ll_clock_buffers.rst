@@ -103,6 +103,17 @@ crossbar transmit inputs into the port registers (worst
 at FF are still ``pcs<p>_tx_ready`` into the partitions. The route loop on
 ``clknet_2_1_0_trunk_tap0_1_clock`` is gone with the new tree.
 
+Whole-design routing in the trunk stage
+---------------------------------------
+
+The trunk stage's detailed route lays 2.08 m of wire, the whole design's,
+although its global route takes the trunk's 26 nets alone. The route stage
+then routes globally only the nets without wires (39,104 in run
+``stadel_ll_clock_buffers``). A trial that dropped every other net's guides
+before that detailed route (run ``stadel_ll_trunk_guides``, not committed)
+found none to drop, and the stage routed the same wire. How the router finds
+the other nets' paths was not traced, and the trial was stopped.
+
 What was not done
 -----------------
 
