@@ -236,7 +236,11 @@ its polarity and every column sees the same cells and wire. The trunk's
 nets are routed alone on M6 and M7 right after the tree is built, before
 hold repair and before any other net, because the router otherwise lays
 some of them on M4 at the minimum width and the columns fall out of
-balance. With the upright
+balance. Each trunk cell stands at least 1 um clear of the M7 straps,
+because a gcell under a strap pair leaves a wide-rule wire too few tracks
+and the router then drops the rule. The column trees use buffers from
+BUFx6f up, since a BUFx4 on a long column wire gave a slew of 154 ps. With
+the upright
 banks the die is wider than planned, and the end columns lie about 1,110 um
 from the root. Insertion figures include the 5% late derate. The
 budget at SS is about 300 ps to each partition pin, the mux included, and
