@@ -134,9 +134,10 @@ machine.
 What stays open
 ---------------
 
-No mutant run of CI or of the sign-off command was made at commit 85e2b17,
-so mutant 104 is shown killed only by the resets run with the scratch copy
-above. The mutant was tried with the inversion in the register's running
+No mutant run of CI or of the sign-off command was made at commit 85e2b17.
+CI's mutant run at commit 2e7130c, which holds this change, no longer lists
+mutant 104 among the survivors: 26 of 30 over all modules and 18 of 20 in
+control logic. The mutant was tried with the inversion in the register's running
 branch only, as the pending list describes it, and not with its reset value
 inverted as well.
 
