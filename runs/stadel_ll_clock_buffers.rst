@@ -114,6 +114,10 @@ before that detailed route (run ``stadel_ll_trunk_guides``, not committed)
 found none to drop, and the stage routed the same wire. How the router finds
 the other nets' paths was not traced, and the trial was stopped.
 
+A rebuild from placement at commit 2a18ac8, on the same partition views,
+gave a final DEF and netlist equal to those of run
+``stadel_ll_clock_buffers`` line for line, apart from their header lines.
+
 What was not done
 -----------------
 
