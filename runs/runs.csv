@@ -33,3 +33,4 @@ stadel_ll_strap_clear,d66a775,final DEF and GDS,-0.0261 (SS flat),-2.81,-0.0210 
 stadel_ll_clock_buffers,a6f617c,final DEF and GDS,-0.0168 (SS flat),-9.67,-0.0116 (FF flat),0,0 (router),14898.4 own cells,BUFx4 left out of the clock buffers; CORE_CLK insertion 609.3 ps; skew 83.5 ps; RING_CLK skew 64.9 ps; bank clocks 15.3 ps off; hold buffers 19.73%; SLVT 7.4%; 43.4% utilization; no wire loop
 stadel_ll_trunk_guides,174ea34 with every other net's guides dropped before the trunk stage's detailed route (not committed),hold stage (stopped),not routed,not routed,not routed,0,not routed,not measured,no guide was stored on any other net (0 dropped); the trunk stage's detailed route still laid 2.08 m of wire and the column taps were those of stadel_ll_clock_buffers; stopped and dropped
 stadel_ll_signoff_6a45907,43d0f09 (checkout 6a45907),whole sign-off run stopped after 245 minutes in its timing audits,-0.0179 (SS sign-off func; partitions by their views),-1.775,-0.0645 (FF sign-off func),0,42 routing markers in 6 of the routing check's strips,14838.1 own cells,passed 20 checks (drc lvs and ir at 1.65% each rail among them); electrical failed on 4 unbuffered ports; slack failed (pcs_tx_ready hold and crossbar inputs setup); routing clocks sdc constrained exceptions levels goals faults record unfinished
+stadel_ll_routing_a6f617c,a6f617c,sign-off routing check alone (--only routing) stopped after 65 minutes in its second pass,not timed,not timed,not timed,0,86 routing markers in the first pass of 15 strips over the whole die,14898.4 own cells,router reports none; 48 end-of-line keep-out 18 metal spacing 11 minimum width 5 end-of-line spacing 4 corner spacing; second pass found 45 more in 10 strips; no verdict

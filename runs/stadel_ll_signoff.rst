@@ -81,7 +81,15 @@ to M6, and minimum width on M4 and M5, for example::
         srcs: net:net45321
         bbox = (440.9760, 116.9590) - (441.0000, 116.9720) on Layer M5
 
-Their cause was not traced. The rest of the die was not judged.
+Their cause was not traced. The rest of the die was not judged in this run.
+
+A run of the routing check alone on the layout that the flow now builds
+(``signoff run signoff/stadel_ll.toml --only routing -j 4``, run
+``stadel_ll_routing_a6f617c``, layout of commit a6f617c) judged the whole die
+in a first pass of 15 strips and found 86 markers: 48 end-of-line keep-out,
+18 metal spacing, 11 minimum width, 5 end-of-line spacing and 4 corner
+spacing, mostly on M3. It was stopped after 65 minutes in a second pass of
+shifted strips, which had found 45 more in 10 strips, so it gave no verdict.
 
 What was not done
 -----------------
