@@ -5,6 +5,7 @@ PNR ?= laypnr
 SIM ?= poppy
 EQUIV ?= eqcheck
 VIEW ?= openroad
+EXTRACT ?= openroad
 STREAM ?= klayout
 
 TOOLS_DIR ?= $(ROOT)/tools
@@ -47,6 +48,10 @@ run_pnr = $(PNR) -threads $(THREADS) -no_splash -log $(2) -exit $(1)
 # Draw a layout picture
 # $(1): script, $(2): log file
 run_view = QT_QPA_PLATFORM=offscreen $(VIEW) -no_init -threads $(THREADS) -log $(2) -exit $(1)
+
+# Extract a routed layout's parasitics
+# $(1): script, $(2): log file
+run_extract = $(EXTRACT) -no_init -threads $(THREADS) -log $(2) -exit $(1)
 
 # Stream a layout to GDS
 # $(1): script, $(2): log file, $(3): script variables (-rd NAME=VALUE)
