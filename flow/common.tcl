@@ -83,6 +83,39 @@ proc set_wire_values {} {
   source $::env(PLATFORM_DIR)/setRC.tcl
 }
 
+# Give the cut layers the kit's via resistances before an extraction
+# The technology LEF gives the cut layers no resistance, so an extraction
+# from the database alone counts every via as a short, while the wire
+# estimates and the sign-off extraction both count the kit's values (the
+# platform's RC settings, in kilohms). The top's crossbar inputs read 17 to
+# 30 ps better in setup on the flow's extraction than in sign-off (run
+# stadel_ll_rest_a6f617c). The values are read from the platform's settings
+# and written to the database's cut layers in ohms; a cut layer that the
+# settings leave out gets none.
+proc set_cut_resistances {} {
+  set tech [ord::get_db_tech]
+  set settings $::env(PLATFORM_DIR)/setRC.tcl
+  set stream [open $settings]
+  set lines [split [read $stream] "\n"]
+  close $stream
+  set count 0
+  foreach line $lines {
+    if {![regexp {^\s*set_layer_rc\s+-via\s+(\S+)\s+-resistance\s+(\S+)\s*$} $line -> name kilohms]} {
+      continue
+    }
+    set layer [$tech findLayer $name]
+    if {$layer eq "NULL" || [$layer getType] ne "CUT"} {
+      error "cut resistances: $name in $settings is no cut layer"
+    }
+    $layer setResistance [expr {$kilohms * 1000.0}]
+    incr count
+  }
+  if {$count == 0} {
+    error "cut resistances: no via resistance in $settings"
+  }
+  puts "cut resistances: $count cut layers from $settings"
+}
+
 proc make_asap7_tracks {} {
   # Lay the upper tracks a quarter pitch in
   foreach {layer x_pitch y_pitch} {

@@ -18,9 +18,6 @@ write_db $final/$design.odb
 write_def $final/$design.def
 write_verilog -remove_cells [concat [list $tap_cell] $fill_cells] $final/$design.v
 
-# Extract the wires for timing and the views
-# This comes after the layout is written, since extraction drops the
-# router's patches from the database.
-extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
-write_spef $final/$design.spef
+# The parasitics are extracted from the DEF in a session of their own
+# (extract.tcl).
 puts "final: written to $final"

@@ -143,7 +143,7 @@ TOP_CTS_INPUT ?= $(TOP_DIR)/4_stitch.odb
 
 cts-top: $(TOP_DIR)/5_cts.odb
 route-top: $(TOP_DIR)/6_route.odb
-final-top: $(TOP_DIR)/final/stadel_ll.gds
+final-top: $(TOP_DIR)/final/stadel_ll.gds $(TOP_DIR)/final/stadel_ll.spef
 
 $(TOP_DIR)/5_tree.odb: $(TOP_CTS_INPUT) $(TOP_FLOW)/cts.tcl $(CLOCK_SCHEDULE) $(CLOCK_TREE_HOOK) $(TOP_SCRIPTS)
 	$(top_env) FLOW_CORNER="$(TOP_REPAIR_CORNERS)" CLOCK_SCHEDULE=$(CLOCK_SCHEDULE) STAGE_INPUT=$< STAGE_OUTPUT=$@ \
@@ -173,11 +173,26 @@ TOP_FINAL := $(TOP_DIR)/final
 TOP_STREAM_LEFS = $(PORT_STREAM_LEFS) $(PLATFORM_DIR)/lef/fakeram7_256x256.lef $(PARTITION_LEF)
 TOP_STREAM_GDS = $(PORT_STREAM_GDS) $(BUILD_ROOT)/ll_port/final/ll_port.gds
 
-$(TOP_FINAL)/stadel_ll.def: $(TOP_DIR)/6_route.odb $(FLOW_DIR)/final.tcl $(TOP_SCRIPTS)
+# Repair on sign-off parasitics
+# The routed layout is extracted as sign-off extracts it, and its last
+# misses are repaired on those parasitics (eco.tcl).
+$(TOP_DIR)/6_route.spef: $(TOP_DIR)/6_route.odb $(FLOW_DIR)/extract.tcl $(FLOW_DIR)/common.tcl
+	$(top_env) EXTRACT_DEF=$(TOP_DIR)/6_route.def EXTRACT_SPEF=$@ $(call run_extract,$(FLOW_DIR)/extract.tcl,$(TOP_DIR)/extract_route.log)
+
+$(TOP_DIR)/7_eco.odb: $(TOP_DIR)/6_route.odb $(TOP_DIR)/6_route.spef $(FLOW_DIR)/eco.tcl $(ROUTE_CHECK_HOOK) $(TOP_SCRIPTS)
+	$(top_env) FLOW_CORNER="$(TOP_REPAIR_CORNERS)" LEVEL_CONFIG=$(TOP_FLOW)/config.tcl STAGE_INPUT=$< STAGE_OUTPUT=$@ \
+	  ECO_SPEF=$(TOP_DIR)/6_route.spef $(call run_pnr,$(FLOW_DIR)/eco.tcl,$(TOP_DIR)/eco.log)
+
+$(TOP_FINAL)/stadel_ll.def: $(TOP_DIR)/7_eco.odb $(FLOW_DIR)/final.tcl $(TOP_SCRIPTS)
 	$(top_env) LEVEL_CONFIG=$(TOP_FLOW)/config.tcl STAGE_INPUT=$< \
 	  $(call run_pnr,$(FLOW_DIR)/final.tcl,$(TOP_DIR)/final.log)
 
-$(TOP_FINAL)/stadel_ll.odb $(TOP_FINAL)/stadel_ll.v $(TOP_FINAL)/stadel_ll.spef: $(TOP_FINAL)/stadel_ll.def
+$(TOP_FINAL)/stadel_ll.odb $(TOP_FINAL)/stadel_ll.v: $(TOP_FINAL)/stadel_ll.def
+
+# Parasitics of the final layout, extracted as the sign-off command extracts
+# them (tools/README.rst says why this step runs in its own tool)
+$(TOP_FINAL)/stadel_ll.spef: $(TOP_FINAL)/stadel_ll.def $(FLOW_DIR)/extract.tcl $(FLOW_DIR)/common.tcl
+	$(top_env) EXTRACT_DEF=$< EXTRACT_SPEF=$@ $(call run_extract,$(FLOW_DIR)/extract.tcl,$(TOP_DIR)/extract.log)
 
 $(TOP_FINAL)/stadel_ll.gds: $(TOP_FINAL)/stadel_ll.def $(BUILD_ROOT)/ll_port/final/ll_port.gds $(FLOW_DIR)/stream_gds.py
 	$(call run_stream,$(FLOW_DIR)/stream_gds.py,$(TOP_DIR)/stream.log,-rd def_file=$< -rd gds_file=$@ \
@@ -290,7 +305,7 @@ PORT_STREAM_LEFS := $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef \
   $(foreach tag,$(ASAP7_VT_TAGS),$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(tag)_1x_220121a.lef)
 PORT_STREAM_GDS := $(foreach tag,$(ASAP7_VT_TAGS),$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(tag)_220121a.gds)
 
-final-port: $(PORT_FINAL)/ll_port.gds $(PORT_FINAL)/ll_port.v
+final-port: $(PORT_FINAL)/ll_port.gds $(PORT_FINAL)/ll_port.v $(PORT_FINAL)/ll_port.spef
 	for corner in $(PORT_REPAIR_CORNERS); do \
 	  $(port_env) FLOW_CORNER=$$corner REPORT_STAGE=final REPORT_DB=$(PORT_FINAL)/ll_port.odb \
 	    REPORT_SPEF=$(PORT_FINAL)/ll_port.spef \
@@ -301,7 +316,12 @@ $(PORT_FINAL)/ll_port.def: $(PORT_DIR)/5_route.odb $(FLOW_DIR)/final.tcl $(PORT_
 	$(port_env) LEVEL_CONFIG=$(PORT_FLOW)/config.tcl STAGE_INPUT=$< \
 	  $(call run_pnr,$(FLOW_DIR)/final.tcl,$(PORT_DIR)/final.log)
 
-$(PORT_FINAL)/ll_port.odb $(PORT_FINAL)/ll_port.v $(PORT_FINAL)/ll_port.spef: $(PORT_FINAL)/ll_port.def
+$(PORT_FINAL)/ll_port.odb $(PORT_FINAL)/ll_port.v: $(PORT_FINAL)/ll_port.def
+
+# Parasitics of the final layout, extracted as the sign-off command extracts
+# them (tools/README.rst says why this step runs in its own tool)
+$(PORT_FINAL)/ll_port.spef: $(PORT_FINAL)/ll_port.def $(FLOW_DIR)/extract.tcl $(FLOW_DIR)/common.tcl
+	$(port_env) EXTRACT_DEF=$< EXTRACT_SPEF=$@ $(call run_extract,$(FLOW_DIR)/extract.tcl,$(PORT_DIR)/extract.log)
 
 $(PORT_FINAL)/ll_port.gds: $(PORT_FINAL)/ll_port.def $(FLOW_DIR)/stream_gds.py
 	$(call run_stream,$(FLOW_DIR)/stream_gds.py,$(PORT_DIR)/stream.log,-rd def_file=$< -rd gds_file=$@ \
@@ -330,7 +350,7 @@ $(PORT_VIEW_SDC): $(PORT_CONSTRAINTS)
 $(PORT_VIEWS)/ll_port.lef: $(PORT_FINAL)/ll_port.def $(PORT_FLOW)/abstract.tcl $(BLOCK_ABSTRACT_HOOK)
 	$(port_env) $(call run_pnr,$(PORT_FLOW)/abstract.tcl,$(PORT_DIR)/abstract.log)
 
-$(PORT_VIEWS)/ll_port_%.lib: $(PORT_FINAL)/ll_port.def $(PORT_VIEW_SDC) $(PORT_FLOW)/timing_view.tcl $(TIMING_MODEL_HOOK)
+$(PORT_VIEWS)/ll_port_%.lib: $(PORT_FINAL)/ll_port.def $(PORT_FINAL)/ll_port.spef $(PORT_VIEW_SDC) $(PORT_FLOW)/timing_view.tcl $(TIMING_MODEL_HOOK)
 	$(port_env) FLOW_CORNER=$(call view_corner,$*) VIEW_CORNER=$* VIEW_SDC=$(PORT_VIEW_SDC) \
 	  $(call run_pnr,$(PORT_FLOW)/timing_view.tcl,$(PORT_DIR)/view_$*.log)
 
