@@ -102,6 +102,12 @@ set routed_hold_margin 5
 # repair on extracted routes keeps 12 ps in hand.
 set routed_setup_margin 12
 
+# The repair on sign-off parasitics (eco.tcl) aims a little over the target,
+# since the nets that it changes are timed on estimates until the final
+# extraction.
+set eco_setup_margin 5
+set eco_hold_margin 5
+
 # The top's shift-mode hold is repaired on the routed wires too. Once, a
 # repair in shift mode alone, which sees ten nanoseconds of setup, strung
 # delay cells on the bank write data and lost 324 ps of functional setup
