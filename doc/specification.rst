@@ -225,11 +225,18 @@ Clock tree and skew schedule
 ----------------------------
 
 CORE_CLK enters at the middle of the north edge through the top's test clock
-mux. A trunk of SLVT inverters along the north band on a wide M6 and M7 rule
+mux. A trunk of SLVT inverters along the north band on an M6 and M7 rule
 feeds each port column at the same delay, and each column feeds the top's
-registers and the partition's CORE_CLK pin. The width table of M6 and M7
-allows no width between the minimum 0.032 um and 0.16 um, so the rule is
-0.16 um wide at twice the minimum spacing, rather than double width. The
+registers and the partition's CORE_CLK pin. The plan's double-width rule is
+not kept: the rule is the minimum width (0.032 um) at twice the minimum
+spacing. The width table of M6 and M7 allows no width between 0.032 um and
+0.16 um, and the sign-off extraction reads every wire at the rules' one
+width per layer, so a trunk drawn at 0.16 um was signed off at five times
+the resistance that the flow's own extraction gave it. Its column taps then
+came 45 to 68 ps later than the flow had built them for, and unevenly,
+because the branches differ in length (the layout of run
+stadel_ll_routed_margins, extracted as sign-off extracts). At the minimum
+width the drawn trunk, the tree builder's estimates and sign-off agree. The
 trunk is a balanced binary tree of eight inverter stages (one at the centre,
 then four, two and one to each half, quarter and column), so the clock keeps
 its polarity and every column sees the same cells and wire. The trunk's

@@ -71,7 +71,14 @@ set place_density 0.5
 set clock_wire_layers {M6 M7}
 set clock_trunk_layers M6-M7
 set clock_trunk_ndr_layers M6:M7
-set clock_trunk_width 0.16
+# The trunk is drawn at the minimum width, with double spacing. The sign-off
+# extraction reads every wire at the rules' one width per layer, so a trunk
+# drawn at 0.16 um was signed off at five times the resistance that the
+# flow's own extraction gave it: its taps came 45 to 68 ps later than the
+# flow had built them for, and unevenly, since the branches differ in
+# length (run stadel_ll_routed_margins, re-extracted). At the minimum width
+# the drawn trunk, the tree builder's estimates and sign-off agree.
+set clock_trunk_width 0.032
 # BUFx4 is left out: in run stadel_ll_strap_clear one drove 55 fF of routed
 # column wire at a 154 ps slew, and the gated bank branch behind it became
 # the latest sink of CORE_CLK at 651 ps.

@@ -226,11 +226,10 @@ foreach inst [$block getInsts] {
 }
 puts "cts: $tree_cells clock tree cells"
 
-# Give the trunk its wide rule
-# A trunk net reaches no register or macro clock pin. The width table of M6
-# and M7 allows no width between the minimum 0.032 um and 0.16 um, so the
-# trunk is routed at 0.16 um, a fifth of the minimum's resistance, with
-# double spacing.
+# Give the trunk its rule
+# A trunk net reaches no register or macro clock pin. It is routed at the
+# level's trunk width (the minimum, see the level's settings) with double
+# spacing.
 create_ndr -name clock_trunk -width [list $clock_trunk_ndr_layers $clock_trunk_width] \
   -spacing [list $clock_trunk_ndr_layers *2]
 set trunk_nets 0
@@ -250,7 +249,7 @@ foreach net [$block getNets] {
     incr trunk_nets
   }
 }
-puts "cts: $trunk_nets trunk nets on the wide rule"
+puts "cts: $trunk_nets trunk nets on the trunk rule"
 
 # Read the constraints again on the built tree
 # The port budgets count from the mean clock arrival at the registers, which
