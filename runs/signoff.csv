@@ -6,6 +6,7 @@ ll_port,bench_bank_74_gbps,200
 ll_port,bench_bank_78_gbps,200
 ll_port,bench_bank_82_gbps,200
 ll_port,bench_bank_86_gbps,200
+ll_port,bench_latency_idle_beats_max,0
 ll_port,bench_latency_max_ns,11.44
 ll_port,bench_port_gbps_min,200
 ll_port,bench_rx_gbps_min,200
@@ -19,16 +20,16 @@ ll_port,bench_stream_66_gbps,192.6
 ll_port,bench_tx_gbps_min,200
 ll_port,bench_window_end_ns,9585
 ll_port,bench_window_start_ns,4585
-ll_port,cell_area_um2,10671.1
-ll_port,core_area_um2,18772.4
-ll_port,die_area_um2,19571
-ll_port,excepted_endpoints,28228
+ll_port,cell_area_um2,10872.2
+ll_port,core_area_um2,19151.5
+ll_port,die_area_um2,19958.7
+ll_port,excepted_endpoints,28874
 ll_port,exceptions,12
-ll_port,hold_slack_ns,0.011837
+ll_port,hold_slack_ns,0.009582
 ll_port,max_delays_ns,0.888
 ll_port,period_ns,0.88888
-ll_port,power_mw,26.1622
-ll_port,setup_slack_ns,0.026257
-ll_port,synth_cells,54013
-ll_port,timed_endpoints,30062
-ll_port,wire_length_um,489187
+ll_port,power_mw,26.4557
+ll_port,setup_slack_ns,0.00061
+ll_port,synth_cells,55506
+ll_port,timed_endpoints,30708
+ll_port,wire_length_um,486179
