@@ -2,30 +2,40 @@ Sign-off runs
 =============
 
 The partition ``ll_port`` passes the sign-off command's whole run
-(``signoff run signoff/ll_port.toml --record``, SIGNOFF PASS) on the layout
-built at commit a6e7122, which holds the status fix of commit f1d3402 and
-the shift-mode repair on extracted routes of commit e27b395. The excerpt of
-its report is ``runs/signoff/ll_port.txt``, written by
-``runs/signoff/excerpt.py`` from the report, and ``runs/signoff.csv`` holds
-the figures that the command recorded. Its main figures: setup +26.3 ps and
-hold +11.8 ps over every mode and corner, 26.2 mW on the workload, 54,013
-synthesized cells, static IR within the partition's 1% on both rails, and the
-DRC deck clean on the 44 of 217 windows it drew (21,087 markers in 12 rules
-that stock blocks also break, which the command does not judge). The run
-took 81 minutes at three jobs.
+(``signoff run signoff/ll_port.toml -j 6``, SIGNOFF PASS, run
+``ll_port_signoff_952b1cb``) on the RTL and budgets of commit 69ba060 and
+the layout built from the content of commit 5a172f3, with the checkout of
+commit 952b1cb. The excerpt of its report is ``runs/signoff/ll_port.txt``,
+written by ``runs/signoff/excerpt.py``. Its main figures: setup +0.6 ps and
+hold +9.6 ps over every mode and corner, 26.5 mW on the workload, 55,506
+synthesized cells (14,008 registers), 71,079 placed cells, static IR drop
+0.39% against the partition's 1%, and the DRC deck clean on the 45 of 224
+windows it drew (21,069 markers in 12 rules that stock blocks also break,
+which the command does not judge). It took about 40 minutes beside the top's
+timing run.
 
-A whole run on the RTL and budgets of commit 69ba060 (the PCS ready's
-shorter path), on the layout built from the content of commit 5a172f3
-(``signoff run signoff/ll_port.toml -j 3``, without --record, run
-``ll_port_signoff_5a172f3``, excerpt ``runs/signoff/ll_port_ready.txt``),
-passed 26 checks and failed only record, in 96 minutes beside other runs.
-Setup is +0.6 ps over every mode and corner; drc, lvs, routing, ir, clocks,
-sdc, constrained, exceptions, slack and mutants pass. Record fails because
-``runs/signoff.csv`` still holds the previous design's figures (55,506
-synthesized cells against 54,013, setup +0.6 ps against +26.3 ps, and three
-more), and the new figure bench_latency_idle_beats_max is not in it; a run
-with --record writes them, and has not been made. The verdict of that run is
-SIGNOFF FAIL, so the partition has no SIGNOFF PASS on its current RTL.
+It came in two runs. The first, with --record (run ``ll_port_record``,
+checkout of commit 3e1dad2, excerpt ``runs/signoff/ll_port_record.txt``),
+wrote the current figures to ``runs/signoff.csv`` and passed every check but
+record, which failed only because the pending row for the stale figures had
+nothing left under it. Commit 952b1cb keeps the figures and drops that row,
+and the second run compares them and passes.
+
+Before that, a whole run on the same layout without --record (run
+``ll_port_signoff_5a172f3``, excerpt ``runs/signoff/ll_port_ready.txt``)
+had failed only record, since ``runs/signoff.csv`` then held the previous
+design's figures (54,013 synthesized cells, setup +26.3 ps).
+
+The partition's earlier pass, on the layout built at commit a6e7122 (the
+status fix of commit f1d3402 and the shift-mode repair on extracted routes
+of commit e27b395), gave setup +26.3 ps and hold +11.8 ps over every mode
+and corner, 26.2 mW and 54,013 synthesized cells, in 81 minutes at three
+jobs.
+
+The partition's final parasitics and timing views are now extracted in
+openroad (commit 865bc8b), as sign-off extracts them; the partition's
+layout is unchanged by that, and the sign-off command extracts its own
+parasitics in any case. Its SS parasitics equal the flow's for every net.
 
 The later commits up to ec95712 leave the partition's layout as it was. A
 rebuild of the partition from a clean folder at commit ec95712 gave a

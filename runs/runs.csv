@@ -41,3 +41,5 @@ stadel_ll_ready_path,69ba060,final DEF and GDS,-0.0008 (SS flat),-0.0142,+0.0015
 stadel_ll_routed_margins,5a172f3 (content; built before its comment),final DEF and GDS,-0.0003 (SS flat; one endpoint),-0.0003,+0.0150 (FF flat),0,0 (router),13752.2 own cells,routed repair keeps 12 ps of setup and repairs shift hold; flat shift hold +5.3 ps FF and +3.0 ps SS; hold buffers 12.34%; 113934 cells; CORE_CLK skew 72.9 ps; insertion 609.6 ps; bank clocks 23.0 ps off; not judged by the sign-off command
 ll_port_signoff_5a172f3,69ba060 RTL (layout from the content of 5a172f3),whole sign-off run (without --record),+0.0006 (sign-off every mode and corner),0,passes,0,drc pass (45 of 224 windows; 21069 markers in 12 rules not judged),10872.2,SIGNOFF FAIL on record alone: runs/signoff.csv holds the previous design's figures (55506 synthesized cells against 54013; setup 0.6 ps against 26.3 ps); 26 checks passed
 stadel_ll_early_routed_margins,5a172f3 stitched placement,sign-off early run (sdc constrained exceptions),not timed (ideal clocks),not timed,not timed,0,not routed,not measured,sdc 30 of 30; constrained 19 of 19; exceptions 3 of 3
+ll_port_record,3e1dad2 (layout from the content of 5a172f3),whole sign-off run with --record,+0.0006 (sign-off every mode and corner),0,+0.0096,0,drc pass (45 of 224 windows; 21069 markers in 12 rules not judged),10872.2,wrote the current figures to runs/signoff.csv; SIGNOFF FAIL on record alone because the pending row for the stale figures had nothing left under it
+ll_port_signoff_952b1cb,952b1cb (layout from the content of 5a172f3),whole sign-off run,+0.0006 (sign-off every mode and corner),0,+0.0096,0,drc pass (45 of 224 windows; 21069 markers in 12 rules not judged),10872.2,SIGNOFF PASS: 27 checks passed; 26.5 mW; IR 0.39%; 55506 synthesized cells; 71079 placed cells
