@@ -273,11 +273,9 @@ proc load_timing {limits mode} {
     link_design -hier $level
   }
 
-  set ::clock_tree_built 1
-  read_sdc $sdc
-  set_propagated_clock [all_clocks]
-
   # Read the parasitics of the level and of each copy of the partition
+  # They come before the constraints, which take the registers' mean clock
+  # arrival for the port budgets when they are read, as sign-off reads them.
   read_spef $spef
   set copies {}
   foreach cell [get_cells *] {
@@ -296,6 +294,10 @@ proc load_timing {limits mode} {
   }
   figure partition_copies [llength $copies]
   set ::partition_copies $copies
+
+  set ::clock_tree_built 1
+  read_sdc $sdc
+  set_propagated_clock [all_clocks]
 
   # Count the drivers whose loads got no parasitics
   # Synthesis leaves some adder carry outputs unconnected, and a driver

@@ -19,6 +19,15 @@ if {![file readable $spef]} {
   error "eco: cannot read $spef"
 }
 read_db $::env(STAGE_INPUT)
+
+# Read the parasitics before the constraints
+# The port budgets count from the registers' mean clock arrival, which the
+# constraints take when they are read; read before the parasitics, they
+# took it on unloaded clock wires, and the crossbar inputs read 21 ps worse
+# in setup and 9 ps better in hold than in sign-off.
+foreach corner $::env(FLOW_CORNER) {
+  read_spef -corner $corner $spef
+}
 set ::clock_tree_built 1
 read_sdc $func_sdc
 set_propagated_clock [all_clocks]
@@ -26,9 +35,6 @@ set_dont_use $dont_use_cells
 set_wire_values
 set_wire_rc -clock -layers $clock_wire_layers
 set_routing_layers -signal $signal_layers
-foreach corner $::env(FLOW_CORNER) {
-  read_spef -corner $corner $spef
-}
 
 set block [ord::get_db_block]
 lassign [split $signal_layers -] bottom_layer top_layer
