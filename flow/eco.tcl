@@ -14,6 +14,7 @@ source $::env(LEVEL_CONFIG)
 
 set stage_output $::env(STAGE_OUTPUT)
 set stage_name [file rootname $stage_output]
+set report_tag [file tail $stage_name]
 set spef $::env(ECO_SPEF)
 if {![file readable $spef]} {
   error "eco: cannot read $spef"
@@ -39,7 +40,7 @@ set_routing_layers -signal $signal_layers
 set block [ord::get_db_block]
 lassign [split $signal_layers -] bottom_layer top_layer
 file mkdir $build/reports
-set eco_summary [open $build/reports/eco.rpt w]
+set eco_summary [open $build/reports/$report_tag.rpt w]
 
 proc note {text} {
   global eco_summary
@@ -121,12 +122,12 @@ note "[dict size $rewired] nets routed again"
 
 # Route the changed nets
 global_route -end_incremental
-detailed_route -output_drc $build/reports/eco_drc.rpt \
+detailed_route -output_drc $build/reports/${report_tag}_drc.rpt \
   -bottom_routing_layer $bottom_layer -top_routing_layer $top_layer \
   -droute_end_iter $route_iterations
 
 # Check the antenna rules on the new wires
-set antenna_violations [check_antennas -report_file $build/reports/eco_antenna.rpt]
+set antenna_violations [check_antennas -report_file $build/reports/${report_tag}_antenna.rpt]
 note "antenna: $antenna_violations violations"
 
 # Fill the rows again
@@ -138,7 +139,7 @@ check_placement -verbose
 if {![info exists ::env(ROUTE_CHECK_HOOK)] || ![file exists $::env(ROUTE_CHECK_HOOK)]} {
   error "eco: ROUTE_CHECK_HOOK does not name the router checks"
 }
-set route_check_report $build/reports/eco_check.rpt
+set route_check_report $build/reports/${report_tag}_check.rpt
 source $::env(ROUTE_CHECK_HOOK)
 if {![info exists route_violations] || ![info exists wiring_faults] || ![info exists wire_loops]} {
   error "eco: the router checks left no counts"
@@ -155,7 +156,7 @@ close $eco_summary
 
 if {$route_violations + $wiring_faults + $unrouted + $antenna_violations > 0} {
   write_db ${stage_name}_failed.odb
-  error "eco: the route did not close, see $build/reports/eco.rpt"
+  error "eco: the route did not close, see $build/reports/$report_tag.rpt"
 }
 write_db $stage_output
 write_def $stage_name.def
