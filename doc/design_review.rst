@@ -96,7 +96,11 @@ this folder already carries every fix.
      - major
      - An SLVT inverter trunk on a double-width rule, about 300 ps to each
        partition pin, only early offsets, and the loops closed in logic.
-     - insertion script after the first clock tree
+       The trunk is drawn at the minimum width, since sign-off reads every
+       wire at the rules' one width; on sign-off's parasitics the insertion
+       is 688.9 ps, over the cap (row insertion_core_clk, run
+       stadel_ll_two_rounds).
+     - insertion script after the first clock tree (fails: open)
    * - DR12
      - A SCAN_CLK mux in each partition made the top's sinks lag the
        partitions' by about 180 ps at FF in shift mode.

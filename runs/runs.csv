@@ -47,6 +47,8 @@ extraction_probe_5a172f3,layouts of ll_port_ready_path and stadel_ll_routed_marg
 stadel_ll_wide_trunk,247849b with the trunk at 0.16 um (trial; stopped after its repair stage),repair on sign-off parasitics,-0.0162 (SS views on sign-off parasitics),-10.1784,-0.0151 (FF),0,0 (router),not measured,same flow as stadel_ll_signoff_parasitics but the plan's wide trunk; hold -29.4 ps on 1662 endpoints before the repair stage; trial dropped
 stadel_ll_signoff_parasitics,247849b,final DEF and GDS,-0.0150 (SS views; constraints read before parasitics),-0.1803,+0.0005 (FF),0,0 (router),15547.8 own cells,minimum-width trunk and one repair round on sign-off parasitics; insertion 689.2 ps; hold buffers 22.86%; 136480 cells; bank clocks 36.3 ps off; CORE_CLK skew 74.9 ps
 stadel_ll_slack_247849b,247849b,sign-off --only slack electrical (stopped after 4 of 6 timing sessions),+0.0061 (sign-off func SS),0,-0.0083 (sign-off func FF; 453 endpoints),0,not judged,15547.8 own cells,func TT passes; shift SS passes (hold +3.2 ps); shift TT and FF and electrical not judged; no report written
-stadel_ll_spef_first,526d6d2,final DEF and GDS,-0.0220 (SS views in the repair stage; 28 endpoints),-0.1928,+0.0000 (FF in the repair stage),0,0 (router),15783.1 own cells,repair stage reads parasitics before constraints; flat func setup -42.6 ps and flat shift hold -14.1 ps at SS (mean over the whole hierarchy); insertion 689.0 ps; hold buffers 24.02%; 139269 cells
+stadel_ll_spef_first,526d6d2,final DEF and GDS,-0.0220 (SS views in the repair stage; 28 endpoints),-0.1928,+0.0000 (FF in the repair stage),0,0 (router),15783.1 own cells,repair stage reads parasitics before constraints; flat func setup -42.6 ps and flat shift hold -14.1 ps at FF from scan_in ports (mean over the whole hierarchy); insertion 689.0 ps; hold buffers 24.02%; 139269 cells
 stadel_ll_slack_526d6d2,526d6d2,sign-off --only slack electrical (stopped after the functional mode),-0.0191 (sign-off func SS; 27 endpoints),-0.1497,-0.0018 (sign-off func FF; 2 endpoints),0,not judged,15783.1 own cells,func TT passes; outputs pass; shift and electrical not judged; no report written
-stadel_ll_two_rounds,8155ff5,final DEF and GDS,-0.0179 (SS views in the second repair round; 12 endpoints),-0.0558,+0.0012 (FF in the second round),0,0 (router),15881.7 own cells,second repair round on the first round's extraction; flat func setup -42.9 ps at SS (mean over the whole hierarchy) and hold +10.6 ps at FF; flat shift hold -14.1 ps at SS on 7 endpoints; insertion 688.9 ps; hold buffers 24.39%; 140286 cells; bank clocks 36.4 ps off
+stadel_ll_two_rounds,8155ff5,final DEF and GDS,-0.0179 (SS views in the second repair round; 12 endpoints),-0.0558,+0.0012 (FF in the second round),0,0 (router),15881.7 own cells,second repair round on the first round's extraction; flat func setup -42.9 ps at SS (mean over the whole hierarchy) and hold +10.6 ps at FF; flat shift hold -14.1 ps at FF on 7 endpoints from scan_in ports; insertion 688.9 ps; hold buffers 24.39%; 140286 cells; bank clocks 36.4 ps off
+stadel_ll_slack_8155ff5,8155ff5,sign-off --only slack electrical,-0.0210 (sign-off func SS; 34 endpoints),-0.1076,-0.0026 (sign-off shift FF; 1 endpoint; func FF -0.0001 on 1),0,not judged,15881.7 own cells,SIGNOFF FAIL: slack open on its rows; electrical fails port_buffers on CORE_RST_N; func TT and shift SS and TT pass
+stadel_ll_rest_8155ff5,8155ff5,sign-off --only the other layout checks but drc and routing (stopped after 56 minutes),not timed,not timed,not timed,0,not judged,15881.7 own cells,lock size structure design equiv rtl crossings placement grid pass; macros power ir lvs corners parasitics unfinished; no report written

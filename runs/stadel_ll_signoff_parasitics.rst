@@ -215,7 +215,8 @@ Figure                                      stadel_ll_spef_first
 =========================================== ==========================
 Flat func setup / hold, SS                  -42.6 ps (2,737 ends) / +33.2 ps
 Flat func setup / hold, FF                  +151.6 ps / +2.5 ps
-Flat shift hold, SS / FF                    -14.1 ps (6 ends) / +9.6 ps
+Flat shift hold, SS / FF                    +9.6 ps / -14.1 ps (6 ends,
+                                            from scan_in ports)
 CORE_CLK insertion, every sink              689.0 ps
 CORE_CLK skew; RING_CLK skew                74.5 ps; 73.0 ps
 Bank clocks off plan                        36.4 ps
@@ -263,3 +264,91 @@ register for both corners, the one nearest the mean at both; sign-off, one
 corner a session, picks the nearest at each. That is the likely cause of
 the difference, which was not traced further; it is a weakness of the
 stage that is not mended.
+
+The layout of run stadel_ll_two_rounds
+--------------------------------------
+
+Content of commit 8155ff5: the layout of run ``stadel_ll_spef_first`` with a
+second round of the repair stage on its own extraction (``8_eco.rpt``):
+
+====================================== ===================================
+When                                   Slack on sign-off parasitics, views
+====================================== ===================================
+Before the second round                setup -18.3 ps (20 ends); hold
+                                       -0.2 ps (1 end)
+After its hold repair                  setup -18.3 ps (23 ends); hold
+                                       +1.4 ps
+After its setup repair                 setup -17.9 ps (12 ends); hold
+                                       +1.2 ps
+====================================== ===================================
+
+2,998 new or resized cells, 6,277 nets routed again, and no router
+violation, open, unrouted net or antenna violation. This is the layout that
+the flow now builds, and the picture in ``doc/images/stadel_ll_routed.png``
+is of it. The project's checks:
+
+=========================================== ==========================
+Figure                                      stadel_ll_two_rounds
+=========================================== ==========================
+Flat func setup / hold, SS                  -42.9 ps (3,190 ends) / +30.2 ps
+Flat func setup / hold, FF                  +151.3 ps / +10.6 ps
+Flat shift hold, SS / FF                    +4.0 ps / -14.1 ps (7 ends,
+                                            from scan_in ports)
+CORE_CLK insertion, every sink              688.9 ps
+CORE_CLK skew; RING_CLK skew                74.4 ps; 73.0 ps
+RX_CLK skew, each tree                      13.1 ps
+Bank clocks off plan                        36.4 ps
+Hold buffers, top                           24.39% (49,564)
+SLVT share, top                             17.00%
+Cells, top; cell area                       140,286; 15,881.7 um2
+Utilization; widest channel                 43.60%; 10.03 um
+=========================================== ==========================
+
+Sign-off runs of this layout (runs stadel_ll_slack_8155ff5 and stadel_ll_rest_8155ff5)
+--------------------------------------------------------------------------------------
+
+``signoff run signoff/stadel_ll.toml --only slack,electrical -j 3``, on the
+checkout of commit 8155ff5 and this layout. From the command's timing
+tables (``timing/MODE/CORNER/sta.tsv``), all six sessions:
+
+=============== ========================================= ======================================
+Mode, corner    Setup                                     Hold
+=============== ========================================= ======================================
+func, SS        -21.0 ps (port_txb_data[1336]), 34        +30.2 ps
+                endpoints, -107.6 ps in all: 30
+                port_txb_data, 2 port_txd_pktlen, 1
+                port_txd_tag, and u_port4/pcs_tx_ready
+                at -1.2 ps
+func, TT        +110.6 ps                                 +16.1 ps
+func, FF        +165.8 ps                                 -0.1 ps (port_txb_data[1324] from
+                                                          xbar5_txb_data[44]), 1 endpoint
+shift, SS       +3,599.9 ps                               +4.0 ps
+shift, TT       +4,382.9 ps                               +2.0 ps
+shift, FF       +4,522.5 ps                               -2.6 ps (u_rbuf5.xbar_rdata[237]/SI
+                                                          from u_rbuf5.xbar_rdata[119]), 1
+                                                          endpoint
+=============== ========================================= ======================================
+
+Outputs pass at every corner (worst output setup +95.6 ps at SS, output
+hold +86.4 ps at FF in shift). ``pcs<p>_tx_ready`` holds +6.0 ps at FF.
+The second round of the repair left setup at SS about where it was
+(-19.1 ps on the one-round layout), and took hold at FF from -1.8 ps on two
+endpoints to -0.1 ps on one. The shift mode's one miss lies on a scan path
+that the repair stage, which repairs the functional mode only, does not
+see. Electrical passed 12 of its 13 items and failed port_buffers: the
+input ``CORE_RST_N`` meets the first stage of its reset synchronizer with
+no buffer between. The placement stage's port buffer (``rebuffer13685`` in
+the stitched netlist) is gone in the routed layout, taken out by a later
+stage's timing repair, and no later stage puts port buffers back; this is
+open (row stadel_ll:electrical:port_buffers). The verdict: SIGNOFF FAIL
+(electrical failed, slack open on its rows). The excerpt of the report is
+``runs/signoff/stadel_ll_slack_8155ff5.txt``.
+
+The other layout checks (``--only lock,design,size,structure,crossings,
+frozen,placement,macros,grid,antenna,power,ir,lvs,corners,parasitics,equiv,
+rtl,rebuilt -j 4``, beside the timing run) passed lock, size, structure,
+design, equiv, rtl, crossings, placement and grid. The run was stopped
+after 56 minutes, with the machine at its memory limit and swapping, so
+that the timing run and CI could finish; macros, power, ir, lvs, corners
+and parasitics did not finish, and it wrote no report. The excerpt of its
+console log is ``runs/signoff/stadel_ll_rest_8155ff5.txt``.
