@@ -1,6 +1,10 @@
 Sign-off runs of the top
 ========================
 
+The sign-off runs of the layouts built on sign-off parasitics (commits
+247849b to 8155ff5) are in ``runs/stadel_ll_signoff_parasitics.rst``; this
+record holds the earlier runs.
+
 The top's whole run (``signoff run signoff/stadel_ll.toml -j 6 --record``)
 was started on the checkout of commit 6a45907 and the layout built at commit
 43d0f09 (run ``stadel_ll_trunk_first``), with the machine otherwise given to
