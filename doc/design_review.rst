@@ -6,8 +6,11 @@ requirements and the plan alone. Each finding below comes with the case that
 fails, its severity, what was done and the test or run that covers it. The
 first review gave DR1 to DR14. The second gave DR15 to DR19, which changed the
 bank mapping, the receive segment count, the storage check, the reset
-distribution and the transmit descriptor interface. The specification in
-this folder already carries every fix.
+distribution and the transmit descriptor interface. A later change to the
+clock plan, which schedules the crossbar capture registers early, was
+reviewed the same way from the requirements, the plan and the change's
+figures, and gave DR20 to DR24. The specification in this folder already
+carries every fix.
 
 .. list-table::
    :header-rows: 1
@@ -160,3 +163,44 @@ this folder already carries every fix.
      - The port exports its SL-to-VL table. The crossbar sends each descriptor
        on its output VL and gets descriptor credits back per VL.
      - bench ``arbitration`` (two SLs on a VL without credit)
+   * - DR20
+     - Sign-off charges about 95 ps at SS between the budgets' reference
+       register (639.0 ps late) and a capturing register at the mean
+       (543.9 ps early), and the plan's budget has no term for it. With hold
+       padding 2.65 times as long at SS as at FF, the crossbar transmit inputs
+       missed setup by 21.0 ps with hold met by 0.1 ps.
+     - major
+     - The capture registers are scheduled 50 ps early (crossbar_capture),
+       against the plan's rule that port registers are never scheduled. The
+       schedule is applied when the tree is built, ahead of every hold repair.
+     - sign-off timing of the top
+   * - DR21
+     - Moving 2,256 of the 13,210 registers by -50 ps moves the mean that
+       every port budget counts from by about -8.5 ps, so the other inputs lose
+       hold at FF and the outputs lose setup at SS. Offsets measured against
+       that mean would also read about 9 ps short.
+     - minor
+     - The schedule's own offsets count from the mean of the unscheduled
+       registers, in the tree build and the schedule check. Sign-off's mean
+       takes every register, and its timing judges the rest.
+     - schedule check, sign-off timing of the top
+   * - DR22
+     - SCAN_CLK runs through the same tree, so a scan link from an early
+       register into an unscheduled flop loses about 40 ps of hold at FF.
+     - minor
+     - The repair on sign-off parasitics also repairs hold in shift mode.
+     - sign-off shift timing of the top
+   * - DR23
+     - A leaf buffer moved up a column tree past a clock gate would clock its
+       sinks ungated.
+     - minor
+     - A move up the tree stops at any clock gate.
+     - clock tree stage log
+   * - DR24
+     - The change does not bring the hold buffers inside 10% or the insertion
+       inside 595 ps: removing even 57% of the padding on the crossbar inputs
+       leaves about 12%.
+     - major
+     - Both stay open with their figures (rows hold_buffers_top and
+       insertion_core_clk).
+     - hold-buffer and insertion checks (fail: open)

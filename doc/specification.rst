@@ -260,12 +260,30 @@ within each RX_CLK tree.
 
 Scheduled sinks are planned from placed timing. The bank clock pins are
 scheduled early, so that the bank inputs gain hold margin and the read path
-gains time. An early offset costs no insertion. The CRC state and the VL
-credit registers each feed themselves, so a late offset gains them nothing,
-and those loops are closed in logic (DR11). Port registers are never
-scheduled, because port budgets count from the mean arrival. The skew
-schedule, with each group's planned offset and reason, is kept with the
-clock tree scripts.
+gains time. The CRC state and the VL credit registers each feed themselves,
+so a late offset gains them nothing, and those loops are closed in logic
+(DR11). The skew schedule, with each group's planned offset and reason, is
+kept with the clock tree scripts, and every offset counts from the mean
+arrival of the level's unscheduled registers.
+
+The registers that capture the crossbar transmit inputs (``port_t*``, 2,256
+registers) are scheduled 50 ps early too. This departs from the plan, in
+which port registers are never scheduled because port budgets count from
+the mean arrival (DR20). Sign-off times each budget from the one register
+nearest the mean, with the late derate on that register's clock and the
+early derate on the capturing register's, and gives no reconvergence credit
+between the two. Two registers at the mean are therefore about 95 ps apart
+at SS (639.0 ps late against 543.9 ps early), and the hold padding that the
+same charge calls for at FF is about 2.65 times as long at SS. On the
+unscheduled tree these inputs missed setup at SS by 21.0 ps with their hold
+at FF met by 0.1 ps (run stadel_ll_slack_8155ff5). An early capture register
+needs less padding, which shortens the padded path at SS by more than the
+setup that the offset costs. The group hangs on a net of its own in each
+column, driven by a copy of the column's tap inverter and built as a tree
+of its own, and delay buffers at that net's root set the offset. The
+partitions' inputs behind these registers had 95 ps of hold at FF, so the
+offset leaves them about 50 ps. The sign-off configuration lists the group
+as clocked apart from the mean.
 
 Clock gates sit per VL (the transmit descriptor queues) and per bank, behind
 the ``clock_gate`` wrapper, with their test enable on ``scan_en``.

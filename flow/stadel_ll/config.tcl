@@ -87,6 +87,8 @@ set clock_buffers {
   BUFx12_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL BUFx24_ASAP7_75t_SL
 }
 set clock_root_buffer BUFx24_ASAP7_75t_SL
+set clock_group_delay_cell BUFx6f_ASAP7_75t_SL
+set clock_group_step 15
 set clock_trunk_cell INVx13_ASAP7_75t_SL
 set clock_max_skew 40
 set clock_tree_extra {-apply_ndr none -load_ratio 1.2}
@@ -110,10 +112,15 @@ set routed_hold_margin 5
 set routed_setup_margin 12
 
 # The repair on sign-off parasitics (eco.tcl) aims a little over the target,
-# since the nets that it changes are timed on estimates until the final
+# since the nets that it changes are timed on estimates until the next
 # extraction.
 set eco_setup_margin 5
 set eco_hold_margin 5
+set eco_shift_hold_margin 1
+
+# Port buffers
+set port_buffer_cell BUFx3_ASAP7_75t_SL
+set held_inputs {scan_mode scan_en}
 
 # The top's shift-mode hold is repaired on the routed wires too. Once, a
 # repair in shift mode alone, which sees ten nanoseconds of setup, strung

@@ -14,6 +14,40 @@ estimate_parasitics -placement
 
 set block [ord::get_db_block]
 
+# Read the skew schedule
+# A group whose means name its own tree hangs on a net of its own at each
+# column, driven by a copy of the column's tap inverter beside it and built
+# as a tree of its own. On the tap net itself the group's root would be one
+# more sink of the column's tree.
+set schedule_file $::env(CLOCK_SCHEDULE)
+set schedule [open $schedule_file r]
+set header [gets $schedule]
+if {![string match "level,group,pins,offset_ps,means,reason*" $header]} {
+  error "cts: $schedule_file does not start with the schedule's header"
+}
+set schedule_rows {}
+while {[gets $schedule line] >= 0} {
+  if {[string trim $line] eq ""} {
+    continue
+  }
+  lassign [split $line ,] level group pattern offset means
+  if {$level eq $design} {
+    lappend schedule_rows [list $group $pattern $offset [string match "own tree*" $means]]
+  }
+}
+close $schedule
+
+proc scheduled_group {pin_name} {
+  foreach row $::schedule_rows {
+    foreach pattern [lindex $row 1] {
+      if {[string match $pattern $pin_name]} {
+        return [lindex $row 0]
+      }
+    }
+  }
+  return ""
+}
+
 proc cell_names {} {
   set names [dict create]
   foreach inst [[ord::get_db_block] getInsts] {
@@ -163,6 +197,12 @@ set stages [expr {1 + $half_stages + $quarter_stages + $column_stages}]
 if {$stages % 2 != 0} {
   error "cts: the trunk has $stages stages, which would invert the clock"
 }
+set own_tree_groups {}
+foreach row $schedule_rows {
+  if {[lindex $row 3]} {
+    lappend own_tree_groups [lindex $row 0]
+  }
+}
 foreach iterm $sinks {
   set box [[$iterm getInst] getBBox]
   set x [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}]
@@ -172,7 +212,23 @@ foreach iterm $sinks {
       set nearest $port
     }
   }
-  $iterm connect $tap($nearest)
+  set group [scheduled_group "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
+  if {$group ni $own_tree_groups} {
+    $iterm connect $tap($nearest)
+    continue
+  }
+  if {![info exists group_net($group,$nearest)]} {
+    set root [odb::dbInst_create $block $trunk_master schedule_${group}_root$nearest]
+    set tap_cell [$block findInst trunk_tap${nearest}_1]
+    $root setLocation {*}[$tap_cell getLocation]
+    $root setPlacementStatus PLACED
+    [$root findITerm A] connect [[$tap_cell findITerm A] getNet]
+    set group_net($group,$nearest) [odb::dbNet_create $block schedule_${group}_root${nearest}_clock]
+    $group_net($group,$nearest) setSigType CLOCK
+    [$root findITerm Y] connect $group_net($group,$nearest)
+    $root setDoNotTouch 1
+  }
+  $iterm connect $group_net($group,$nearest)
 }
 foreach inst [$block getInsts] {
   if {[string match trunk_* [$inst getName]]} {
@@ -187,6 +243,9 @@ puts "cts: CORE_CLK trunk built, [llength $sinks] sinks hung on 8 column taps"
 set tree_nets {}
 for {set port 0} {$port < $port_count} {incr port} {
   lappend tree_nets [$tap($port) getName]
+}
+foreach key [array names group_net] {
+  lappend tree_nets [$group_net($key) getName]
 }
 foreach inst [$block getInsts] {
   if {[string match ICG* [[$inst getMaster] getName]]} {
@@ -263,9 +322,10 @@ puts [format "cts: after the tree, setup worst %.1f ps, hold worst %.1f ps" \
 
 # Schedule groups early
 # Each row of the schedule for this level names a group of clock sinks and
-# its planned offset from the mean arrival at the top's other registers. The
-# clock gate or buffer that drives each sink moves up the tree to the net
-# whose arrival brings the sink nearest its offset.
+# its planned offset from the mean arrival at the top's unscheduled
+# registers. The clock gate or buffer that drives each sink moves up the
+# tree to the net whose arrival brings the sink nearest its offset, or, for
+# a group on its own tree, delay buffers go in at that tree's root.
 proc rise_arrival {pin} {
   return [get_property $pin arrival_max_rise]
 }
@@ -287,14 +347,14 @@ proc reference_arrival {} {
   set count 0
   foreach pin [all_registers -clock_pins -clock CORE_CLK] {
     set master [[[sta::sta_to_db_pin $pin] getInst] getMaster]
-    if {[$master isBlock] || ![$master isSequential]} {
+    if {[$master isBlock] || ![$master isSequential] || [scheduled_group [get_full_name $pin]] ne ""} {
       continue
     }
     set total [expr {$total + [rise_arrival $pin]}]
     incr count
   }
   if {$count == 0} {
-    error "cts: no CORE_CLK register to measure the schedule from"
+    error "cts: no unscheduled CORE_CLK register to measure the schedule from"
   }
   return [expr {$total / $count}]
 }
@@ -312,7 +372,11 @@ proc move_up {gate_input target} {
     if {$driver eq "" || [get_property $driver is_port]} {
       break
     }
-    if {[string match INV* [get_property [get_cells -of_objects $driver] ref_name]]} {
+    set driver_cell [get_property [get_cells -of_objects $driver] ref_name]
+    if {[string match ICG* $driver_cell]} {
+      break
+    }
+    if {[string match INV* $driver_cell]} {
       set inverted [expr {!$inverted}]
     }
     set input [clock_input $driver]
@@ -385,7 +449,8 @@ foreach pin $gated {
 set free {}
 foreach pin [all_registers -clock_pins -clock CORE_CLK] {
   set master [[[sta::sta_to_db_pin $pin] getInst] getMaster]
-  if {![$master isBlock] && [$master isSequential] && ![dict exists $gated_names [get_full_name $pin]]} {
+  if {![$master isBlock] && [$master isSequential] && ![dict exists $gated_names [get_full_name $pin]] \
+      && [scheduled_group [get_full_name $pin]] eq ""} {
     lappend free $pin
   }
 }
@@ -405,48 +470,104 @@ foreach {cell registers} $gates {
 }
 puts "cts: [expr {[llength $gates] / 2}] gated branches, $balanced moved up the tree, now [lsort -real $spread] ps from the other registers"
 
-set schedule_file $::env(CLOCK_SCHEDULE)
-set schedule [open $schedule_file r]
-set header [gets $schedule]
-if {![string match "level,group,pins,offset_ps,means,reason*" $header]} {
-  error "cts: $schedule_file does not start with the schedule's header"
-}
 set reference [reference_arrival]
-puts [format "cts: registers' mean CORE_CLK arrival %.1f ps" $reference]
+puts [format "cts: unscheduled registers' mean CORE_CLK arrival %.1f ps" $reference]
 set scheduled 0
-while {[gets $schedule line] >= 0} {
-  if {[string trim $line] eq ""} {
-    continue
-  }
-  lassign [split $line ,] level group pattern offset
-  if {$level ne $design} {
-    continue
-  }
+foreach row $schedule_rows {
+  lassign $row group pattern offset own_tree
   set pins [get_pins -hierarchical $pattern]
   if {[llength $pins] == 0} {
     error "cts: schedule group $group matches no pin ($pattern)"
   }
-  set moved 0
-  foreach sink $pins {
-    set gate_input [clock_input [net_driver $sink]]
-    if {$gate_input eq ""} {
-      error "cts: the driver of [get_full_name $sink] has no clock input"
-    }
-    set behind [expr {[rise_arrival $sink] - [rise_arrival $gate_input]}]
-    set target [expr {$reference + $offset - $behind}]
-    if {[move_up $gate_input $target]} {
-      incr moved
+
+  # Delay each own tree to its offset
+  # The tree builder gives a tree of its own no balance with the column,
+  # so it comes early. Buffers at the root of each column's group net bring
+  # its sinks' mean to the planned offset.
+  set added 0
+  if {$own_tree} {
+    foreach key [array names group_net $group,*] {
+      set net_name [$group_net($key) getName]
+      set members [get_pins -of_objects [get_nets $net_name] -filter "direction==input"]
+      set group_sinks {}
+      foreach pin $pins {
+        set driver [net_driver $pin]
+        set walk $pin
+        while {$driver ne "" && ![get_property $driver is_port]} {
+          if {[get_full_name [get_nets -of_objects $walk]] eq $net_name} {
+            lappend group_sinks $pin
+            break
+          }
+          set walk [clock_input $driver]
+          if {$walk eq ""} {
+            break
+          }
+          set driver [net_driver $walk]
+        }
+      }
+      if {![llength $group_sinks]} {
+        error "cts: no sink of group $group below $net_name"
+      }
+      for {set step 0} {$step < 12} {incr step} {
+        set early [expr {$reference + $offset - [mean_arrival $group_sinks]}]
+        if {$early < $clock_group_step / 2.0} {
+          break
+        }
+        set loads [get_pins -of_objects [get_nets $net_name] -filter "direction==input"]
+        insert_buffer -buffer_cell $clock_group_delay_cell -load_pins $loads \
+          -buffer_name schedule_${group}_delay -net_name schedule_${group}_delay_clock
+        set inserted [[sta::sta_to_db_pin [net_driver [lindex $loads 0]]] getInst]
+        [[$inserted findITerm Y] getNet] setSigType CLOCK
+        set net_name [[[$inserted findITerm Y] getNet] getName]
+        estimate_parasitics -placement
+        incr added
+      }
     }
   }
-  estimate_parasitics -placement
+
+  # Move the drivers up in passes
+  # A driver that moves up gets a longer input wire from its new net, which
+  # makes its sinks later than planned, so each pass starts from the wires
+  # of the last one.
+  set moved 0
+  set drivers [dict create]
+  for {set pass 1} {!$own_tree && $pass <= 3} {incr pass} {
+    set drivers [dict create]
+    foreach sink $pins {
+      set driver [net_driver $sink]
+      set name [get_full_name $driver]
+      if {![dict exists $drivers $name]} {
+        dict set drivers $name $sink
+      }
+    }
+    set moved_now 0
+    dict for {name sink} $drivers {
+      set gate_input [clock_input [net_driver $sink]]
+      if {$gate_input eq ""} {
+        error "cts: the driver of [get_full_name $sink] has no clock input"
+      }
+      set behind [expr {[rise_arrival $sink] - [rise_arrival $gate_input]}]
+      set target [expr {$reference + $offset - $behind}]
+      if {[move_up $gate_input $target]} {
+        incr moved_now
+      }
+    }
+    estimate_parasitics -placement
+    incr moved $moved_now
+    if {$moved_now == 0} {
+      break
+    }
+  }
   set achieved {}
   foreach pin $pins {
-    lappend achieved [format %.1f [expr {[rise_arrival $pin] - $reference}]]
+    lappend achieved [expr {[rise_arrival $pin] - $reference}]
   }
-  puts "cts: schedule group $group, $moved of [llength $pins] drivers moved up the tree, offsets [lsort -real $achieved] ps against $offset ps"
+  set achieved [lsort -real $achieved]
+  puts [format "cts: schedule group %s, %d delay buffers, %d moves up the tree, offsets %.1f to %.1f ps (mean %.1f) against %s ps" \
+    $group $added $moved [lindex $achieved 0] [lindex $achieved end] \
+    [expr {[tcl::mathop::+ {*}$achieved] / [llength $achieved]}] $offset]
   incr scheduled
 }
-close $schedule
 puts "cts: $scheduled groups scheduled"
 
 # Repair setup
