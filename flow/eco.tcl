@@ -1,13 +1,14 @@
 # Repair on sign-off parasitics
 #
 # The routed layout is timed on the parasitics that the sign-off command
-# extracts (extract.tcl, one set for every corner), in the functional mode
-# at each repair corner, and its last setup and hold misses are repaired
-# there. Only the new and resized cells move; the nets on them lose their
-# wires and are routed again, globally and in detail, around the others.
-# The stage stops if the router leaves a violation, an open or an unrouted
-# net, and it reports the slack before and after. Timing after the repair is
-# on estimated wires for the changed nets; the final extraction judges it.
+# extracts (extract.tcl), in the functional mode at each repair corner, and
+# its last setup and hold misses are repaired there, with hold in shift mode
+# after them. Only the new and resized cells move; the nets on them lose
+# their wires and are routed again, globally and in detail, around the
+# others. The stage stops if the router leaves a violation, an open or an
+# unrouted net, and it reports the slack before and after. Timing after the
+# repair is on estimated wires for the changed nets; the next extraction
+# judges it.
 
 source $::env(FLOW_DIR)/common.tcl
 source $::env(LEVEL_CONFIG)
@@ -59,6 +60,37 @@ proc slack_note {when} {
 
 slack_note "on sign-off parasitics before the repair"
 
+# Buffer the switching inputs again
+# Setup repair takes out buffers that it finds useless, port buffers too,
+# and left CORE_RST_N on its synchronizer's first stage (run
+# stadel_ll_slack_8155ff5). The inputs are buffered before the repairs, so
+# that they time the buffers, and again after them. The test inputs are
+# held by case analysis in both modes and are left alone.
+proc buffer_bare_inputs {when} {
+  global block held_inputs port_buffer_cell
+  set rebuffered {}
+  foreach bterm [$block getBTerms] {
+    set net [$bterm getNet]
+    if {$net eq "NULL" || [$bterm getIoType] ne "INPUT" || [$net getSigType] ne "SIGNAL"} {
+      continue
+    }
+    if {[$bterm getName] in $held_inputs} {
+      continue
+    }
+    set bare 0
+    foreach iterm [$net getITerms] {
+      if {![regexp {^(BUF|HB)} [[[$iterm getInst] getMaster] getName]]} {
+        set bare 1
+      }
+    }
+    if {$bare} {
+      insert_buffer -buffer_cell $port_buffer_cell -net [get_nets [$net getName]] -buffer_name port_buffer
+      lappend rebuffered [$bterm getName]
+    }
+  }
+  note "$when, [llength $rebuffered] inputs buffered again: [join $rebuffered {, }]"
+}
+
 # Keep what every cell was
 set before [dict create]
 foreach inst [$block getInsts] {
@@ -69,10 +101,29 @@ foreach inst [$block getInsts] {
 # The fillers go first, so that new cells find room.
 remove_fillers
 global_route -start_incremental
+buffer_bare_inputs "before the repairs"
+
 repair_timing -hold -hold_margin $eco_hold_margin -max_utilization $repair_max_utilization
 slack_note "after the hold repair"
 repair_timing -setup -setup_margin $eco_setup_margin -max_utilization $repair_max_utilization
 slack_note "after the setup repair"
+
+# Repair hold in the shift mode
+# The scan paths are timed in shift mode alone, and the functional repair
+# left one of them 2.6 ps short of hold at FF (run stadel_ll_slack_8155ff5).
+# Their wires are short and hardly change, so a smaller margin serves: at
+# 5 ps the repair added 5,284 hold buffers to paths that already met hold.
+# Nothing is timed after this step.
+if {[info exists ::env(SHIFT_SDC)]} {
+  set_mode shift
+  set ::clock_tree_built 1
+  read_sdc $::env(SHIFT_SDC)
+  set_propagated_clock [all_clocks]
+  slack_note "shift mode before its hold repair"
+  repair_timing -hold -hold_margin $eco_shift_hold_margin -max_utilization $repair_max_utilization
+  slack_note "shift mode after its hold repair"
+}
+buffer_bare_inputs "after the repairs"
 
 # Legalize only the new and resized cells
 # Every other cell is locked while the placer runs, and gets its own status

@@ -175,22 +175,26 @@ TOP_STREAM_GDS = $(PORT_STREAM_GDS) $(BUILD_ROOT)/ll_port/final/ll_port.gds
 
 # Repair on sign-off parasitics
 # The routed layout is extracted as sign-off extracts it, and its last
-# misses are repaired on those parasitics (eco.tcl).
+# misses are repaired on those parasitics (eco.tcl). A second round on the
+# first round's own extraction closes what the first round's estimated
+# wires left.
+ECO_SCRIPTS := $(FLOW_DIR)/eco.tcl $(ROUTE_CHECK_HOOK) $(TOP_SCRIPTS) $(ROOT)/constraints/stadel_ll.shift.sdc
+eco_env = $(top_env) FLOW_CORNER="$(TOP_REPAIR_CORNERS)" LEVEL_CONFIG=$(TOP_FLOW)/config.tcl \
+  SHIFT_SDC=$(ROOT)/constraints/stadel_ll.shift.sdc
+
 $(TOP_DIR)/6_route.spef: $(TOP_DIR)/6_route.odb $(FLOW_DIR)/extract.tcl $(FLOW_DIR)/common.tcl
 	$(top_env) EXTRACT_DEF=$(TOP_DIR)/6_route.def EXTRACT_SPEF=$@ $(call run_extract,$(FLOW_DIR)/extract.tcl,$(TOP_DIR)/extract_route.log)
 
-$(TOP_DIR)/7_eco.odb: $(TOP_DIR)/6_route.odb $(TOP_DIR)/6_route.spef $(FLOW_DIR)/eco.tcl $(ROUTE_CHECK_HOOK) $(TOP_SCRIPTS)
-	$(top_env) FLOW_CORNER="$(TOP_REPAIR_CORNERS)" LEVEL_CONFIG=$(TOP_FLOW)/config.tcl STAGE_INPUT=$< STAGE_OUTPUT=$@ \
-	  ECO_SPEF=$(TOP_DIR)/6_route.spef $(call run_pnr,$(FLOW_DIR)/eco.tcl,$(TOP_DIR)/eco.log)
+$(TOP_DIR)/7_eco.odb: $(TOP_DIR)/6_route.odb $(TOP_DIR)/6_route.spef $(ECO_SCRIPTS)
+	$(eco_env) STAGE_INPUT=$< STAGE_OUTPUT=$@ ECO_SPEF=$(TOP_DIR)/6_route.spef \
+	  $(call run_pnr,$(FLOW_DIR)/eco.tcl,$(TOP_DIR)/eco.log)
 
-# A second round on the first round's own extraction closes what the first
-# round's estimated wires left.
 $(TOP_DIR)/7_eco.spef: $(TOP_DIR)/7_eco.odb $(FLOW_DIR)/extract.tcl $(FLOW_DIR)/common.tcl
 	$(top_env) EXTRACT_DEF=$(TOP_DIR)/7_eco.def EXTRACT_SPEF=$@ $(call run_extract,$(FLOW_DIR)/extract.tcl,$(TOP_DIR)/extract_eco.log)
 
-$(TOP_DIR)/8_eco.odb: $(TOP_DIR)/7_eco.odb $(TOP_DIR)/7_eco.spef $(FLOW_DIR)/eco.tcl $(ROUTE_CHECK_HOOK) $(TOP_SCRIPTS)
-	$(top_env) FLOW_CORNER="$(TOP_REPAIR_CORNERS)" LEVEL_CONFIG=$(TOP_FLOW)/config.tcl STAGE_INPUT=$< STAGE_OUTPUT=$@ \
-	  ECO_SPEF=$(TOP_DIR)/7_eco.spef $(call run_pnr,$(FLOW_DIR)/eco.tcl,$(TOP_DIR)/eco_2.log)
+$(TOP_DIR)/8_eco.odb: $(TOP_DIR)/7_eco.odb $(TOP_DIR)/7_eco.spef $(ECO_SCRIPTS)
+	$(eco_env) STAGE_INPUT=$< STAGE_OUTPUT=$@ ECO_SPEF=$(TOP_DIR)/7_eco.spef \
+	  $(call run_pnr,$(FLOW_DIR)/eco.tcl,$(TOP_DIR)/eco_2.log)
 
 $(TOP_FINAL)/stadel_ll.def: $(TOP_DIR)/8_eco.odb $(FLOW_DIR)/final.tcl $(TOP_SCRIPTS)
 	$(top_env) LEVEL_CONFIG=$(TOP_FLOW)/config.tcl STAGE_INPUT=$< \

@@ -80,7 +80,6 @@ repair_timing -setup -skip_pin_swap
 # and left four crossbar inputs meeting logic directly in run
 # stadel_ll_trunk_first. Kept from repair, the port buffers could not be
 # sized, and hold repair then loaded pcs4_tx_ready with delay cells.
-set port_buffer_cell BUFx3_ASAP7_75t_SL
 set rebuffered {}
 foreach name $buffered_ports {
   set bterm [$block findBTerm $name]
