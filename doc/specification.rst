@@ -281,9 +281,12 @@ needs less padding, which shortens the padded path at SS by more than the
 setup that the offset costs. The group hangs on a net of its own in each
 column, driven by a copy of the column's tap inverter and built as a tree
 of its own, and delay buffers at that net's root set the offset. The
-partitions' inputs behind these registers had 95 ps of hold at FF, so the
-offset leaves them about 50 ps. The sign-off configuration lists the group
-as clocked apart from the mean.
+partitions' inputs behind these registers had 95 ps of hold at FF before
+the change, so the offset should leave them about 50 ps. The sign-off
+configuration lists the group as clocked apart from the mean. The group
+moves the mean that every budget counts from by about -8.5 ps, which the
+other ports with narrow windows pay for (``pcs<p>_tx_ready`` and the
+crossbar read requests, run stadel_ll_capture_schedule).
 
 Clock gates sit per VL (the transmit descriptor queues) and per bank, behind
 the ``clock_gate`` wrapper, with their test enable on ``scan_en``.

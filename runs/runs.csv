@@ -52,3 +52,11 @@ stadel_ll_slack_526d6d2,526d6d2,sign-off --only slack electrical (stopped after 
 stadel_ll_two_rounds,8155ff5,final DEF and GDS,-0.0179 (SS views in the second repair round; 12 endpoints),-0.0558,+0.0012 (FF in the second round),0,0 (router),15881.7 own cells,second repair round on the first round's extraction; flat func setup -42.9 ps at SS (mean over the whole hierarchy) and hold +10.6 ps at FF; flat shift hold -14.1 ps at FF on 7 endpoints from scan_in ports; insertion 688.9 ps; hold buffers 24.39%; 140286 cells; bank clocks 36.4 ps off
 stadel_ll_slack_8155ff5,8155ff5,sign-off --only slack electrical,-0.0210 (sign-off func SS; 34 endpoints),-0.1076,-0.0026 (sign-off shift FF; 1 endpoint; func FF -0.0001 on 1),0,not judged,15881.7 own cells,SIGNOFF FAIL: slack open on its rows; electrical fails port_buffers on CORE_RST_N; func TT and shift SS and TT pass
 stadel_ll_rest_8155ff5,8155ff5,sign-off --only the other layout checks but drc and routing (stopped after 56 minutes),not timed,not timed,not timed,0,not judged,15881.7 own cells,lock size structure design equiv rtl crossings placement grid pass; macros power ir lvs corners parasitics unfinished; no report written
+stadel_ll_schedule_split,7a9b0ac (earlier draft),clock tree (stopped),not timed,not timed,not timed,not reached,not reached,not reached,crossbar capture group by copied leaf buffers moved up once: offsets -58.8 to +42.7 ps (mean +0.7) against -50 ps
+stadel_ll_schedule_passes,7a9b0ac (earlier draft),repair on sign-off parasitics round 1 (stopped),-0.0343 (repair timer SS+FF; 1256 endpoints),-22.5869,-0.0006 (repair timer),0,not reached,not reached,copied leaf buffers moved up in three passes: offsets -85.0 to +18.9 ps (mean -22.4)
+stadel_ll_schedule_tap_root,7a9b0ac (earlier draft),clock tree (stopped),not timed,not timed,not timed,not reached,not reached,not reached,group tree rooted on the tap net became a sink of the column tree: offsets +114.0 to +160.4 ps
+stadel_ll_capture_schedule,5e04353,final DEF and GDS,-0.0205 (sign-off timer probe func SS; 16 endpoints),-0.1267,+0.0023 (sign-off timer probe func FF),0,0 (router),15656.8 own cells,group on its own trees: offsets -66.4 to -38.7 ps (mean -50.8); shift hold +15.0 ps SS and +4.8 ps FF; flat func setup -51.3 ps at SS (8229 endpoints) and hold +5.1 ps at FF; insertion 710.0 ps; hold buffers 22.17%; SLVT 12.37%; 136558 cells; bank clocks 31.2 ps off
+stadel_ll_corner_rounds,5e04353 (earlier draft of the repair),final DEF and GDS,-0.0861 (sign-off timer probe func SS; 1985 endpoints),-57.2209,+0.0049 (sign-off timer probe func FF),0,0 (router),not measured,repair rounds one corner a session (hold FF / setup SS with SLVT swap / hold FF) on the layout of run stadel_ll_capture_schedule: dropped
+stadel_ll_capture_request,5e04353 with the group widened to u_rbuf*.request_*,final DEF and GDS,-0.0210 (sign-off timer probe func SS; 180 endpoints),-1.0674,-0.0001 (sign-off timer probe func FF; 1 endpoint),0,0 (router),not measured,read request registers added to the group: outputs of port 6 fail; dropped
+stadel_ll_slack_5e04353,5e04353,sign-off --only slack electrical,-0.0205 (sign-off func SS; 13 endpoints; outputs -0.0089 on 3),-0.1162,+0.0023 (sign-off func FF; shift FF +0.0048),0,not judged,15656.8 own cells,SIGNOFF FAIL: setup and output setup at SS open; every hold check passes; electrical passes
+stadel_ll_rest_5e04353,5e04353,sign-off --only macros power ir lvs corners parasitics grid placement (stopped after 14 minutes),not timed,not timed,not timed,0,not judged,15656.8 own cells,stopped with 3 GB of memory left beside the timing run; no check finished
