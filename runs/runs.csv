@@ -60,3 +60,4 @@ stadel_ll_corner_rounds,5e04353 (earlier draft of the repair),final DEF and GDS,
 stadel_ll_capture_request,5e04353 with the group widened to u_rbuf*.request_*,final DEF and GDS,-0.0210 (sign-off timer probe func SS; 180 endpoints),-1.0674,-0.0001 (sign-off timer probe func FF; 1 endpoint),0,0 (router),not measured,read request registers added to the group: outputs of port 6 fail; dropped
 stadel_ll_slack_5e04353,5e04353,sign-off --only slack electrical,-0.0205 (sign-off func SS; 13 endpoints; outputs -0.0089 on 3),-0.1162,+0.0023 (sign-off func FF; shift FF +0.0048),0,not judged,15656.8 own cells,SIGNOFF FAIL: setup and output setup at SS open; every hold check passes; electrical passes
 stadel_ll_rest_5e04353,5e04353,sign-off --only macros power ir lvs corners parasitics grid placement (stopped after 14 minutes),not timed,not timed,not timed,0,not judged,15656.8 own cells,stopped with 3 GB of memory left beside the timing run; no check finished
+stadel_ll_rest5_5e04353,5e04353,sign-off --only macros power ir lvs corners parasitics grid placement alone (stopped after 22 minutes),not timed,not timed,not timed,0,not judged,15656.8 own cells,stopped with 3 GB of memory left (the command at 30 GB and the grid check's tool at 15 GB); no check finished

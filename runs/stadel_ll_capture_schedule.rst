@@ -133,4 +133,4 @@ The misses above stay in ``signoff/pending``. The hold padding's share
 insertion (710.0 ps against 688.9 ps) are in the README's table, measured
 on this layout. The other layout checks (ir, lvs, power, drc and routing)
 were not run on it: a run of the first group beside the timing run was
-stopped after 14 minutes with 3 GB of memory left.
+stopped after 14 minutes with 3 GB of memory left, and a second run of them alone (run ``stadel_ll_rest5_5e04353``) after 22 minutes with 3 GB left and no check finished.
