@@ -162,17 +162,22 @@ packet.
 
 A beat whose masks break these rules (a start inside an open packet, an end
 with no open packet, a lane in two packets, ``gend`` and ``bend`` on one lane,
-a third data start) is a protocol error. The port discards the lanes from the
-first faulty one on, later starts of that beat included, closes the open data
-packet with bad status, drops an open link packet without a count, counts one
-``CNT_LENGTH_ERR`` and discards lanes until the next start mask. No other
-response is specified.
+a third data start) is a protocol error. A start and an end on one lane make a
+two-byte packet, dropped at its end as too short. The port discards the lanes
+from the first faulty one on, later starts of that beat included, and drops an
+open link packet without a count. A packet whose first word is complete ahead
+of the first faulty lane is stored and closed with bad status, unless Receive
+processing drops it at that word. A protocol error counts one
+``CNT_LENGTH_ERR`` in all, the packet that it cuts included. Lanes are
+discarded up to the first data or link start of a later beat, and the lanes
+before that start are discarded without a count. No other response is
+specified.
 
 Receive processing
 ~~~~~~~~~~~~~~~~~~
 
-For each data packet the port decides at the packet's first word whether it is
-stored:
+For each data packet whose body is 26 bytes or more the port decides at the
+packet's first word whether it is stored:
 
 1. A packet on VL8 to VL14, on a VL whose region has zero blocks, or with
    ``PktLen`` outside 6 to 1056 is dropped whole and counted in
@@ -183,10 +188,11 @@ stored:
 3. Otherwise the blocks are reserved, the descriptor is sent, and the packet's
    words are written from lane 0 of its first block.
 
-A data packet whose body is shorter than 26 bytes is dropped at its end,
-counted in ``CNT_LENGTH_ERR``, and adds nothing to ABR. A packet that a
-protocol error or an RX reset cuts before its storage is decided is dropped.
-It is counted in ``CNT_LENGTH_ERR`` when a protocol error cut it.
+A data packet whose body is shorter than 26 bytes is dropped at its end and
+adds nothing to ABR. A body shorter than 26 bytes counts in ``CNT_LENGTH_ERR``
+alone, whatever its VL and ``PktLen``. A packet that a protocol error or an RX
+reset cuts before its first word is complete is dropped and has no count of
+its own.
 
 A stored packet whose body runs past its ``PktLen`` has the excess discarded.
 One that ends before its ``PktLen`` has its remaining reserved words left
@@ -197,9 +203,9 @@ unwritten but made readable. Both are marked bad and counted in
 of these that applies: length, bad end, VCRC, ICRC. Cut-through storage never
 drops a packet for a CRC error. Every stored packet counts in ``CNT_RX_PKTS``.
 
-Every data packet that arrives on VL0 to VL7 with a legal ``PktLen``, stored
-or dropped for lack of room, adds its blocks to that VL's ABR (see Credit
-protocol).
+Every data packet on VL0 to VL7 that is stored or dropped by rule 2 adds its
+blocks to that VL's ABR (see Credit protocol). A packet dropped by rule 1 adds
+nothing to ABR.
 
 PCS transmit interface
 ----------------------
@@ -234,11 +240,10 @@ with its lane in ``pcs_tx_bend``, and a good one with its lane in
 ``pcs_tx_gend``.
 
 Flow-control packets for VL0 to VL7 are sent as one round of eight link
-packets, VL0 first, every ``FC_INTERVAL`` core cycles, and once within 64
-cycles after the core reset ends. A round that falls due while another waits
-is merged into it. A round is never split by a data packet
-longer than it takes to send the round's lanes, because link packets go out
-ahead of any data packet that has not started.
+packets, VL0 first, every ``FC_INTERVAL`` core cycles. The first round goes
+out within 64 core cycles after ``CORE_RST_N`` rises. A round that falls due
+while another waits is merged into it. A round's eight link packets go out in
+consecutive lanes, with no data lane between them. The port sends ``Op`` 0.
 
 Crossbar interface
 ------------------
@@ -295,10 +300,11 @@ Top port (``xbar<p>_``) Dir Width Meaning
 ``rdata``               out 256   one buffer word
 ======================= === ===== ===============================================
 
-A request moves when ``rd_valid`` and ``rd_ready`` are both high. Each VL is
-read in order, word by word, from the first word of its oldest stored packet.
-The crossbar must read exactly ``ceil((4 * PktLen + 2) / 32)`` words of each
-packet, in descriptor order within the VL, with ``rd_last`` on the last.
+A request moves when ``rd_valid`` and ``rd_ready`` are both high. A read
+request that has not moved may be withdrawn. Each VL is read in order, word by
+word, from the first word of its oldest stored packet. The crossbar must read
+exactly ``ceil((4 * PktLen + 2) / 32)`` words of each packet, in descriptor
+order within the VL, with ``rd_last`` on the last.
 Packets of different VLs may be read interleaved. The port returns data in
 request order, with ``rdata_valid`` high, three or more cycles after the
 request moves. A word is returned as soon as it has been written, so a request
@@ -351,13 +357,14 @@ discarded with its credit returned.
 
 Each grant names one queued descriptor, and the crossbar must send that
 packet's words on ``txb_*`` in grant order, each packet's words in order, with
-``txb_last`` on the packet's last word. After the core reset the crossbar
-holds ``TXD_DEPTH`` beat credits, spends one per beat and gets one back with
-each ``txb_credit``. The port grants at most one descriptor a cycle, and can
-grant the same VL in consecutive cycles. It stops granting while 16 granted
-packets have not yet left the port with their status. A descriptor that
-arrives for a full queue is a protocol error and is discarded without a
-credit.
+``txb_last`` on the packet's last word. The crossbar may pause between a
+packet's words. After the core reset the crossbar holds ``TXD_DEPTH`` beat
+credits, spends one per beat and gets one back with each ``txb_credit``. The
+port grants at most one descriptor a cycle, and can grant the same VL in
+consecutive cycles. It stops granting while 16 granted packets have not yet
+left the port with their status. A granted packet has left when the beat that
+holds its last lane has moved to the PCS. A descriptor that arrives for a full
+queue is a protocol error and is discarded without a credit.
 
 For each granted packet, in grant order, the crossbar sends one status on
 ``txs_*``. It may come at any time after the grant, and at most 6 cycles after
@@ -391,11 +398,17 @@ not the current entry, it becomes current with its full weight. The granted
 packet's blocks are taken from the remaining weight, and when the remainder
 reaches zero or less the next entry becomes current with its full weight.
 
+A table write takes effect at the next grant that reads the entry. A write to
+the current entry keeps its remaining weight, and the new weight applies when
+the entry next becomes current. A weight of zero still takes the entry out of
+the candidates at the next grant.
+
 The high-priority limit counts the blocks granted from the high table while a
 low-table candidate exists. When the count reaches ``64 * HIGH_LIMIT`` (units
 of 4,096 bytes) the next grant, if a low-table candidate exists, is a
-low-priority grant. The count restarts at zero at every low-priority grant. ``HIGH_LIMIT`` 255 means
-no limit. ``HIGH_LIMIT`` 0 allows one high-priority packet.
+low-priority grant. The count restarts at zero at every low-priority grant.
+``HIGH_LIMIT`` 255 means no limit. While ``HIGH_LIMIT`` is 255 the count holds
+its value. ``HIGH_LIMIT`` 0 allows one high-priority packet.
 
 The grant, the credit charge and the new eligibility of the granted VL take
 effect in one cycle, so one VL can be granted in consecutive cycles.
@@ -534,21 +547,26 @@ completes a few cycles after the frame has passed.
 * A read fetch returns the data of the last completed read request in bytes 3
   to 6 and sets bit 0. If that read is still in progress, or no read was
   taken since the ring reset, it sets bit 1 and leaves the data bytes.
+* An empty frame (``cmd`` 0) is forwarded by its target with ``hop`` 15 and
+  its other bytes unchanged.
 
 Frames that arrive with a status bit set are handled the same way. The target
-writes the status byte afresh, as 0x01 (done) or 0x02 (busy). An access taken
-just before a core reset stays pending and completes after the reset ends. A ring
-master therefore writes with one frame, reads with a request and then a fetch,
-and repeats a frame that comes back busy. Frames may follow each other with no
-gap. A node never changes bytes of a frame for which it is not the target.
+of a write, read request or read fetch writes the status byte afresh, as 0x01
+(done) or 0x02 (busy). An access taken just before a core reset stays pending
+and completes after the reset ends. A ring master therefore writes with one
+frame, reads with a request and then a fetch, and repeats a frame that comes
+back busy. Frames may follow each other with no gap. A node changes no byte
+but ``hop`` of a frame for which it is not the target. Bytes outside a frame
+pass every node unchanged.
 
 Registers
 ~~~~~~~~~
 
-Unlisted addresses read as zero and ignore writes. Counters are 16 bits,
-stop at 0xFFFF, and take the written value on a write. A ring write and a
-hardware update of the same counter or status in one core cycle leave the
-written value: the hardware update of that cycle is lost.
+Unlisted addresses, and bits outside a register's fields, read as zero and
+ignore writes. Counters are 16 bits, stop at 0xFFFF, and take the written
+value on a write. A ring write and a hardware update of the same counter or
+status in one core cycle leave the written value: the hardware update of that
+cycle is lost.
 
 Top node (``hop`` 0):
 
@@ -589,12 +607,17 @@ and VL15's starts at block 224 with 32 blocks. ``RX_CREDIT`` then reads the
 region sizes in ``FREE``. Low-table entry ``i`` for ``i`` 0 to 7 is VL ``i``
 with weight 16, and every other entry is empty (weight 0).
 
+A region must hold the longest packet that the far end sends on its VL, or
+that VL never gets credit for it, and the packets behind it on that VL wait
+with it. The reset layout's 28 blocks hold packets of up to 1,790 bytes
+(``PktLen`` 447), and a 4,226-byte packet needs 67 blocks.
+
 A region write restarts that VL's write and read positions at the region's
 first block and sets ``FREE`` to its size. It must be made only while the VL
 holds no packet and receives none. Regions must not overlap. Neither rule is
-checked by the hardware. A table write takes effect at the next grant that
-reads the entry. ``SL2VL`` changes reach ``xbar<p>_sl2vl`` two core cycles
-after the write.
+checked by the hardware. A region may run past block 255 and continues at
+block 0. Table writes take effect as Transmit arbitration states. ``SL2VL``
+changes reach ``xbar<p>_sl2vl`` two core cycles after the write.
 
 Clocks, resets and test
 -----------------------
@@ -631,12 +654,13 @@ Reset           Effect
 ``CORE_RST_N``  Clears all core logic of every port and the top, and every ring register. The receive
                 FIFOs discard beats, the buffers' contents become invalid and every credit counter
                 restarts. Crossbar outputs are idle, ``rd_ready`` is low and no credit is returned.
-                ``pcs_tx_valid`` is low. Ring accesses to any node come back busy.
+                ``pcs_tx_valid`` is low. Ring accesses to any node come back busy. After the release,
+                lanes are discarded until the next start mask, as after a protocol error.
 ``RX_RST_N<p>`` Clears port ``p``'s RX_CLK logic. Both sides of its receive FIFO hold their pointers at
                 zero until both have seen both resets released, and beats are discarded. A packet that
                 was being stored is closed with bad status and counted in ``CNT_LENGTH_ERR``, so no
-                reader waits on it. After the release, lanes are discarded until the next start mask.
-                Other ports and port ``p``'s transmit path carry on.
+                reader waits on it. After the release, lanes are discarded until the next start mask,
+                as after a protocol error. Other ports and port ``p``'s transmit path carry on.
 ``RING_RST_N``  Clears the ring path and the ring side of every node's handshake. Frames on the ring are
                 lost. An access in progress completes or is abandoned, and core logic is not reset. A
                 read fetch after the release comes back busy until a new read request completes.
@@ -646,10 +670,9 @@ No port takes a transfer while the logic behind it is in reset. A reset's
 release reaches the logic through its synchronizer and the distribution
 stages, so a port works normally from the seventh rising edge of its clock
 after the reset pin rises: CORE_CLK for ``CORE_RST_N`` at the crossbar and PCS
-ports, RX_CLK<p> for ``RX_RST_N<p>`` at the PCS receive port, where lanes are
-then discarded until the next start mask, and RING_CLK for ``RING_RST_N`` at
-the ring. A transfer offered before then may
-be ignored, and the crossbar must not spend a credit on it.
+ports, RX_CLK<p> for ``RX_RST_N<p>`` at the PCS receive port, and RING_CLK
+for ``RING_RST_N`` at the ring. A transfer offered before then may be
+ignored, and the crossbar must not spend a credit on it.
 
 In the ``shift`` mode (``scan_mode`` 1, ``scan_en`` 1) every clock root
 carries ``SCAN_CLK``, and the chains shift. The RTL declares the scan ports,
@@ -689,8 +712,8 @@ charge on the same VL in one cycle                   rises by the charge. The gr
 A freed block and a reservation on the same VL       Both take effect on ``FREE``.
 An ABR resync and a received packet on the same VL   Wire order: the packet that came after the flow-control
                                                      packet is added to the new ABR.
-A table write with descriptors queued                Queued descriptors keep their VL. The new table applies
-                                                     from the next grant that reads the entry.
+A table write with descriptors queued                Queued descriptors keep their VL. The write takes effect as
+                                                     Transmit arbitration states.
 An ``sl2vl`` change with descriptors in flight       Those descriptors keep the VL that the crossbar gave.
 Read requests on two VLs in consecutive cycles       Served in request order.
 =================================================== ===========================================================
