@@ -212,7 +212,14 @@ The partition's budgets follow from the top's floorplan:
 Partition ports     ps    Derivation
 =================== ===== ===========================================================
 ``pcs_rx_*`` in     540   the top's 510 ps and 30 ps of port buffer and wire under the partition
-``pcs_tx_*`` both   405   the top's 355 ps and 50 ps of buffer and wire to the south edge
+``pcs_tx_*`` out    405   the top's 355 ps and 50 ps of buffer and wire to the south edge
+``pcs_tx_ready`` in 560   under the top's 355 ps, timed from the top's registers with
+                          no common-path credit, the ready arrives up to 429 ps after
+                          the registers' mean arrival at SS and 98 ps before it at FF
+                          (run stadel_ll_signoff_6a45907). The budget leaves the top
+                          room for 68 ps of hold padding at FF, which costs about 1.8
+                          times as much at SS, so the hold window opens 30 ps before
+                          the mean arrival.
 ``xbar_tx_*`` in,   400   top register, about 100 um of wire from the north band and
 ``buf_free_*`` in         repeaters, with 460 ps left inside the partition
 top-bound outputs   400   the same wire back to the north band's registers
