@@ -50,7 +50,7 @@ early-top-synth: $(TOP_DIR)/synth/stadel_ll.v
 # top's run is held to four jobs, since one whole run of it takes most of
 # the machine's memory.
 SIGNOFF_TOP_JOBS ?= 4
-signoff: final-port views-port final-top
+signoff: final-port views-port final-top views-top
 	status=0; \
 	$(MAKE) checks-port checks-top || status=1; \
 	$(MAKE) netlist-checks || status=1; \

@@ -5,6 +5,9 @@ BUILD_ROOT ?= $(ROOT)/build
 PLATFORM_DIR ?= $(FLOW_HOME)/platforms/asap7
 export PLATFORM_DIR
 
+# Corners of the hand-off timing views and the library corner of each
+VIEW_CORNERS := slow:SS typical:TT fast:FF
+
 # Rotated bank probe
 PROBE_DIR := $(BUILD_ROOT)/probe
 PROBE_SCRIPTS := $(FLOW_DIR)/common.tcl $(FLOW_DIR)/probe/sram_bank.sdc
@@ -213,6 +216,29 @@ $(TOP_FINAL)/stadel_ll.gds: $(TOP_FINAL)/stadel_ll.def $(BUILD_ROOT)/ll_port/fin
 	  -rd cell_gds_files="$(TOP_STREAM_GDS)" -rd allow_empty=fakeram7_256x256)
 	tail -4 $(TOP_DIR)/stream.log
 
+# Hand-off views of the top: abstract and one timing view per corner, each
+# in a session of its own, from constraints without the driving cells
+TOP_VIEWS := $(TOP_DIR)/views
+TOP_VIEW_SDC := $(TOP_VIEWS)/stadel_ll.views.sdc
+
+.PHONY: views-top
+views-top: $(TOP_VIEWS)/stadel_ll.lef $(foreach view,$(VIEW_CORNERS),$(TOP_VIEWS)/stadel_ll_$(firstword $(subst :, ,$(view))).lib)
+
+$(TOP_VIEW_SDC): $(TOP_SDC) $(ROOT)/constraints/stadel_ll.budgets.tcl
+	mkdir -p $(dir $@)
+	grep -q '^set_driving_cell' $(TOP_SDC) || { echo "views: no set_driving_cell line in $(TOP_SDC)"; exit 1; }
+	! grep -n '^set_driving_cell.*\\$$' $(TOP_SDC)
+	sed '/^set_driving_cell/d' $(TOP_SDC) > $@
+	cp $(ROOT)/constraints/stadel_ll.budgets.tcl $(dir $@)
+	! grep -n 'set_driving_cell' $@
+
+$(TOP_VIEWS)/stadel_ll.lef: $(TOP_FINAL)/stadel_ll.def $(FLOW_DIR)/abstract.tcl $(BLOCK_ABSTRACT_HOOK)
+	$(top_env) LEVEL_CONFIG=$(TOP_FLOW)/config.tcl $(call run_pnr,$(FLOW_DIR)/abstract.tcl,$(TOP_DIR)/abstract.log)
+
+$(TOP_VIEWS)/stadel_ll_%.lib: $(TOP_FINAL)/stadel_ll.def $(TOP_FINAL)/stadel_ll.spef $(TOP_VIEW_SDC) $(FLOW_DIR)/timing_view.tcl $(TIMING_MODEL_HOOK)
+	$(top_env) LEVEL_CONFIG=$(TOP_FLOW)/config.tcl FLOW_CORNER=$(call view_corner,$*) VIEW_CORNER=$* VIEW_SDC=$(TOP_VIEW_SDC) \
+	  $(call run_pnr,$(FLOW_DIR)/timing_view.tcl,$(TOP_DIR)/view_$*.log)
+
 clean-top:
 	rm -rf $(TOP_DIR)
 
@@ -346,11 +372,10 @@ $(PORT_FINAL)/ll_port.gds: $(PORT_FINAL)/ll_port.def $(FLOW_DIR)/stream_gds.py
 # The views are written from a copy of the constraints without the driving
 # cells, which the timing model would count into every arc.
 PORT_VIEWS := $(PORT_DIR)/views
-PORT_VIEW_CORNERS := slow:SS typical:TT fast:FF
 PORT_VIEW_SDC := $(PORT_VIEWS)/ll_port.views.sdc
-view_corner = $(patsubst $(1):%,%,$(filter $(1):%,$(PORT_VIEW_CORNERS)))
+view_corner = $(patsubst $(1):%,%,$(filter $(1):%,$(VIEW_CORNERS)))
 
-views-port: $(PORT_VIEWS)/ll_port.lef $(foreach view,$(PORT_VIEW_CORNERS),$(PORT_VIEWS)/ll_port_$(firstword $(subst :, ,$(view))).lib)
+views-port: $(PORT_VIEWS)/ll_port.lef $(foreach view,$(VIEW_CORNERS),$(PORT_VIEWS)/ll_port_$(firstword $(subst :, ,$(view))).lib)
 
 $(PORT_VIEW_SDC): $(PORT_CONSTRAINTS)
 	mkdir -p $(dir $@)
@@ -360,12 +385,12 @@ $(PORT_VIEW_SDC): $(PORT_CONSTRAINTS)
 	cp $(ROOT)/constraints/ll_port.budgets.tcl $(dir $@)
 	! grep -n 'set_driving_cell' $@
 
-$(PORT_VIEWS)/ll_port.lef: $(PORT_FINAL)/ll_port.def $(PORT_FLOW)/abstract.tcl $(BLOCK_ABSTRACT_HOOK)
-	$(port_env) $(call run_pnr,$(PORT_FLOW)/abstract.tcl,$(PORT_DIR)/abstract.log)
+$(PORT_VIEWS)/ll_port.lef: $(PORT_FINAL)/ll_port.def $(FLOW_DIR)/abstract.tcl $(BLOCK_ABSTRACT_HOOK)
+	$(port_env) LEVEL_CONFIG=$(PORT_FLOW)/config.tcl $(call run_pnr,$(FLOW_DIR)/abstract.tcl,$(PORT_DIR)/abstract.log)
 
-$(PORT_VIEWS)/ll_port_%.lib: $(PORT_FINAL)/ll_port.def $(PORT_FINAL)/ll_port.spef $(PORT_VIEW_SDC) $(PORT_FLOW)/timing_view.tcl $(TIMING_MODEL_HOOK)
-	$(port_env) FLOW_CORNER=$(call view_corner,$*) VIEW_CORNER=$* VIEW_SDC=$(PORT_VIEW_SDC) \
-	  $(call run_pnr,$(PORT_FLOW)/timing_view.tcl,$(PORT_DIR)/view_$*.log)
+$(PORT_VIEWS)/ll_port_%.lib: $(PORT_FINAL)/ll_port.def $(PORT_FINAL)/ll_port.spef $(PORT_VIEW_SDC) $(FLOW_DIR)/timing_view.tcl $(TIMING_MODEL_HOOK)
+	$(port_env) LEVEL_CONFIG=$(PORT_FLOW)/config.tcl FLOW_CORNER=$(call view_corner,$*) VIEW_CORNER=$* VIEW_SDC=$(PORT_VIEW_SDC) \
+	  $(call run_pnr,$(FLOW_DIR)/timing_view.tcl,$(PORT_DIR)/view_$*.log)
 
 # Picture of the routed top
 TOP_ROUTED_PICTURE := $(ROOT)/doc/images/stadel_ll_routed.png

@@ -1,7 +1,7 @@
-# Port partition abstract
+# Level abstract
 
 source $::env(FLOW_DIR)/common.tcl
-source $::env(FLOW_DIR)/ll_port/config.tcl
+source $::env(LEVEL_CONFIG)
 
 read_db $build/final/$design.odb
 

@@ -1,11 +1,11 @@
-# Port partition timing view
+# Level timing view
 
 source $::env(FLOW_DIR)/common.tcl
-source $::env(FLOW_DIR)/ll_port/config.tcl
+source $::env(LEVEL_CONFIG)
 
 # Load one corner alone
 # With several corners in one session every view would get the slow
-# corner's clock-to-output, which hides hold misses at the top.
+# corner's clock-to-output, which hides hold misses in the level above.
 set view_corner $::env(VIEW_CORNER)
 if {[llength $::env(FLOW_CORNER)] != 1} {
   error "view: load exactly one corner, not '$::env(FLOW_CORNER)'"
