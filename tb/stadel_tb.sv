@@ -1210,6 +1210,7 @@ module stadel_tb;
     end
     xbar.bank_check = 1;
     note("streams running");
+    if (prefix == "stream") start_transmit_cases();
     #1000.0;
     open_window();
     #2500.0;
@@ -1220,12 +1221,55 @@ module stadel_tb;
                      p, lengths[p], partners[p].rx_idle_lanes, partners[p].reads_moved, partners[p].reads_waiting));
       $display("FIGURE %s_%0d_gbps %0.1f", prefix, lengths[p], rx_stored_gbps(p));
     end
+    if (prefix == "stream") wait_forks(1);
     drain(4000.0);
     begin
       int ports[$];
       for (int p = 0; p < PORTS; p++) if (lengths[p] != 0) ports.push_back(p);
       check_counters(ports, '{CNT_RX_PKTS, CNT_DROP_FULL, CNT_LENGTH_ERR});
     end
+  endtask
+
+  // Transmit cases on the ports that the streams leave idle
+
+  task automatic start_transmit_cases();
+    fork
+      begin
+        case_tx_pause_in_packet(6);
+        forks_done++;
+      end
+    join_none
+  endtask
+
+  // A one-word packet and a six-word packet on VL0, the second with cycles without a beat before one of its words.
+  // The leading packet leaves part of a beat, so the second packet starts above lane 0 and each of its words is
+  // split across two beats. The far end checks every byte and the length of both. The first pair pauses one cycle
+  // before word 3 behind a 26-byte packet, and the others take leading packets of 26 to 54 bytes and pauses of 1, 3
+  // and 8 cycles before words 1, 2 and 3.
+  task automatic case_tx_pause_in_packet(int port);
+    string name = "tx_pause_in_packet";
+    int pauses[3] = '{1, 3, 8};
+    int errors_before = errors;
+    partners[port].ready_mode = READY_ALWAYS;
+    for (int k = -1; k < 24; k++) begin
+      tx_packet leading;
+      tx_packet paused;
+      realtime start;
+      xbar.beat_hold[port] = 1;
+      leading = queue_tx(port, 0, (k < 0) ? 6 : 6 + k / 3);
+      paused = queue_tx(port, 0, 40);
+      leading.status_early = 1;
+      paused.status_early = 1;
+      paused.pause_word = (k < 0) ? 3 : 1 + k % 3;
+      paused.pause_cycles = (k < 0) ? 1 : pauses[k % 3];
+      start = $realtime;
+      while (!(leading.granted && paused.granted) && $realtime - start < 1000.0) #5.0;
+      if (!paused.granted) fail($sformatf("%s: port %0d never granted both packets", name, port));
+      xbar.beat_hold[port] = 0;
+      wait_sent(name, port, 0, 1000.0);
+    end
+    partners[port].ready_mode = READY_PATTERN;
+    note($sformatf("%s done on port %0d, %0d errors in 25 pairs", name, port, errors - errors_before));
   endtask
 
   function automatic byte_array_t good_packet(int port, int vl, int lnh, int pktlen, int dest);

@@ -192,6 +192,9 @@ package stadel_tb_pkg;
     longint offer_cycle = -1;
     bit optional = 0;
     bit forgotten = 0;
+    int pause_word = -1;
+    int pause_cycles = 0;
+    bit status_early = 0;
   endclass
 
   // Receive traffic of one port
@@ -1798,6 +1801,7 @@ package stadel_tb_pkg;
           packet.tag = tag;
           packet.expected = stadel_packet::transmit_image(packet.data, packet.pktlen, packet.vl);
           packet.status_lag = random_percent(early_status_percent) ? -1 : random_range(0, status_lag_max);
+          if (packet.status_early) packet.status_lag = -1;
           by_tag[port][tag] = packet;
           descriptor_credit[port][v]--;
           ungranted[port][v].push_back(packet);
@@ -1814,7 +1818,11 @@ package stadel_tb_pkg;
       // Next beat
       drive_txb_valid[port] = 0;
       drive_txb_last[port] = 0;
-      if (beat_q[port].size() != 0 && beat_credit[port] > 0 && !beat_hold[port]) begin
+      if (beat_q[port].size() != 0 && beat_credit[port] > 0 && !beat_hold[port] &&
+          beat_q[port][0].beats_sent == beat_q[port][0].pause_word && beat_q[port][0].pause_cycles > 0) begin
+        // Leave cycles without a beat before one word, as cut-through forwarding of a source port's words may
+        beat_q[port][0].pause_cycles--;
+      end else if (beat_q[port].size() != 0 && beat_credit[port] > 0 && !beat_hold[port]) begin
         packet = beat_q[port][0];
         for (int k = 0; k < WORD_BYTES; k++) begin
           drive_txb_data[port][8*k +: 8] = packet.data[WORD_BYTES*packet.beats_sent + k];

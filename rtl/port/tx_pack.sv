@@ -197,7 +197,7 @@ module tx_pack
 
   assign stage_free = !stage_valid || (!spare_valid && !stage_pending);
   assign consume = chunk_valid && (!full || stage_free);
-  assign emit_ready = chunk_valid ? full : residue_count != '0;
+  assign emit_ready = chunk_valid ? full : residue_count != '0 && !in_packet;
   assign emit_full = chunk_valid && full && stage_free;
 
   assign word_take = consume && !take_link;
@@ -269,6 +269,9 @@ module tx_pack
     end
   end
 
+  // Note an open data packet
+  // While one is open its lanes in the residue wait for the next word,
+  // because a partial beat would put idle lanes inside the packet.
   always_ff @(posedge CORE_CLK) begin
     if (!core_rst_n) begin
       in_packet <= 1'b0;
