@@ -1221,7 +1221,7 @@ module stadel_tb;
                      p, lengths[p], partners[p].rx_idle_lanes, partners[p].reads_moved, partners[p].reads_waiting));
       $display("FIGURE %s_%0d_gbps %0.1f", prefix, lengths[p], rx_stored_gbps(p));
     end
-    if (prefix == "stream") wait_forks(1);
+    if (prefix == "stream") wait_forks(2);
     drain(4000.0);
     begin
       int ports[$];
@@ -1236,6 +1236,10 @@ module stadel_tb;
     fork
       begin
         case_tx_pause_in_packet(6);
+        forks_done++;
+      end
+      begin
+        case_tx_grant_limit(7);
         forks_done++;
       end
     join_none
@@ -1270,6 +1274,29 @@ module stadel_tb;
     end
     partners[port].ready_mode = READY_PATTERN;
     note($sformatf("%s done on port %0d, %0d errors in 25 pairs", name, port, errors - errors_before));
+  endtask
+
+  // The PCS holds its ready low while 30 one-word packets on random VLs arrive, each status right behind its grant.
+  // Every grant stays outstanding, so exactly 16 are granted, and the crossbar model fails a seventeenth.
+  task automatic case_tx_grant_limit(int port);
+    string name = "tx_grant_limit";
+    longint grants_before = xbar.grants[port];
+    int granted;
+    partners[port].ready_mode = READY_NEVER;
+    for (int k = 0; k < 30; k++) begin
+      tx_packet packet;
+      packet = queue_tx(port, random_range(0, 7), random_range(6, 7));
+      packet.status_early = 1;
+    end
+    wait_cycles(200);
+    granted = int'(xbar.grants[port] - grants_before);
+    if (granted != 16 || breaking(name, 1)) begin
+      fail($sformatf("%s: port %0d granted %0d packets while the PCS held its ready low, expected 16", name, port,
+                     granted));
+    end
+    partners[port].ready_mode = READY_PATTERN;
+    wait_tx_idle(port, 2000.0);
+    note($sformatf("%s done on port %0d, %0d granted with the ready low", name, port, granted));
   endtask
 
   function automatic byte_array_t good_packet(int port, int vl, int lnh, int pktlen, int dest);

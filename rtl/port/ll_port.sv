@@ -483,7 +483,7 @@ module ll_port
   logic [1:0]   status_count;
   logic [1:0]   status_bad;
   logic [1:0]   status_pop;
-  logic [1:0]   spare_ends;
+  logic [1:0]   offer_ends;
 
   tx_data u_tx_data (
     .CORE_CLK           (CORE_CLK),
@@ -509,7 +509,8 @@ module ll_port
     .status_count       (status_count),
     .status_bad         (status_bad),
     .status_pop         (status_pop),
-    .spare_ends         (spare_ends)
+    .offer_ends         (offer_ends),
+    .pcs_tx_ready       (pcs_tx_ready)
   );
 
   // Flow-control packets
@@ -562,7 +563,7 @@ module ll_port
     .pcs_tx_bend      (pcs_tx_bend),
     .pcs_tx_ready     (pcs_tx_ready),
     .ev_tx_pkt        (ev_tx_pkt),
-    .spare_ends       (spare_ends)
+    .offer_ends       (offer_ends)
   );
 
   // Ring node

@@ -35,7 +35,8 @@ module tx_data
   output logic [1:0]   status_bad,
   input  logic [1:0]   status_pop,
 
-  input  logic [1:0]   spare_ends
+  input  logic [1:0]   offer_ends,
+  input  logic         pcs_tx_ready
 );
 
   localparam int PACKET_INDEX = $clog2(PACKETS);
@@ -343,29 +344,26 @@ module tx_data
     end
   end
 
-  // Limit the packets between grant and end
-  // A grant takes a record entry and a status entry, and both are free again
-  // once the packet's end has left with its status. An end that waits in the
-  // packer's second stage entry has popped its status but counts on, as it
-  // would in the first entry's place, so that the packets between grant and
-  // link stay within 16.
+  // Limit the packets between grant and link
+  // A packet counts from its grant until the beat with its last lane moves to
+  // the PCS. Its record and status entries are free by then, so neither queue
+  // can overflow. The move depends on the PCS ready, which picks one of the
+  // two prepared counts.
   logic [PACKET_INDEX:0] outstanding;
   logic [PACKET_INDEX:0] outstanding_0;
+  logic [PACKET_INDEX:0] outstanding_moved;
 
   assign outstanding_0 = outstanding + (PACKET_INDEX+1)'(grant_valid);
+  assign outstanding_moved = outstanding_0 - (PACKET_INDEX+1)'(offer_ends);
 
   always_ff @(posedge CORE_CLK) begin
     if (!core_rst_n) begin
       outstanding <= '0;
     end else begin
-      case (status_pop)
-        2'd1: outstanding <= outstanding_0 - 1'b1;
-        2'd2: outstanding <= outstanding_0 - (PACKET_INDEX+1)'(2);
-        default: outstanding <= outstanding_0;
-      endcase
+      outstanding <= pcs_tx_ready ? outstanding_moved : outstanding_0;
     end
   end
 
-  assign grant_room = outstanding_0 + (PACKET_INDEX+1)'(spare_ends) < (PACKET_INDEX+1)'(PACKETS);
+  assign grant_room = outstanding_0 < (PACKET_INDEX+1)'(PACKETS);
 
 endmodule

@@ -35,7 +35,7 @@ module tx_pack
   input  logic         pcs_tx_ready,
 
   output logic [1:0]   ev_tx_pkt,
-  output logic [1:0]   spare_ends
+  output logic [1:0]   offer_ends
 );
 
   // Start the link packets of a half round on lanes 0, 3, 6 and 9
@@ -492,8 +492,8 @@ module tx_pack
     end
   end
 
-  // Count the ends in the second entry whose statuses have popped
-  assign spare_ends = spare_valid && !spare_pending ? end_count(spare_gend | spare_bend) : 2'd0;
+  // Count the ends that leave if the offered beat moves
+  assign offer_ends = pcs_tx_valid ? end_count(pcs_tx_gend | pcs_tx_bend) : 2'd0;
 
   // Offer the staged beat, or the bypassing one, to the PCS
   // The offered fields do not depend on the PCS ready, which only enables
