@@ -1230,7 +1230,7 @@ module stadel_tb;
     end
   endtask
 
-  // Transmit cases on the ports that the streams leave idle
+  // Transmit cases on ports 6 and 7, which the streams leave idle
 
   task automatic start_transmit_cases();
     fork
@@ -1240,6 +1240,7 @@ module stadel_tb;
       end
       begin
         case_tx_grant_limit(7);
+        case_tx_fc_interval_short(7);
         forks_done++;
       end
     join_none
@@ -1297,6 +1298,45 @@ module stadel_tb;
     partners[port].ready_mode = READY_PATTERN;
     wait_tx_idle(port, 2000.0);
     note($sformatf("%s done on port %0d, %0d granted with the ready low", name, port, granted));
+  endtask
+
+  // FC_INTERVAL 1 and 2 make every round fall due before the one ahead of it has left. Ten short packets on VL0 must
+  // still leave, and the rounds with them, with the PCS ready in every cycle and at 781.25 M beats a second.
+  task automatic case_tx_fc_interval_short(int port);
+    string name = "tx_fc_interval_short";
+    int intervals[3] = '{1, 2, 1};
+    ready_mode_t modes[3] = '{READY_ALWAYS, READY_ALWAYS, READY_PATTERN};
+    for (int k = 0; k < 3; k++) begin
+      int sent_before;
+      int rounds_before;
+      int sent;
+      int rounds;
+      longint start_cycle;
+      setup.set_fc_interval(port, intervals[k]);
+      partners[port].ready_mode = modes[k];
+      wait_cycles(20);
+      sent_before = partners[port].tx_data_packets;
+      rounds_before = partners[port].fc_count[7];
+      start_cycle = core_cycle;
+      for (int n = 0; n < 10; n++) void'(queue_tx(port, 0, random_range(6, 12)));
+      while (partners[port].tx_data_packets - sent_before < 10 && core_cycle - start_cycle < 400) #5.0;
+      sent = partners[port].tx_data_packets - sent_before;
+      rounds = partners[port].fc_count[7] - rounds_before;
+      note($sformatf("%s: FC_INTERVAL %0d, ready %0s: %0d of 10 packets and %0d rounds in %0d cycles", name,
+                     intervals[k], modes[k].name(), sent, rounds, core_cycle - start_cycle));
+      if (sent != 10 || breaking(name, 1)) begin
+        fail($sformatf("%s: port %0d sent %0d of 10 packets in 400 cycles at FC_INTERVAL %0d", name, port, sent,
+                       intervals[k]));
+      end
+      if (rounds < 5 || breaking("tx_fc_interval_rounds", 1)) begin
+        fail($sformatf("%s: port %0d sent %0d rounds beside its packets at FC_INTERVAL %0d", name, port, rounds,
+                       intervals[k]));
+      end
+    end
+    setup.set_fc_interval(port, RESET_FC_INTERVAL);
+    partners[port].ready_mode = READY_PATTERN;
+    wait_tx_idle(port, 2000.0);
+    note($sformatf("%s done on port %0d", name, port));
   endtask
 
   function automatic byte_array_t good_packet(int port, int vl, int lnh, int pktlen, int dest);
@@ -3454,7 +3494,8 @@ module stadel_tb;
                                         port));
     else if (longer.grant_cycle <= room_cycle) fail($sformatf("%s: port %0d granted the two-block packet early", name, port));
 
-    // Port 5 sends flow control in every cycle while its receive case runs, and no data packet starts until it stops
+    // Port 5 runs its receive case at FC_INTERVAL 1, so its packets share the link with rounds that fall due back to
+    // back
     wait_sent(name, port, vl, 3000.0);
     note($sformatf("%s done on port %0d", name, port));
   endtask

@@ -16,13 +16,15 @@ module fc_gen
 
   output logic         fc_valid,
   output logic [191:0] fc_data,
+  output logic         fc_last,
   input  logic         fc_take
 );
 
   // Count the blocks of the data packets that have started on the link
   // A round carries these counts, not the charged FCTBS, because it goes out
   // ahead of granted packets that have not started. The packer starts no data
-  // packet while a round waits, so the counts hold still under a round.
+  // packet between the two halves of a round, so the counts hold still under
+  // a round.
   logic [11:0] sent [8];
   logic [11:0] sent_sum;
 
@@ -83,7 +85,8 @@ module fc_gen
   end
 
   // Send a round as two halves of four packets
-  // A round that falls due while one is waiting is merged into it.
+  // A round that falls due while one is waiting is merged into it. The
+  // packer gives a waiting data packet its turn after the last half.
   logic half;
 
   always_ff @(posedge CORE_CLK) begin
@@ -101,6 +104,8 @@ module fc_gen
       end
     end
   end
+
+  assign fc_last = half;
 
   // Build the half's packets
   for (genvar k = 0; k < 4; k++) begin : g_packet

@@ -516,6 +516,7 @@ module ll_port
   // Flow-control packets
   logic         fc_valid;
   logic [191:0] fc_data;
+  logic         fc_last;
   logic         fc_take;
   logic         data_start_valid;
   logic [2:0]   data_start_vl;
@@ -532,6 +533,7 @@ module ll_port
     .data_start_blocks(data_start_blocks),
     .fc_valid         (fc_valid),
     .fc_data          (fc_data),
+    .fc_last          (fc_last),
     .fc_take          (fc_take)
   );
 
@@ -551,6 +553,7 @@ module ll_port
     .status_pop       (status_pop),
     .fc_valid         (fc_valid),
     .fc_data          (fc_data),
+    .fc_last          (fc_last),
     .fc_take          (fc_take),
     .data_start_valid (data_start_valid),
     .data_start_vl    (data_start_vl),

@@ -20,6 +20,7 @@ module tx_pack
 
   input  logic         fc_valid,
   input  logic [191:0] fc_data,
+  input  logic         fc_last,
   output logic         fc_take,
 
   output logic         data_start_valid,
@@ -88,11 +89,13 @@ module tx_pack
   logic [14:0]  residue_end_q;
   logic [3:0]   residue_count_q;
   logic         residue_sent;
-  logic         in_packet;
+  logic         data_next;
 
   // Choose the next chunk
   // A round of link packets goes ahead of any data packet that has not
-  // started.
+  // started, except one that waited through the round before it. This lets
+  // data share the link with rounds that fall due back to back at a short
+  // FC_INTERVAL.
   logic         take_link;
   logic         chunk_valid;
   logic [255:0] chunk_data;
@@ -101,7 +104,7 @@ module tx_pack
   logic [15:0]  chunk_end;
   logic [4:0]   chunk_lanes;
 
-  assign take_link = fc_valid && !in_packet;
+  assign take_link = fc_valid && !data_next;
   assign chunk_valid = take_link || word_valid;
 
   always_comb begin
@@ -197,7 +200,7 @@ module tx_pack
 
   assign stage_free = !stage_valid || (!spare_valid && !stage_pending);
   assign consume = chunk_valid && (!full || stage_free);
-  assign emit_ready = chunk_valid ? full : residue_count != '0 && !in_packet;
+  assign emit_ready = chunk_valid ? full : residue_count != '0 && !data_next;
   assign emit_full = chunk_valid && full && stage_free;
 
   assign word_take = consume && !take_link;
@@ -269,14 +272,20 @@ module tx_pack
     end
   end
 
-  // Note an open data packet
-  // While one is open its lanes in the residue wait for the next word,
-  // because a partial beat would put idle lanes inside the packet.
+  // Note that the next chunk must be data
+  // It must while a data packet is open, and from the take of a round's last
+  // half with a data word waiting until that word is taken. A waiting word
+  // stays in its register until it is taken, so the turn never holds a round
+  // back with no data behind it. While a packet is open its lanes in the
+  // residue wait for the next word, because a partial beat would put idle
+  // lanes inside the packet.
   always_ff @(posedge CORE_CLK) begin
     if (!core_rst_n) begin
-      in_packet <= 1'b0;
+      data_next <= 1'b0;
     end else if (word_take) begin
-      in_packet <= !word_last;
+      data_next <= !word_last;
+    end else if (fc_take && fc_last && word_valid) begin
+      data_next <= 1'b1;
     end
   end
 
