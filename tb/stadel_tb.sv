@@ -1210,6 +1210,7 @@ module stadel_tb;
     end
     xbar.bank_check = 1;
     note("streams running");
+    if (prefix == "stream") start_transmit_cases();
     #1000.0;
     open_window();
     #2500.0;
@@ -1220,12 +1221,122 @@ module stadel_tb;
                      p, lengths[p], partners[p].rx_idle_lanes, partners[p].reads_moved, partners[p].reads_waiting));
       $display("FIGURE %s_%0d_gbps %0.1f", prefix, lengths[p], rx_stored_gbps(p));
     end
+    if (prefix == "stream") wait_forks(2);
     drain(4000.0);
     begin
       int ports[$];
       for (int p = 0; p < PORTS; p++) if (lengths[p] != 0) ports.push_back(p);
       check_counters(ports, '{CNT_RX_PKTS, CNT_DROP_FULL, CNT_LENGTH_ERR});
     end
+  endtask
+
+  // Transmit cases on ports 6 and 7, which the streams leave idle
+
+  task automatic start_transmit_cases();
+    fork
+      begin
+        case_tx_pause_in_packet(6);
+        forks_done++;
+      end
+      begin
+        case_tx_grant_limit(7);
+        case_tx_fc_interval_short(7);
+        forks_done++;
+      end
+    join_none
+  endtask
+
+  // A one-word packet and a six-word packet on VL0, the second with cycles without a beat before one of its words.
+  // The leading packet leaves part of a beat, so the second packet starts above lane 0 and each of its words is
+  // split across two beats. The far end checks every byte and the length of both. The first pair pauses one cycle
+  // before word 3 behind a 26-byte packet, and the others take leading packets of 26 to 54 bytes and pauses of 1, 3
+  // and 8 cycles before words 1, 2 and 3.
+  task automatic case_tx_pause_in_packet(int port);
+    string name = "tx_pause_in_packet";
+    int pauses[3] = '{1, 3, 8};
+    int errors_before = errors;
+    partners[port].ready_mode = READY_ALWAYS;
+    for (int k = -1; k < 24; k++) begin
+      tx_packet leading;
+      tx_packet paused;
+      realtime start;
+      xbar.beat_hold[port] = 1;
+      leading = queue_tx(port, 0, (k < 0) ? 6 : 6 + k / 3);
+      paused = queue_tx(port, 0, 40);
+      leading.status_early = 1;
+      paused.status_early = 1;
+      paused.pause_word = (k < 0) ? 3 : 1 + k % 3;
+      paused.pause_cycles = (k < 0) ? 1 : pauses[k % 3];
+      start = $realtime;
+      while (!(leading.granted && paused.granted) && $realtime - start < 1000.0) #5.0;
+      if (!paused.granted) fail($sformatf("%s: port %0d never granted both packets", name, port));
+      xbar.beat_hold[port] = 0;
+      wait_sent(name, port, 0, 1000.0);
+    end
+    partners[port].ready_mode = READY_PATTERN;
+    note($sformatf("%s done on port %0d, %0d errors in 25 pairs", name, port, errors - errors_before));
+  endtask
+
+  // The PCS holds its ready low while 30 one-word packets on random VLs arrive, each status right behind its grant.
+  // Every grant stays outstanding, so exactly 16 are granted, and the crossbar model fails a seventeenth.
+  task automatic case_tx_grant_limit(int port);
+    string name = "tx_grant_limit";
+    longint grants_before = xbar.grants[port];
+    int granted;
+    partners[port].ready_mode = READY_NEVER;
+    for (int k = 0; k < 30; k++) begin
+      tx_packet packet;
+      packet = queue_tx(port, random_range(0, 7), random_range(6, 7));
+      packet.status_early = 1;
+    end
+    wait_cycles(200);
+    granted = int'(xbar.grants[port] - grants_before);
+    if (granted != 16 || breaking(name, 1)) begin
+      fail($sformatf("%s: port %0d granted %0d packets while the PCS held its ready low, expected 16", name, port,
+                     granted));
+    end
+    partners[port].ready_mode = READY_PATTERN;
+    wait_tx_idle(port, 2000.0);
+    note($sformatf("%s done on port %0d, %0d granted with the ready low", name, port, granted));
+  endtask
+
+  // FC_INTERVAL 1 and 2 make every round fall due before the one ahead of it has left. Ten short packets on VL0 must
+  // still leave, and the rounds with them, with the PCS ready in every cycle and at 781.25 M beats a second.
+  task automatic case_tx_fc_interval_short(int port);
+    string name = "tx_fc_interval_short";
+    int intervals[3] = '{1, 2, 1};
+    ready_mode_t modes[3] = '{READY_ALWAYS, READY_ALWAYS, READY_PATTERN};
+    for (int k = 0; k < 3; k++) begin
+      int sent_before;
+      int rounds_before;
+      int sent;
+      int rounds;
+      longint start_cycle;
+      setup.set_fc_interval(port, intervals[k]);
+      partners[port].ready_mode = modes[k];
+      wait_cycles(20);
+      sent_before = partners[port].tx_data_packets;
+      rounds_before = partners[port].fc_count[7];
+      start_cycle = core_cycle;
+      for (int n = 0; n < 10; n++) void'(queue_tx(port, 0, random_range(6, 12)));
+      while (partners[port].tx_data_packets - sent_before < 10 && core_cycle - start_cycle < 400) #5.0;
+      sent = partners[port].tx_data_packets - sent_before;
+      rounds = partners[port].fc_count[7] - rounds_before;
+      note($sformatf("%s: FC_INTERVAL %0d, ready %0s: %0d of 10 packets and %0d rounds in %0d cycles", name,
+                     intervals[k], modes[k].name(), sent, rounds, core_cycle - start_cycle));
+      if (sent != 10 || breaking(name, 1)) begin
+        fail($sformatf("%s: port %0d sent %0d of 10 packets in 400 cycles at FC_INTERVAL %0d", name, port, sent,
+                       intervals[k]));
+      end
+      if (rounds < 5 || breaking("tx_fc_interval_rounds", 1)) begin
+        fail($sformatf("%s: port %0d sent %0d rounds beside its packets at FC_INTERVAL %0d", name, port, rounds,
+                       intervals[k]));
+      end
+    end
+    setup.set_fc_interval(port, RESET_FC_INTERVAL);
+    partners[port].ready_mode = READY_PATTERN;
+    wait_tx_idle(port, 2000.0);
+    note($sformatf("%s done on port %0d", name, port));
   endtask
 
   function automatic byte_array_t good_packet(int port, int vl, int lnh, int pktlen, int dest);
@@ -3383,7 +3494,8 @@ module stadel_tb;
                                         port));
     else if (longer.grant_cycle <= room_cycle) fail($sformatf("%s: port %0d granted the two-block packet early", name, port));
 
-    // Port 5 sends flow control in every cycle while its receive case runs, and no data packet starts until it stops
+    // Port 5 runs its receive case at FC_INTERVAL 1, so its packets share the link with rounds that fall due back to
+    // back
     wait_sent(name, port, vl, 3000.0);
     note($sformatf("%s done on port %0d", name, port));
   endtask

@@ -483,7 +483,7 @@ module ll_port
   logic [1:0]   status_count;
   logic [1:0]   status_bad;
   logic [1:0]   status_pop;
-  logic [1:0]   spare_ends;
+  logic [1:0]   offer_ends;
 
   tx_data u_tx_data (
     .CORE_CLK           (CORE_CLK),
@@ -509,12 +509,14 @@ module ll_port
     .status_count       (status_count),
     .status_bad         (status_bad),
     .status_pop         (status_pop),
-    .spare_ends         (spare_ends)
+    .offer_ends         (offer_ends),
+    .pcs_tx_ready       (pcs_tx_ready)
   );
 
   // Flow-control packets
   logic         fc_valid;
   logic [191:0] fc_data;
+  logic         fc_last;
   logic         fc_take;
   logic         data_start_valid;
   logic [2:0]   data_start_vl;
@@ -531,6 +533,7 @@ module ll_port
     .data_start_blocks(data_start_blocks),
     .fc_valid         (fc_valid),
     .fc_data          (fc_data),
+    .fc_last          (fc_last),
     .fc_take          (fc_take)
   );
 
@@ -550,6 +553,7 @@ module ll_port
     .status_pop       (status_pop),
     .fc_valid         (fc_valid),
     .fc_data          (fc_data),
+    .fc_last          (fc_last),
     .fc_take          (fc_take),
     .data_start_valid (data_start_valid),
     .data_start_vl    (data_start_vl),
@@ -562,7 +566,7 @@ module ll_port
     .pcs_tx_bend      (pcs_tx_bend),
     .pcs_tx_ready     (pcs_tx_ready),
     .ev_tx_pkt        (ev_tx_pkt),
-    .spare_ends       (spare_ends)
+    .offer_ends       (offer_ends)
   );
 
   // Ring node
