@@ -1476,6 +1476,33 @@ module stadel_tb;
     end
   endtask
 
+  // GRH packets whose ICRC or last covered byte is BTH byte 52, each on two start lanes per port, so that the eight
+  // ports cover all 16. With PktLen 14 byte 52 is the ICRC's first byte and enters the check as received. With
+  // PktLen 15 it is Resv8a, taken as ones, so a changed byte 52 with the VCRC made good again leaves the ICRC good.
+  task automatic icrc_byte52(int port, int dest);
+    for (int k = 0; k < 2; k++) begin
+      int lane = 2 * port + k;
+      byte_array_t body;
+      rx_item item;
+      body = good_packet(port, 0, LNH_GLOBAL, 14, dest);
+      if (!stadel_packet::vcrc_good(body) || !stadel_packet::icrc_good(body) || body.size() != 58) begin
+        fail("bench: the 58-byte GRH packet is not good");
+      end
+      item = item_of(port, body);
+      item.start_lane = lane;
+      partners[port].directed.push_back(item);
+      body = good_packet(port, 0, LNH_GLOBAL, 15, dest);
+      body[52] = body[52] ^ 8'h5A;
+      body = stadel_packet::transmit_image(body, 15, 0);
+      if (!stadel_packet::vcrc_good(body) || !stadel_packet::icrc_good(body)) begin
+        fail("bench: the 62-byte GRH packet with a new Resv8a is not good");
+      end
+      item = item_of(port, body);
+      item.start_lane = (lane + 8) % LANES;
+      partners[port].directed.push_back(item);
+    end
+  endtask
+
   // Link packets on every start lane. Each good one follows blocks lost on the link, so the port must take its
   // FCTBS as ABR and advertise it plus the free region in its next flow-control packets. The corrupted ones are
   // discarded and counted.
@@ -1588,6 +1615,7 @@ module stadel_tb;
     xbar.inject[port].limit = xbar.injected[port] + 400;
     receive_errors(port, dest);
     end_lane_sweep(port, dest);
+    icrc_byte52(port, dest);
     switch_errors(port, dest);
     wait_port_quiet(port, 4000.0);
     fork

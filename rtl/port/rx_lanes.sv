@@ -610,6 +610,27 @@ module rx_lanes
 
   assign start_onehot = start_is_b ? start_b : start_a;
 
+  // Find which start lanes carry byte 52 inside the ICRC's coverage
+  // Byte 52 is the ICRC's first byte at PktLen 14, so its mask needs PktLen
+  // 15 or more. The length lies two lanes above the start, in the next beat
+  // for a start on lane 14 or 15, so those two are judged a beat later.
+  logic [15:0] covers52;
+  logic [1:0]  covers52_next;
+
+  function automatic logic pktlen_covers52(input logic [255:0] data, input int lane);
+    logic [10:0] pktlen;
+    pktlen = {data[16*lane +: 3], data[16*lane + 8 +: 8]};
+    return pktlen >= 11'd15;
+  endfunction
+
+  always_comb begin
+    for (int s = 0; s < 16; s++) begin
+      covers52[s] = (s + 2 <= 15) ? pktlen_covers52(checked_data, (s + 2) % 16) : 1'b1;
+    end
+    covers52_next[0] = pktlen_covers52(checked_data, 0);
+    covers52_next[1] = pktlen_covers52(checked_data, 1);
+  end
+
   always_comb begin
     for (int j = 0; j < 16; j++) begin
       carry_offset1[j] = (j + 15 <= 15) ? start_onehot[(j + 15) % 16] : 1'b0;
@@ -617,8 +638,8 @@ module rx_lanes
       carry_offset5[j] = (j + 11 <= 15) ? start_onehot[(j + 11) % 16] : 1'b0;
       carry_offset6[j] = (j + 10 <= 15) ? start_onehot[(j + 10) % 16] : 1'b0;
       carry_offset7[j] = (j + 9 <= 15) ? start_onehot[(j + 9) % 16] : 1'b0;
-      carry_offset26[j] = (j >= 10) ? start_onehot[(j + 6) % 16] : 1'b0;
-      carry_later26[j] = (j + 6 <= 15) ? start_onehot[(j + 6) % 16] : 1'b0;
+      carry_offset26[j] = (j >= 10) ? start_onehot[(j + 6) % 16] & covers52[(j + 6) % 16] : 1'b0;
+      carry_later26[j] = (j + 6 <= 15) ? start_onehot[(j + 6) % 16] & covers52[(j + 6) % 16] : 1'b0;
     end
   end
 
@@ -659,7 +680,7 @@ module rx_lanes
         pending_offset5 <= '0;
         pending_offset6 <= '0;
         pending_offset7 <= '0;
-        pending_offset26 <= carried_more ? later_offset26 : '0;
+        pending_offset26 <= carried_more ? (later_offset26 & {6'h3F, covers52_next, 8'hFF}) : '0;
         later_offset26 <= '0;
       end
     end
