@@ -1185,8 +1185,42 @@ module stadel_tb;
     drain(2000.0);
   endtask
 
+  // Line rate of 46- and 70-byte streams on ports 6 and 7, each after a stream of another length. The two runs
+  // that call it lead in with different lengths, so each stream is measured from two starting states. The ports
+  // take the run's regions and switch lengths 500 ns before the window opens.
+  localparam real LINE_RATE_MIN_GBPS = 199.0;
+  localparam int LEAD_PORTS[2] = '{6, 7};
+  localparam int LEAD_LENGTHS[2] = '{46, 70};
+  localparam real LEAD_SWITCH_NS = 500.0;
+
+  task automatic lead_in_stream(int port, int lead, int length);
+    partners[port].profile.enable = 1;
+    partners[port].profile.vl_list = '{0};
+    partners[port].profile.fixed_pktlen = (lead - 2) / 4;
+    partners[port].profile.fixed_lnh = (lead >= 66) ? LNH_GLOBAL : LNH_LOCAL;
+    #(LEAD_SWITCH_NS);
+    note($sformatf("port %0d switches from %0d- to %0d-byte packets", port, lead, length));
+    partners[port].profile.fixed_pktlen = (length - 2) / 4;
+    partners[port].profile.fixed_lnh = (length >= 66) ? LNH_GLOBAL : LNH_LOCAL;
+    while (!partners[port].window_open) #5.0;
+    while (partners[port].window_open) #5.0;
+    $display("FIGURE lead_%0d_%0d_gbps %0.1f", lead, length, rx_stored_gbps(port));
+    if (rx_stored_gbps(port) < LINE_RATE_MIN_GBPS) begin
+      fail($sformatf("port %0d received %0d-byte packets after %0d-byte ones at %0.1f Gb/s, below line rate", port,
+                     length, lead, rx_stored_gbps(port)));
+    end
+    forks_done++;
+  endtask
+
+  task automatic lead_in_streams(int lead);
+    fork
+      lead_in_stream(LEAD_PORTS[0], lead, LEAD_LENGTHS[0]);
+      lead_in_stream(LEAD_PORTS[1], lead, LEAD_LENGTHS[1]);
+    join_none
+  endtask
+
   // Line-rate streams of one length on VL0 of one port each
-  task automatic run_streams(int lengths[PORTS], string prefix);
+  task automatic run_streams(int lengths[PORTS], string prefix, int lead);
     watchdog_ns = 20000.0;
     power_up();
     xbar.forward_enable = 0;
@@ -1195,12 +1229,13 @@ module stadel_tb;
       fork
         automatic int port = p;
         begin
-          if (lengths[port] != 0) setup.widen_vl0(port, 112, 32);
+          if (lengths[port] != 0 || lead != 0) setup.widen_vl0(port, 112, 32);
           forks_done++;
         end
       join_none
     end
     wait_forks(PORTS);
+    if (lead != 0) lead_in_streams(lead);
     for (int p = 0; p < PORTS; p++) begin
       if (lengths[p] == 0) continue;
       partners[p].profile.enable = 1;
@@ -1220,6 +1255,7 @@ module stadel_tb;
                      p, lengths[p], partners[p].rx_idle_lanes, partners[p].reads_moved, partners[p].reads_waiting));
       $display("FIGURE %s_%0d_gbps %0.1f", prefix, lengths[p], rx_stored_gbps(p));
     end
+    if (lead != 0) wait_forks(2);
     drain(4000.0);
     begin
       int ports[$];
@@ -3499,8 +3535,8 @@ module stadel_tb;
     case (test_name)
       "workload": run_workload();
       "latency": run_latency();
-      "streams": run_streams('{26, 30, 34, 38, 42, 66, 0, 0}, "stream");
-      "bank_balance": run_streams('{66, 70, 74, 78, 82, 86, 0, 0}, "bank");
+      "streams": run_streams('{26, 30, 34, 38, 42, 66, 0, 0}, "stream", 42);
+      "bank_balance": run_streams('{66, 70, 74, 78, 82, 86, 0, 0}, "bank", 66);
       "errors": run_errors();
       "credit": run_credit();
       "arbitration": run_arbitration();

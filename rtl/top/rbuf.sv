@@ -236,13 +236,14 @@ module rbuf
     end
   end
 
-  // Read when the word is written and its bank holds no write
+  // Read when the word is written and its bank is free
   // Word k of a packet lies in bank k[0] XOR the packet's first bank, and
   // k[0] is the read position's word bit because packets start at word 0.
-  // A word that the extent already counts may still sit in its bank's
-  // holding register, so a full holding register blocks every read of its
-  // bank until the word is in the SRAM.
+  // A read goes ahead of a held write, which stays in its register. Only a
+  // new write to a bank whose holding register is full takes the bank from
+  // the read, because the held word must then make room.
   logic [1:0] hold_valid;
+  logic [1:0] hold_forced;
   logic       held_bank_now;
   logic       request_bank_now;
   logic       held_go;
@@ -250,10 +251,11 @@ module rbuf
   logic       head_word;
   logic       head_bank;
 
+  assign hold_forced = hold_valid & buf_wr_valid;
   assign held_bank_now = held_word ^ held_bank[0];
   assign request_bank_now = request_word ^ request_bank;
-  assign held_go = held_readable && !hold_valid[held_bank_now];
-  assign request_go = incoming && request_readable && !hold_valid[request_bank_now];
+  assign held_go = held_readable && !hold_forced[held_bank_now];
+  assign request_go = incoming && request_readable && !hold_forced[request_bank_now];
   assign go = (held_count != 2'd0) ? held_go : request_go;
   assign head_word = (held_count != 2'd0) ? held_word : request_word;
   assign head_bank = (held_count != 2'd0) ? held_bank_now : request_bank_now;
@@ -295,10 +297,10 @@ module rbuf
   end
 
   // Drive the banks
-  // The head read goes before a new write, which then waits one cycle in the
-  // bank's holding register. A full holding register writes first, and the
-  // partition writes a bank at most once a cycle, so one word per bank is
-  // enough.
+  // The head read goes before a new or held write. A new write that meets
+  // the read waits in the bank's holding register, which writes in the next
+  // cycle without a read of its bank. The partition writes a bank at most
+  // once a cycle, so one word per bank is enough.
   logic [1:0]   bank_written;
   logic [1:0]   bank_enable;
   logic [1:0]   bank_read;
@@ -308,32 +310,34 @@ module rbuf
   logic [7:0]   bank_address [2];
   logic [255:0] bank_write_data [2];
   logic [255:0] bank_read_data [2];
+  logic [7:0]   hold_block [2];
+  logic [255:0] hold_data [2];
 
   // Track the holding registers
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       hold_valid <= 2'b00;
     end else begin
-      hold_valid <= hold_load;
+      hold_valid <= hold_load | (hold_valid & bank_read);
     end
   end
 
   for (genvar bank = 0; bank < 2; bank++) begin : g_bank
-    logic [7:0]   hold_block;
-    logic [255:0] hold_data;
+    logic [7:0]   hold_block_q;
+    logic [255:0] hold_data_q;
 
     // Decode the bank's read beside go, not from it, to keep the bank
     // controls off go's fan-out.
     assign bank_read[bank] = (held_count != 2'd0)
-                             ? held_readable && (held_bank_now == 1'(bank)) && !hold_valid[bank]
-                             : incoming && request_readable && (request_bank_now == 1'(bank)) && !hold_valid[bank];
+                             ? held_readable && (held_bank_now == 1'(bank)) && !hold_forced[bank]
+                             : incoming && request_readable && (request_bank_now == 1'(bank)) && !hold_forced[bank];
     assign hold_load[bank] = buf_wr_valid[bank] && (hold_valid[bank] || bank_read[bank]);
-    assign bank_written[bank] = hold_valid[bank] || (buf_wr_valid[bank] && !bank_read[bank]);
+    assign bank_written[bank] = !bank_read[bank] && (hold_valid[bank] || buf_wr_valid[bank]);
     assign bank_enable[bank] = bank_written[bank] || bank_read[bank];
-    assign bank_address[bank] = hold_valid[bank] ? hold_block
-                              : bank_read[bank] ? head_block
+    assign bank_address[bank] = bank_read[bank] ? head_block
+                              : hold_valid[bank] ? hold_block[bank]
                               : buf_wr_block[8*bank +: 8];
-    assign bank_write_data[bank] = hold_valid[bank] ? hold_data : buf_wr_data[256*bank +: 256];
+    assign bank_write_data[bank] = hold_valid[bank] ? hold_data[bank] : buf_wr_data[256*bank +: 256];
 
     // Hold the write
     clock_gate u_hold_gate (
@@ -344,9 +348,12 @@ module rbuf
     );
 
     always_ff @(posedge hold_clock[bank]) begin
-      hold_block <= buf_wr_block[8*bank +: 8];
-      hold_data <= buf_wr_data[256*bank +: 256];
+      hold_block_q <= buf_wr_block[8*bank +: 8];
+      hold_data_q <= buf_wr_data[256*bank +: 256];
     end
+
+    assign hold_block[bank] = hold_block_q;
+    assign hold_data[bank] = hold_data_q;
 
     clock_gate u_gate (
       .clk        (clk),
@@ -365,29 +372,49 @@ module rbuf
     );
   end
 
+  // Find a head word that still sits in its holding register
+  // The bank reads the stale word at that address, and the held word is
+  // returned in its place. The holding register keeps it for the next
+  // cycle, because a read of a full holding register's bank goes only
+  // without a new write to that bank.
+  logic head_held;
+
+  assign head_held = hold_valid[head_bank] && (hold_block[head_bank] == head_block);
+
   // Return the word through the bank mux
-  logic read_launched;
-  logic read_launched_bank;
+  logic       read_launched;
+  logic [1:0] read_from_bank;
+  logic       read_from_hold;
+  logic       read_hold_bank;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       read_launched <= 1'b0;
+      read_from_bank <= 2'b00;
+      read_from_hold <= 1'b0;
       xbar_rdata_valid <= 1'b0;
     end else begin
       read_launched <= go;
+      read_from_bank[0] <= go && !head_held && !head_bank;
+      read_from_bank[1] <= go && !head_held && head_bank;
+      read_from_hold <= go && head_held;
       xbar_rdata_valid <= read_launched;
     end
   end
 
   always_ff @(posedge clk) begin
-    read_launched_bank <= head_bank;
-    xbar_rdata <= ({256{read_launched && !read_launched_bank}} & bank_read_data[0])
-                  | ({256{read_launched && read_launched_bank}} & bank_read_data[1]);
+    read_hold_bank <= head_bank;
+    xbar_rdata <= ({256{read_from_bank[0]}} & bank_read_data[0])
+                  | ({256{read_from_bank[1]}} & bank_read_data[1])
+                  | ({256{read_from_hold}} & hold_data[read_hold_bank]);
   end
 
   // The checks below wait 16 cycles from the start, by which the first reset
   // has reached this state. Gate-level runs start from random state.
   // Check the held requests
   assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || $past(1'b1, 16) !== 1'b1) held_count <= 2'd2);
+
+  // Never read a bank whose holding register must write
+  assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || $past(1'b1, 16) !== 1'b1) (bank_read & hold_forced) == 2'b00);
 
 endmodule
