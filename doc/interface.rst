@@ -231,7 +231,10 @@ values, so it passes one selection and its buffers before a register. An offered
 beat stays unchanged until it moves. The beats keep the receive rules above:
 at most two data packet starts and six link packet starts per beat. Packets
 are packed onto any lane, so the link can carry 200 Gb/s of packets when the
-PCS accepts 781.25 M beats a second. Idle lanes carry zeros.
+PCS accepts 781.25 M beats a second. Idle lanes carry zeros, and never lie
+inside a data packet: while the crossbar's next word of an open packet is
+missing, the port offers no beat, or a beat that ends before the packet's next
+lane.
 
 Each transmitted data packet is the crossbar's packet with its LRH ``VL``
 replaced by the VL of its descriptor and its VCRC computed anew over the new
@@ -242,8 +245,12 @@ with its lane in ``pcs_tx_bend``, and a good one with its lane in
 Flow-control packets for VL0 to VL7 are sent as one round of eight link
 packets, VL0 first, every ``FC_INTERVAL`` core cycles. The first round goes
 out within 64 core cycles after ``CORE_RST_N`` rises. A round that falls due
-while another waits is merged into it. A round's eight link packets go out in
-consecutive lanes, with no data lane between them. The port sends ``Op`` 0.
+while another waits is merged into it. A round goes out ahead of any data
+packet that has not started, except one that waited through the round before,
+which starts first. A round's eight link packets go out in consecutive lanes,
+with no data lane between them. When ``FC_INTERVAL`` is 1 or 2, a new round is
+due as soon as the last has left, so rounds and waiting data packets take
+turns. The port sends ``Op`` 0.
 
 Crossbar interface
 ------------------
@@ -314,7 +321,7 @@ byte of a word that a short packet left unwritten, are undefined.
 
 The port takes requests while it can hold them (two are held), so
 ``rd_ready`` can fall while a request waits for its word, for a held write
-to the same bank, or for core reset.
+that a new write to the same bank forces out, or for core reset.
 
 Word ``k`` of a packet lies in bank ``k[0] XOR rd_bank``, which is why each
 request carries the bank from the packet's descriptor. A request with ``rd_vl``
@@ -497,9 +504,12 @@ and the write ports are indexed by bank. A block's two words lie at the
 block's address in the two banks.
 
 ``buf_wr_*`` drive the bank inputs without a register in the top. A crossbar
-read goes ahead of a new write to the same bank, and that write waits in the
-bank's one-word holding register, which writes first in the next cycle and
-holds off reads of its bank until then. The port's write stream can never be
+read goes ahead of a new or held write to the same bank. A new write that
+meets a read waits in the bank's one-word holding register, which writes in
+the next cycle in which its bank is not read. When a new word for its bank
+arrives, the holding register writes first and a read of that bank waits a
+cycle. A read of a word that still sits in the holding register returns the
+held word. The port's write stream can never be
 stalled, and one holding word per bank is enough because a bank takes at most
 one new word a cycle and a full holding register always drains. The top reads a
 word in the cycle after it reaches the bank at the earliest.
@@ -701,7 +711,10 @@ Requests that can meet
 =================================================== ===========================================================
 Case                                                Outcome
 =================================================== ===========================================================
-A buffer write and a crossbar read on one bank       The read goes first. The write waits a cycle in a holding register.
+A buffer write and a crossbar read on one bank       The read goes first. The write waits in a holding register until a
+                                                     cycle without a read of its bank, or until the next write to that
+                                                     bank, which then takes the bank from a read.
+A crossbar read of a word in the holding register    The held word is returned. The holding register writes it later.
 Two words for one bank in one cycle                  Cannot happen: consecutive words alternate banks.
 Three words completed by one beat                    Queued ahead of the two write ports, in wire order.
 Two packets ending in one beat                       Both checked. Their statuses leave in wire order.

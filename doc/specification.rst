@@ -77,8 +77,9 @@ the port 16 KB, 256 blocks of 64 bytes. A block's two words lie at the
 block's address in the two banks. The partition writes each word to the bank
 opposite the last word written, so the write stream alternates banks and the
 two words written in one cycle never meet. ``rbuf`` reads each VL in order for
-the crossbar, lets a read go ahead of a write to the same bank (the write waits
-a cycle in a one-word holding register), and returns
+the crossbar, lets a read go ahead of a new or held write to the same bank (a new write
+waits in a one-word holding register until its bank is free of reads or the
+next write to that bank arrives), and returns
 each freed block to the partition as credit. ``ring_hub`` starts the ring at
 the west edge.
 
@@ -118,8 +119,9 @@ and reads together. A stream of ``n``-byte packets at 200 Gb/s needs
 ``2 x ceil(n / 32) x 25e9 / n`` accesses a second. For 26- and 30-byte packets
 that is 1,923 M and 1,667 M, within the banks. For 34-, 38-, 42- and 66-byte
 packets it is 2,941 M, 2,632 M, 2,381 M and 2,273 M, above them, so these
-streams run at about 153, 171, 189 and 198 Gb/s, held back by credit with no
-beat lost (DR3). Mixed traffic averages well inside the banks.
+streams can run at no more than about 153, 171, 189 and 198 Gb/s, held back by
+credit with no beat lost (DR3). 46- and 70-byte streams need 2,174 M and
+2,143 M and run at line rate. Mixed traffic averages well inside the banks.
 
 Latency
 -------
