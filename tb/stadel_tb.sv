@@ -2704,6 +2704,64 @@ module stadel_tb;
                      $sformatf("port %0d CNT_TX_PKTS at its top", port));
   endtask
 
+  // RING_RST_N cuts a write frame: bytes 0 to 5 go out, the reset falls in the cycle that would carry byte 6, and
+  // the master sends nothing until the release. The top and port 0 reach the frame's position 7 before the reset
+  // reaches them, so each of their registers must keep its value or take the whole word sent.
+  task automatic ring_cut_frame(int hop, int address, logic [31:0] data);
+    ring_frame frame = ring.make_frame(CMD_WRITE, hop, address, data, 8'h00);
+    while (!ring.idle()) @(posedge ring_clk);
+    ring.allow_loss = 1;
+    ring.listening = 0;
+    ring.send_q.push_back(frame);
+
+    // Stop the frame once byte 5 is chosen, then drop the reset with the empty slot of byte 6
+    do begin
+      @(posedge ring_clk);
+      #0.1;
+    end while (ring.sending != frame || ring.send_index != 6);
+    ring.hold = 1;
+    ring.sending = null;
+    @(posedge ring_clk);
+    @(negedge ring_clk);
+    #0.1;
+    ring_rst_n = 0;
+    #100.0;
+    @(posedge ring_clk);
+    #0.1;
+    ring_rst_n = 1;
+
+    // Listen again once the ring has left reset, and let the cut frame time out
+    repeat (6) @(posedge ring_clk);
+    #0.1;
+    ring.listening = 1;
+    ring.hold = 0;
+    while (!frame.done) @(posedge ring_clk);
+    ring.allow_loss = 0;
+  endtask
+
+  task automatic ring_reset_cut_write(logic [31:0] scratch_before, logic [31:0] interval_before);
+    logic [31:0] sent = 32'h5AA5_1F11;
+    logic [31:0] scratch;
+    logic [31:0] interval;
+    note("RING_RST_N in the cycle of byte 6 of a write frame, at the top and at port 0");
+    ring_cut_frame(HOP_TOP, ADDR_SCRATCH, sent);
+    ring_cut_frame(1, ADDR_FC_INTERVAL, sent);
+    fork
+      ring.read(HOP_TOP, ADDR_SCRATCH, scratch);
+      ring.read(1, ADDR_FC_INTERVAL, interval);
+    join
+    if ((scratch != scratch_before && scratch != sent) || breaking("ring_cut_write", 1)) begin
+      fail($sformatf("SCRATCH reads 0x%08h after a write of 0x%08h cut by RING_RST_N, expected 0x%08h or 0x%08h",
+                     scratch, sent, scratch_before, sent));
+    end
+    if ((interval != interval_before && interval != {16'd0, sent[15:0]}) || breaking("ring_cut_write", 2)) begin
+      fail($sformatf("port 0 FC_INTERVAL reads 0x%04h after a write of 0x%08h cut by RING_RST_N, expected 0x%04h or 0x%04h",
+                     interval, sent, interval_before, sent[15:0]));
+    end
+    note($sformatf("the cut writes left SCRATCH 0x%08h and port 0 FC_INTERVAL 0x%04h", scratch, interval));
+    if (interval != interval_before) setup.set_fc_interval(0, interval_before);
+  endtask
+
   // Each reset alone in mid-traffic, the stepped RX releases, and all resets together
   int busy_before[PORTS + 1];
 
@@ -2813,6 +2871,7 @@ module stadel_tb;
     end
     wait_forks(PORTS);
     #100.0;
+    ring_reset_cut_write(32'h7E1E_A5E7, 256);
 
     // CORE_RST_N alone: idle outputs, registers back to reset values, and a ring write that comes back busy
     // during the reset and is repeated until it is taken after it

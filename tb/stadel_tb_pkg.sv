@@ -1905,7 +1905,8 @@ package stadel_tb_pkg;
 
   class ring_master;
     // A fetch goes out this many RING_CLK cycles after its read request, so that it reaches the node about six
-    // cycles after the request's last byte, once the access has crossed to the core and back
+    // cycles after the request's last byte, once the access has crossed to the core and back. The top's node holds a
+    // taken access a cycle longer than a port's.
     localparam int FETCH_GAP = 13;
 
     ring_frame send_q[$];
@@ -2135,11 +2136,16 @@ package stadel_tb_pkg;
                      access_name(cmd), hop, address));
     endtask
 
+    // A write reaches its register within four RING_CLK cycles after the target node sends the status byte, and
+    // the frame comes back PORTS + 1 - hop cycles after that
     task write(input int hop, input int address, input logic [31:0] value);
       logic [31:0] result = '0;
       bit ok = 0;
+      longint settled;
       lock_node(hop);
       until_done(CMD_WRITE, hop, address, value, result, ok);
+      settled = ring_cycle + 4 - (PORTS + 1 - hop);
+      wait (ring_cycle >= settled);
       node_lock[hop] = 0;
     endtask
 
@@ -2167,7 +2173,7 @@ package stadel_tb_pkg;
         ring_frame fetch = make_frame(CMD_FETCH, hop, addresses[k], 32'h0, 8'h00);
         request.after = previous;
         fetch.after = request;
-        fetch.gap = FETCH_GAP;
+        fetch.gap = (hop == HOP_TOP) ? FETCH_GAP + 1 : FETCH_GAP;
         send_q.push_back(request);
         send_q.push_back(fetch);
         requests.push_back(request);

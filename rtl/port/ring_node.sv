@@ -72,6 +72,7 @@ module ring_node
   logic        frame_fetch_ready;
 
   logic        request;
+  logic [1:0]  taken_delay;
   logic        acknowledge;
   logic        acknowledge_sync;
   logic        core_reset_sync;
@@ -98,7 +99,7 @@ module ring_node
     end
   end
 
-  assign access_busy = request | acknowledge_sync;
+  assign access_busy = request | acknowledge_sync | (|taken_delay);
 
   // Latch the frame header
   always_ff @(posedge RING_CLK) begin
@@ -134,6 +135,19 @@ module ring_node
     end
   end
 
+  // Raise the request two cycles after the frame is taken
+  // RING_RST_N clears the nodes from the fifth RING_CLK edge after the pin
+  // falls. A frame whose byte 6 came after the fall reaches position 7 at
+  // port 0 on the third edge at the earliest, so the reset drops it before
+  // the core sees it.
+  always_ff @(posedge RING_CLK) begin
+    if (!ring_rst_n) begin
+      taken_delay <= '0;
+    end else begin
+      taken_delay <= {taken_delay[0], position == 4'd7 && frame_taken};
+    end
+  end
+
   // Start and finish accesses
   always_ff @(posedge RING_CLK) begin
     if (!ring_rst_n) begin
@@ -146,11 +160,12 @@ module ring_node
         read_valid <= 1'b1;
       end
     end else if (position == 4'd7 && frame_taken) begin
-      request <= 1'b1;
       access_write <= (frame_command == CMD_WRITE);
       if (frame_command == CMD_READ) begin
         read_valid <= 1'b0;
       end
+    end else if (taken_delay[1]) begin
+      request <= 1'b1;
     end
   end
 
