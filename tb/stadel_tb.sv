@@ -2762,6 +2762,80 @@ module stadel_tb;
     if (interval != interval_before) setup.set_fc_interval(0, interval_before);
   endtask
 
+  // CORE_RST_N falls while read answers cross back to RING_CLK. The read requests to port 7 and to the top go out
+  // back to back, so both reach position 7 at one RING_CLK edge, and the reset falls 1 ns after the first, third
+  // and fifth edges after it. An answer waits two RING_CLK cycles in the acknowledge synchronizer, so one of the
+  // falls meets it there. After the release each fetch, repeated while busy, must return the value from before
+  // the reset or from after it: HIGH_LIMIT written 7 or its reset value 255, and the fixed ID.
+  task automatic check_read_answer(ring_frame fetch, int hop, int address, logic [31:0] old_value, logic [31:0] new_value,
+                                   string name, int offset);
+    logic [31:0] value = {fetch.returned[3], fetch.returned[4], fetch.returned[5], fetch.returned[6]};
+    bit ok = 1;
+    if (fetch.lost || fetch.returned[7] != STATUS_DONE) ring.until_done(CMD_FETCH, hop, address, 32'h0, value, ok);
+    if ((value != old_value && value != new_value) || breaking("core_reset_read", 2)) begin
+      fail($sformatf("%s fetched as 0x%08h after CORE_RST_N fell %0d RING_CLK cycles after its request's position 7, expected 0x%08h or 0x%08h",
+                     name, value, offset, old_value, new_value));
+    end else begin
+      note($sformatf("%s fetched as 0x%08h, CORE_RST_N %0d RING_CLK cycles after position 7", name, value, offset));
+    end
+  endtask
+
+  task automatic core_reset_read_answer();
+    ring_frame write;
+    ring_frame request_port;
+    ring_frame request_top;
+    ring_frame fetch_port = null;
+    ring_frame fetch_top = null;
+    int offset = 0;
+    longint fall_cycle;
+    note("CORE_RST_N while read answers cross back, at port 7 and at the top");
+    for (int round = 0; round <= 3; round++) begin
+      // Write HIGH_LIMIT, fetch the last round's reads, then send the new read requests
+      if (round < 3) begin
+        write = ring.make_frame(CMD_WRITE, PORTS, ADDR_HIGH_LIMIT, 7, 8'h00);
+        ring.send_q.push_back(write);
+      end
+      if (round > 0) begin
+        fetch_port = ring.make_frame(CMD_FETCH, PORTS, ADDR_HIGH_LIMIT, 32'h0, 8'h00);
+        fetch_top = ring.make_frame(CMD_FETCH, HOP_TOP, ADDR_ID, 32'h0, 8'h00);
+        ring.send_q.push_back(fetch_port);
+        ring.send_q.push_back(fetch_top);
+      end
+      if (round < 3) begin
+        request_port = ring.make_frame(CMD_READ, PORTS, ADDR_HIGH_LIMIT, 32'h0, 8'h00);
+        request_top = ring.make_frame(CMD_READ, HOP_TOP, ADDR_ID, 32'h0, 8'h00);
+        request_port.after = write;
+        request_port.gap = 16;
+        request_top.after = request_port;
+        ring.send_q.push_back(request_port);
+        ring.send_q.push_back(request_top);
+      end
+      if (round > 0) begin
+        while (!fetch_port.done || !fetch_top.done) @(posedge ring_clk);
+        check_read_answer(fetch_port, PORTS, ADDR_HIGH_LIMIT, 7, RESET_HIGH_LIMIT, "port 7 HIGH_LIMIT", offset);
+        check_read_answer(fetch_top, HOP_TOP, ADDR_ID, ID_VALUE, ID_VALUE, "ID", offset);
+      end
+      if (round == 3) break;
+
+      // Drop CORE_RST_N 1 ns after the chosen RING_CLK edge
+      offset = 2 * round + 1;
+      while (request_top.sent_cycle == 0) @(posedge ring_clk);
+      if (request_top.sent_cycle != request_port.sent_cycle + FRAME_BYTES) begin
+        fail("bench: the read requests to port 7 and to the top did not go out back to back");
+      end
+      fall_cycle = request_port.sent_cycle + 7 + PORTS + offset;
+      do begin
+        @(posedge ring_clk);
+        #1.0;
+      end while (ring.ring_cycle < fall_cycle);
+      core_reset_pulse(100.0, 0, 0, round % 2);
+      if (write.lost || request_port.lost || request_top.lost || write.returned[7] != STATUS_DONE
+          || request_port.returned[7] != STATUS_DONE || request_top.returned[7] != STATUS_DONE) begin
+        fail("bench: the HIGH_LIMIT write or a read request before the core reset was not taken");
+      end
+    end
+  endtask
+
   // Each reset alone in mid-traffic, the stepped RX releases, and all resets together
   int busy_before[PORTS + 1];
 
@@ -2934,6 +3008,7 @@ module stadel_tb;
     for (int p = 0; p < PORTS; p++) board.fc_interval[p] = 250 + p;
     start_traffic(10);
     #500.0;
+    core_reset_read_answer();
 
     // All resets together, from wherever the traffic has got to
     note("all resets together");

@@ -477,10 +477,11 @@ module ring_node
     end
   end
 
+  // Keep the read word over a core reset
+  // An acknowledge already in the ring side's synchronizer still arrives after
+  // the core reset clears it, and the ring side then copies this register.
   always_ff @(posedge CORE_CLK) begin
-    if (!core_rst_n) begin
-      core_read_data <= 32'd0;
-    end else if (core_state == CORE_ACCESS && !core_write) begin
+    if (core_state == CORE_ACCESS && !core_write) begin
       core_read_data <= read_word;
     end
   end

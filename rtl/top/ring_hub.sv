@@ -253,10 +253,11 @@ module ring_hub (
   end
 
   // Read the addressed register
+  // An acknowledge already in the ring side's synchronizer still arrives after
+  // a core reset clears it, and the ring side then copies this register, so
+  // the register keeps its word over a core reset.
   always_ff @(posedge CORE_CLK) begin
-    if (!core_rst_n) begin
-      core_read_data <= 32'd0;
-    end else if (core_state == CORE_ACCESS && !core_write) begin
+    if (core_state == CORE_ACCESS && !core_write) begin
       case (core_address)
         16'h0000: core_read_data <= ID_VALUE;
         16'h0001: core_read_data <= scratch;
