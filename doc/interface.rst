@@ -549,7 +549,10 @@ forwards ``hop - 1``, and one that receives 15 forwards it unchanged. So
 
 The target handles the frame as follows. Each access moves between
 ``RING_CLK`` and ``CORE_CLK`` by a request and acknowledge handshake and
-completes a few cycles after the frame has passed.
+completes a few cycles after the frame has passed. A write reaches its
+register within four ``RING_CLK`` cycles after its target sends the status
+byte, so a write to port 5, 6 or 7 can take effect up to one, two or three
+cycles after its frame returns.
 
 * A write or a read request is taken if the node has no access in progress and
   its core logic is out of reset. The node then sets status bit 0. Otherwise
@@ -563,7 +566,9 @@ completes a few cycles after the frame has passed.
 Frames that arrive with a status bit set are handled the same way. The target
 of a write, read request or read fetch writes the status byte afresh, as 0x01
 (done) or 0x02 (busy). An access taken just before a core reset stays pending
-and completes after the reset ends. A ring master therefore writes with one
+and completes after the reset ends. A read taken before a core reset returns,
+at its fetch, the register's value from before the reset or, if the reset
+stopped it, from after it. A ring master therefore writes with one
 frame, reads with a request and then a fetch, and repeats a frame that comes
 back busy. Frames may follow each other with no gap. A node changes no byte
 but ``hop`` of a frame for which it is not the target. Bytes outside a frame
@@ -648,7 +653,7 @@ Top port         Partition       Period      Kind   Notes
 ``scan_out``     ``scan_out``    64 / 50     test   chain outputs (top / partition bits)
 ================ =============== =========== ====== =========================================
 
-Every register uses a synchronous reset. The top synchronizes
+Every reset is synchronous at the registers that it clears. The top synchronizes
 ``CORE_RST_N`` once and sends it to its own logic and to every partition's
 ``core_rst_n`` through the same number of register stages, so that all
 CORE_CLK logic leaves reset in the same cycle. ``RING_RST_N`` is handled the
@@ -672,8 +677,10 @@ Reset           Effect
                 reader waits on it. After the release, lanes are discarded until the next start mask,
                 as after a protocol error. Other ports and port ``p``'s transmit path carry on.
 ``RING_RST_N``  Clears the ring path and the ring side of every node's handshake. Frames on the ring are
-                lost. An access in progress completes or is abandoned, and core logic is not reset. A
-                read fetch after the release comes back busy until a new read request completes.
+                lost, and so is a frame that comes back after the pin falls, even with status done,
+                because its access may have been dropped. An access in progress completes or is
+                abandoned, and core logic is not reset. A read fetch after the release comes back busy
+                until a new read request completes.
 =============== ========================================================================================
 
 No port takes a transfer while the logic behind it is in reset. A reset's

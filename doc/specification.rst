@@ -319,7 +319,7 @@ in the top, because the drops add, with each SRAM taken at 3.5 mW. Hold
 buffers are at most 8% of cell area in the partition and 10% in the top. SLVT
 cells are at most 25% of cells at each level.
 
-Every register has a synchronous reset. The top synchronizes ``CORE_RST_N``
+Every reset is synchronous at the registers that it clears. The top synchronizes ``CORE_RST_N``
 and ``RING_RST_N`` once and distributes them through equal register stages,
 so that every level leaves reset in the same cycle (DR18). The interface
 chapter gives what each reset clears and its minimum length.
