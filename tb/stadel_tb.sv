@@ -3766,6 +3766,59 @@ module stadel_tb;
     check_two_counter_sets('{6}, '{CNT_LINK_ERR, CNT_RX_PKTS}, '{0, 1, 2, 3, 4}, '{CNT_TX_PKTS});
   endtask
 
+  // Receive streams of 34 to 70 bytes from eight starting phases
+  // Every port takes VL0 of 224 blocks and a 4-cycle flow-control interval,
+  // starts its far end a fraction of a cycle after the port before it, and
+  // runs the lengths in turn, each 1,500 core cycles to settle and 7,000
+  // measured. 46- and 70-byte streams must reach line rate on every port.
+  task automatic run_stream_phases();
+    int lengths[10] = '{42, 46, 66, 70, 34, 38, 42, 46, 66, 70};
+    real lowest[int];
+    real highest[int];
+    watchdog_ns = 200000.0;
+    power_up();
+    xbar.forward_enable = 0;
+    note("configuring VL0 of 224 blocks and a 4-cycle flow-control interval on every port");
+    for (int p = 0; p < PORTS; p++) begin
+      fork
+        automatic int port = p;
+        begin
+          setup.widen_vl0(port, 224, 4);
+          forks_done++;
+        end
+      join_none
+    end
+    wait_forks(PORTS);
+    foreach (lengths[i]) begin
+      string rates = "";
+      for (int p = 0; p < PORTS; p++) begin
+        partners[p].profile.enable = 1;
+        partners[p].profile.vl_list = '{0};
+        partners[p].profile.fixed_pktlen = (lengths[i] - 2) / 4;
+        partners[p].profile.fixed_lnh = (lengths[i] >= 66) ? LNH_GLOBAL : LNH_LOCAL;
+        if (i == 0) #(0.29 * p);
+      end
+      #(1500 * core_period);
+      open_window();
+      #(7000 * core_period);
+      close_window();
+      for (int p = 0; p < PORTS; p++) begin
+        real rate = rx_stored_gbps(p);
+        if (!lowest.exists(lengths[i]) || rate < lowest[lengths[i]]) lowest[lengths[i]] = rate;
+        if (!highest.exists(lengths[i]) || rate > highest[lengths[i]]) highest[lengths[i]] = rate;
+        rates = {rates, $sformatf(" %0.1f", rate)};
+        if ((lengths[i] == 46 || lengths[i] == 70) && (rate < LINE_RATE_MIN_GBPS || breaking("stream_phases", 1))) begin
+          fail($sformatf("port %0d received %0d-byte packets at %0.1f Gb/s, below line rate", p, lengths[i], rate));
+        end
+      end
+      note($sformatf("%0d-byte streams, Gb/s by port:%s", lengths[i], rates));
+    end
+    foreach (lowest[length]) begin
+      $display("FIGURE phases_%0d_gbps_min %0.1f", length, lowest[length]);
+      $display("FIGURE phases_%0d_gbps_max %0.1f", length, highest[length]);
+    end
+  endtask
+
   // Run selection
   initial begin
     int seed;
@@ -3787,6 +3840,7 @@ module stadel_tb;
       "ring": run_ring();
       "resets": run_resets();
       "credit_protocol": run_credit_protocol();
+      "stream_phases": run_stream_phases();
       default: fail($sformatf("unknown test %s", test_name));
     endcase
     note($sformatf("done, %0d errors", errors));

@@ -13,7 +13,7 @@ TB_RUNS := workload latency streams bank_balance errors credit arbitration ring 
 TB_BINARY := $(TB_BUILD)/obj/Vstadel_tb
 TB_FOUR_STATE_LOG := $(TB_BUILD)/four_state/latency.log
 
-.PHONY: sim sim-four-state
+.PHONY: sim sim-four-state sim-stream-phases
 
 # Build the bench
 $(TB_BINARY): $(TB_RTL_FILES) $(TB_MODELS) $(TB_FILES)
@@ -47,3 +47,11 @@ sim-four-state:
 	$(call run_sim,$(TB_RTL_FILES) $(TB_MODELS) $(TB_FILES),stadel_tb,+test=latency +period_ns=$(TB_PERIOD_NS),$(TB_FOUR_STATE_LOG))
 	@grep -E '^BENCH (PASS|FAIL)' $(TB_FOUR_STATE_LOG) | tail -1 | grep -q '^BENCH PASS' \
 	  && echo "latency BENCH PASS (four-state)" || { tail -20 $(TB_FOUR_STATE_LOG); exit 1; }
+
+# Measure receive streams from eight starting phases (outside the ten runs, about 160 us simulated)
+sim-stream-phases: $(TB_BINARY)
+	$(TB_BINARY) +test=stream_phases +period_ns=$(TB_PERIOD_NS) > $(TB_BUILD)/stream_phases.log 2>&1; status=$$?; \
+	grep -h '^FIGURE' $(TB_BUILD)/stream_phases.log; \
+	grep -E '^BENCH (PASS|FAIL)' $(TB_BUILD)/stream_phases.log | tail -1 | grep -q '^BENCH PASS' \
+	  && ! grep -q -E 'BENCH ERROR|%Error' $(TB_BUILD)/stream_phases.log && test $$status -eq 0 \
+	  || { echo "stream_phases: BENCH FAIL"; exit 1; }
