@@ -508,8 +508,8 @@ read goes ahead of a new or held write to the same bank. A new write that
 meets a read waits in the bank's one-word holding register, which writes in
 the next cycle in which its bank is not read. When a new word for its bank
 arrives, the holding register writes first and a read of that bank waits a
-cycle. A read of a word that still sits in the holding register returns the
-held word. The port's write stream can never be
+cycle, and so does a read of the word that the holding register holds. The
+port's write stream can never be
 stalled, and one holding word per bank is enough because a bank takes at most
 one new word a cycle and a full holding register always drains. The top reads a
 word in the cycle after it reaches the bank at the earliest.
@@ -721,7 +721,7 @@ Case                                                Outcome
 A buffer write and a crossbar read on one bank       The read goes first. The write waits in a holding register until a
                                                      cycle without a read of its bank, or until the next write to that
                                                      bank, which then takes the bank from a read.
-A crossbar read of a word in the holding register    The held word is returned. The holding register writes it later.
+A crossbar read of a word in the holding register    The holding register writes first. The read follows a cycle later.
 Two words for one bank in one cycle                  Cannot happen: consecutive words alternate banks.
 Three words completed by one beat                    Queued ahead of the two write ports, in wire order.
 Two packets ending in one beat                       Both checked. Their statuses leave in wire order.

@@ -78,8 +78,8 @@ block's address in the two banks. The partition writes each word to the bank
 opposite the last word written, so the write stream alternates banks and the
 two words written in one cycle never meet. ``rbuf`` reads each VL in order for
 the crossbar, lets a read go ahead of a new or held write to the same bank (a new write
-waits in a one-word holding register until its bank is free of reads or the
-next write to that bank arrives), and returns
+waits in a one-word holding register until its bank is free of reads, the
+next write to that bank arrives or the head reads its word), and returns
 each freed block to the partition as credit. ``ring_hub`` starts the ring at
 the west edge.
 

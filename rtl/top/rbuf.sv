@@ -239,11 +239,14 @@ module rbuf
   // Read when the word is written and its bank is free
   // Word k of a packet lies in bank k[0] XOR the packet's first bank, and
   // k[0] is the read position's word bit because packets start at word 0.
-  // A read goes ahead of a held write, which stays in its register. Only a
-  // new write to a bank whose holding register is full takes the bank from
-  // the read, because the held word must then make room.
+  // A read goes ahead of a held write, which stays in its register. A new
+  // write to a bank whose holding register is full takes the bank from the
+  // read, because the held word must then make room, and so does a held word
+  // that the head itself reads. The holding register then writes, and the
+  // read follows in the next cycle.
   logic [1:0] hold_valid;
   logic [1:0] hold_forced;
+  logic [7:0] hold_block [2];
   logic       held_bank_now;
   logic       request_bank_now;
   logic       held_go;
@@ -251,7 +254,10 @@ module rbuf
   logic       head_word;
   logic       head_bank;
 
-  assign hold_forced = hold_valid & buf_wr_valid;
+  for (genvar bank = 0; bank < 2; bank++) begin : g_hold_forced
+    assign hold_forced[bank] = hold_valid[bank] && (buf_wr_valid[bank] || hold_block[bank] == head_block);
+  end
+
   assign held_bank_now = held_word ^ held_bank[0];
   assign request_bank_now = request_word ^ request_bank;
   assign held_go = held_readable && !hold_forced[held_bank_now];
@@ -310,7 +316,6 @@ module rbuf
   logic [7:0]   bank_address [2];
   logic [255:0] bank_write_data [2];
   logic [255:0] bank_read_data [2];
-  logic [7:0]   hold_block [2];
   logic [255:0] hold_data [2];
 
   // Track the holding registers
@@ -372,41 +377,26 @@ module rbuf
     );
   end
 
-  // Find a head word that still sits in its holding register
-  // The bank reads the stale word at that address, and the held word is
-  // returned in its place. The holding register keeps it for the next
-  // cycle, because a read of a full holding register's bank goes only
-  // without a new write to that bank.
-  logic head_held;
-
-  assign head_held = hold_valid[head_bank] && (hold_block[head_bank] == head_block);
-
   // Return the word through the bank mux
   logic       read_launched;
   logic [1:0] read_from_bank;
-  logic       read_from_hold;
-  logic       read_hold_bank;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       read_launched <= 1'b0;
       read_from_bank <= 2'b00;
-      read_from_hold <= 1'b0;
       xbar_rdata_valid <= 1'b0;
     end else begin
       read_launched <= go;
-      read_from_bank[0] <= go && !head_held && !head_bank;
-      read_from_bank[1] <= go && !head_held && head_bank;
-      read_from_hold <= go && head_held;
+      read_from_bank[0] <= go && !head_bank;
+      read_from_bank[1] <= go && head_bank;
       xbar_rdata_valid <= read_launched;
     end
   end
 
   always_ff @(posedge clk) begin
-    read_hold_bank <= head_bank;
     xbar_rdata <= ({256{read_from_bank[0]}} & bank_read_data[0])
-                  | ({256{read_from_bank[1]}} & bank_read_data[1])
-                  | ({256{read_from_hold}} & hold_data[read_hold_bank]);
+                  | ({256{read_from_bank[1]}} & bank_read_data[1]);
   end
 
   // The checks below wait 16 cycles from the start, by which the first reset
