@@ -307,9 +307,9 @@ Every flip-flop is a scan flop (SDFH, synchronous reset). Chains never cross a
 clock domain, are stitched by location, and run from the top's west side
 through ``u_port0`` to ``u_port7`` in port order, with a lockup latch where a
 chain passes from one clock tree to another. A chain holds at most 2,500
-flops. Each partition holds 10,685 CORE_CLK flops, 2,895 RX_CLK flops and 105
-RING_CLK flops, and the top 12,951 flops, nearly all on CORE_CLK. The 98,400
-core flops therefore fill 47 core chains to about 2,100 flops each, each
+flops. Each partition holds 11,008 CORE_CLK flops, 2,895 RX_CLK flops and 107
+RING_CLK flops, and the top 12,962 flops, all but 120 on CORE_CLK. The 100,900
+core flops therefore fill 47 core chains to about 2,150 flops each, each
 port's receive flops fill two chains of about 1,450, and one ring chain
 holds the rest, so the top has 64 chains (``SCAN_CHAINS``) and each
 partition 50 (``PORT_SCAN_CHAINS``).
