@@ -568,7 +568,10 @@ of a write, read request or read fetch writes the status byte afresh, as 0x01
 (done) or 0x02 (busy). An access taken just before a core reset stays pending
 and completes after the reset ends. A read taken before a core reset returns,
 at its fetch, the register's value from before the reset or, if the reset
-stopped it, from after it. A ring master therefore writes with one
+stopped it, from after it. A stopped access completes only after the
+release, so a fetch that passes its node while ``CORE_RST_N`` is still low
+and comes back done returns the value from before the reset. A ring master
+therefore writes with one
 frame, reads with a request and then a fetch, and repeats a frame that comes
 back busy. Frames may follow each other with no gap. A node changes no byte
 but ``hop`` of a frame for which it is not the target. Bytes outside a frame

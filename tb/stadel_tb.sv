@@ -2935,11 +2935,17 @@ module stadel_tb;
     if (interval != interval_before) setup.set_fc_interval(0, interval_before);
   endtask
 
-  // CORE_RST_N falls while read answers cross back to RING_CLK. The read requests to port 7 and to the top go out
-  // back to back, so both reach position 7 at one RING_CLK edge, and the reset falls 1 ns after the first, third
-  // and fifth edges after it. An answer waits two RING_CLK cycles in the acknowledge synchronizer, so one of the
-  // falls meets it there. After the release each fetch, repeated while busy, must return the value from before
-  // the reset or from after it: HIGH_LIMIT written 7 or its reset value 255, and the fixed ID.
+  // CORE_RST_N falls while read answers cross back to RING_CLK. Each round writes HIGH_LIMIT to one port, reads it
+  // back and drops the reset 1 ns after a chosen RING_CLK edge after the request's position 7 at that port. Port 7
+  // takes three rounds, with the falls after the first, third and fifth edges, and a read of the top's ID goes out
+  // right behind its request, so that both reach position 7 at one edge. Ports 0 to 6 take one round each, at the
+  // third edge. An answer waits two RING_CLK cycles in the acknowledge synchronizer, so the fall at the third edge
+  // meets it there. After the release each fetch, repeated while busy, must return the value from before the reset
+  // or from after it: HIGH_LIMIT written 7 or its reset value 255, and the fixed ID.
+  localparam int READ_ANSWER_ROUNDS = 10;
+  localparam int READ_ANSWER_HOP[READ_ANSWER_ROUNDS] = '{PORTS, PORTS, PORTS, 1, 2, 3, 4, 5, 6, 7};
+  localparam int READ_ANSWER_OFFSET[READ_ANSWER_ROUNDS] = '{1, 3, 5, 3, 3, 3, 3, 3, 3, 3};
+
   task automatic check_read_answer(ring_frame fetch, int hop, int address, logic [31:0] old_value, logic [31:0] new_value,
                                    string name, int offset);
     logic [31:0] value = {fetch.returned[3], fetch.returned[4], fetch.returned[5], fetch.returned[6]};
@@ -2953,59 +2959,128 @@ module stadel_tb;
     end
   endtask
 
+  // A fetch that passes its node while CORE_RST_N is still low and comes back done found the read complete during
+  // the reset. A read that the reset stopped completes only after the release, so this one was not stopped and must
+  // return the value from before the reset.
+  task automatic check_answer_in_reset(ring_frame fetch, int hop, logic [31:0] old_value, string name, int offset,
+                                       longint rise_cycle, inout int answered);
+    logic [31:0] value = {fetch.returned[3], fetch.returned[4], fetch.returned[5], fetch.returned[6]};
+    longint passed_cycle = fetch.sent_cycle + FRAME_BYTES - 1 + hop;
+    if (fetch.lost || passed_cycle > rise_cycle) begin
+      fail($sformatf("bench: the fetch of %s during CORE_RST_N %s", name,
+                     fetch.lost ? "was lost" : "passed its node after the release"));
+      return;
+    end
+    if (fetch.returned[7] != STATUS_DONE) begin
+      note($sformatf("%s fetched busy during CORE_RST_N, %0d RING_CLK cycles after position 7", name, offset));
+      return;
+    end
+    answered++;
+    if (breaking("read_answer_in_reset", 1)) value = ~old_value;
+    if (value != old_value) begin
+      fail($sformatf("%s fetched as 0x%08h while CORE_RST_N was low, %0d RING_CLK cycles after its request's position 7, expected 0x%08h from before the reset",
+                     name, value, offset, old_value));
+    end else begin
+      note($sformatf("%s fetched as 0x%08h while CORE_RST_N was low, %0d RING_CLK cycles after position 7", name, value,
+                     offset));
+    end
+  endtask
+
   task automatic core_reset_read_answer();
     ring_frame write;
     ring_frame request_port;
     ring_frame request_top;
+    ring_frame early_port;
+    ring_frame early_top;
     ring_frame fetch_port = null;
     ring_frame fetch_top = null;
+    int hop = 0;
     int offset = 0;
+    int answered = 0;
     longint fall_cycle;
-    note("CORE_RST_N while read answers cross back, at port 7 and at the top");
-    for (int round = 0; round <= 3; round++) begin
+    longint rise_cycle;
+    note("CORE_RST_N while read answers cross back, at every port and at the top");
+    for (int round = 0; round <= READ_ANSWER_ROUNDS; round++) begin
       // Write HIGH_LIMIT, fetch the last round's reads, then send the new read requests
-      if (round < 3) begin
-        write = ring.make_frame(CMD_WRITE, PORTS, ADDR_HIGH_LIMIT, 7, 8'h00);
+      if (round < READ_ANSWER_ROUNDS) begin
+        write = ring.make_frame(CMD_WRITE, READ_ANSWER_HOP[round], ADDR_HIGH_LIMIT, 7, 8'h00);
         ring.send_q.push_back(write);
       end
       if (round > 0) begin
-        fetch_port = ring.make_frame(CMD_FETCH, PORTS, ADDR_HIGH_LIMIT, 32'h0, 8'h00);
-        fetch_top = ring.make_frame(CMD_FETCH, HOP_TOP, ADDR_ID, 32'h0, 8'h00);
+        fetch_port = ring.make_frame(CMD_FETCH, hop, ADDR_HIGH_LIMIT, 32'h0, 8'h00);
         ring.send_q.push_back(fetch_port);
-        ring.send_q.push_back(fetch_top);
+        if (hop == PORTS) begin
+          fetch_top = ring.make_frame(CMD_FETCH, HOP_TOP, ADDR_ID, 32'h0, 8'h00);
+          ring.send_q.push_back(fetch_top);
+        end
       end
-      if (round < 3) begin
-        request_port = ring.make_frame(CMD_READ, PORTS, ADDR_HIGH_LIMIT, 32'h0, 8'h00);
-        request_top = ring.make_frame(CMD_READ, HOP_TOP, ADDR_ID, 32'h0, 8'h00);
+      if (round < READ_ANSWER_ROUNDS) begin
+        request_port = ring.make_frame(CMD_READ, READ_ANSWER_HOP[round], ADDR_HIGH_LIMIT, 32'h0, 8'h00);
         request_port.after = write;
         request_port.gap = 16;
-        request_top.after = request_port;
         ring.send_q.push_back(request_port);
-        ring.send_q.push_back(request_top);
+        request_top = null;
+        if (READ_ANSWER_HOP[round] == PORTS) begin
+          request_top = ring.make_frame(CMD_READ, HOP_TOP, ADDR_ID, 32'h0, 8'h00);
+          request_top.after = request_port;
+          ring.send_q.push_back(request_top);
+        end
+
+        // Fetch again while the reset is low, reaching the node about six RING_CLK cycles after the fall
+        early_port = ring.make_frame(CMD_FETCH, READ_ANSWER_HOP[round], ADDR_HIGH_LIMIT, 32'h0, 8'h00);
+        early_port.after = request_port;
+        early_port.gap = 2 * FRAME_BYTES;
+        ring.send_q.push_back(early_port);
+        early_top = null;
+        if (request_top != null) begin
+          early_top = ring.make_frame(CMD_FETCH, HOP_TOP, ADDR_ID, 32'h0, 8'h00);
+          early_top.after = early_port;
+          ring.send_q.push_back(early_top);
+        end
       end
       if (round > 0) begin
-        while (!fetch_port.done || !fetch_top.done) @(posedge ring_clk);
-        check_read_answer(fetch_port, PORTS, ADDR_HIGH_LIMIT, 7, RESET_HIGH_LIMIT, "port 7 HIGH_LIMIT", offset);
-        check_read_answer(fetch_top, HOP_TOP, ADDR_ID, ID_VALUE, ID_VALUE, "ID", offset);
+        while (!fetch_port.done || (hop == PORTS && !fetch_top.done)) @(posedge ring_clk);
+        check_read_answer(fetch_port, hop, ADDR_HIGH_LIMIT, 7, RESET_HIGH_LIMIT, $sformatf("port %0d HIGH_LIMIT", hop - 1),
+                          offset);
+        if (hop == PORTS) check_read_answer(fetch_top, HOP_TOP, ADDR_ID, ID_VALUE, ID_VALUE, "ID", offset);
       end
-      if (round == 3) break;
+      if (round == READ_ANSWER_ROUNDS) break;
 
       // Drop CORE_RST_N 1 ns after the chosen RING_CLK edge
-      offset = 2 * round + 1;
-      while (request_top.sent_cycle == 0) @(posedge ring_clk);
-      if (request_top.sent_cycle != request_port.sent_cycle + FRAME_BYTES) begin
+      hop = READ_ANSWER_HOP[round];
+      offset = READ_ANSWER_OFFSET[round];
+      while (request_port.sent_cycle == 0 || (request_top != null && request_top.sent_cycle == 0)) @(posedge ring_clk);
+      if (request_top != null && request_top.sent_cycle != request_port.sent_cycle + FRAME_BYTES) begin
         fail("bench: the read requests to port 7 and to the top did not go out back to back");
       end
-      fall_cycle = request_port.sent_cycle + 7 + PORTS + offset;
+      fall_cycle = request_port.sent_cycle + 7 + hop + offset;
       do begin
         @(posedge ring_clk);
         #1.0;
       end while (ring.ring_cycle < fall_cycle);
-      core_reset_pulse(100.0, 0, 0, round % 2);
-      if (write.lost || request_port.lost || request_top.lost || write.returned[7] != STATUS_DONE
-          || request_port.returned[7] != STATUS_DONE || request_top.returned[7] != STATUS_DONE) begin
+
+      // The reset stays low until the early fetches have passed their nodes
+      rise_cycle = 0;
+      fork
+        begin
+          wait (core_rst_n == 1'b0);
+          wait (core_rst_n == 1'b1);
+          rise_cycle = ring.ring_cycle;
+        end
+      join_none
+      core_reset_pulse(200.0, 0, 0, round % 2);
+      while (rise_cycle == 0) #1.0;
+      if (write.lost || request_port.lost || write.returned[7] != STATUS_DONE || request_port.returned[7] != STATUS_DONE
+          || (request_top != null && (request_top.lost || request_top.returned[7] != STATUS_DONE))) begin
         fail("bench: the HIGH_LIMIT write or a read request before the core reset was not taken");
       end
+      while (!early_port.done || (early_top != null && !early_top.done)) @(posedge ring_clk);
+      check_answer_in_reset(early_port, hop, 7, $sformatf("port %0d HIGH_LIMIT", hop - 1), offset, rise_cycle, answered);
+      if (early_top != null) check_answer_in_reset(early_top, HOP_TOP, ID_VALUE, "ID", offset, rise_cycle, answered);
+    end
+    note($sformatf("%0d fetches came back done while CORE_RST_N was low", answered));
+    if (answered < PORTS) begin
+      fail($sformatf("bench: only %0d fetches came back done while CORE_RST_N was low, fewer than one a port", answered));
     end
   endtask
 
