@@ -241,16 +241,12 @@ module rbuf
   // k[0] is the read position's word bit because packets start at word 0.
   // A read goes ahead of a held write, which stays in its register. A new
   // write to a bank whose holding register is full takes the bank from the
-  // read, because the held word must then make room. A head whose word still
-  // sits in the holding register waits, and the register drains in the next
-  // cycle. The drain is registered so that the block compare stays off the
-  // bank controls.
+  // read, because the held word must then make room, and so does a held word
+  // that the head itself reads. The holding register then writes, and the
+  // read follows in the next cycle.
   logic [1:0] hold_valid;
   logic [1:0] hold_forced;
-  logic [1:0] hold_head;
-  logic [1:0] hold_drain;
   logic [7:0] hold_block [2];
-  logic       head_ready;
   logic       held_bank_now;
   logic       request_bank_now;
   logic       held_go;
@@ -259,16 +255,14 @@ module rbuf
   logic       head_bank;
 
   for (genvar bank = 0; bank < 2; bank++) begin : g_hold_forced
-    assign hold_forced[bank] = hold_valid[bank] && (buf_wr_valid[bank] || hold_drain[bank]);
-    assign hold_head[bank] = hold_valid[bank] && (hold_block[bank] == head_block);
+    assign hold_forced[bank] = hold_valid[bank] && (buf_wr_valid[bank] || hold_block[bank] == head_block);
   end
 
   assign held_bank_now = held_word ^ held_bank[0];
   assign request_bank_now = request_word ^ request_bank;
-  assign held_go = held_readable && !hold_forced[held_bank_now] && !hold_head[held_bank_now];
-  assign request_go = incoming && request_readable && !hold_forced[request_bank_now] && !hold_head[request_bank_now];
+  assign held_go = held_readable && !hold_forced[held_bank_now];
+  assign request_go = incoming && request_readable && !hold_forced[request_bank_now];
   assign go = (held_count != 2'd0) ? held_go : request_go;
-  assign head_ready = (held_count != 2'd0) ? held_readable : incoming && request_readable;
   assign head_word = (held_count != 2'd0) ? held_word : request_word;
   assign head_bank = (held_count != 2'd0) ? held_bank_now : request_bank_now;
 
@@ -328,12 +322,8 @@ module rbuf
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       hold_valid <= 2'b00;
-      hold_drain <= 2'b00;
     end else begin
       hold_valid <= hold_load | (hold_valid & bank_read);
-      for (int bank = 0; bank < 2; bank++) begin
-        hold_drain[bank] <= head_ready && (head_bank == 1'(bank)) && hold_head[bank] && !hold_forced[bank];
-      end
     end
   end
 
@@ -413,9 +403,6 @@ module rbuf
   // has reached this state. Gate-level runs start from random state.
   // Check the held requests
   assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || $past(1'b1, 16) !== 1'b1) held_count <= 2'd2);
-
-  // Never take a head word that still sits in its holding register
-  assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || $past(1'b1, 16) !== 1'b1) !(go && hold_head[head_bank]));
 
   // Never read a bank whose holding register must write
   assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || $past(1'b1, 16) !== 1'b1) (bank_read & hold_forced) == 2'b00);
