@@ -61,3 +61,9 @@ stadel_ll_capture_request,5e04353 with the group widened to u_rbuf*.request_*,fi
 stadel_ll_slack_5e04353,5e04353,sign-off --only slack electrical,-0.0205 (sign-off func SS; 13 endpoints; outputs -0.0089 on 3),-0.1162,+0.0023 (sign-off func FF; shift FF +0.0048),0,not judged,15656.8 own cells,SIGNOFF FAIL: setup and output setup at SS open; every hold check passes; electrical passes
 stadel_ll_rest_5e04353,5e04353,sign-off --only macros power ir lvs corners parasitics grid placement (stopped after 14 minutes),not timed,not timed,not timed,0,not judged,15656.8 own cells,stopped with 3 GB of memory left beside the timing run; no check finished
 stadel_ll_rest5_5e04353,5e04353,sign-off --only macros power ir lvs corners parasitics grid placement alone (stopped after 22 minutes),not timed,not timed,not timed,0,not judged,15656.8 own cells,stopped with 3 GB of memory left (the command at 30 GB and the grid check's tool at 15 GB); no check finished
+ll_port_defects,f1c06ec,partition final and views,+0.0138 (sign-off every mode and corner),0,+0.0061 (sign-off),0,0 (router),10863.3,seven defects mended; 70650 cells; hold buffers 6.19%; SLVT 10.3%; insertion 176.5 ps; utilization 56.6%; placed -29.0 ps
+ll_port_signoff_f1c06ec,f1c06ec,whole sign-off run with --record,+0.0138 (sign-off every mode and corner),0,+0.0061,0,drc pass (markers in 12 rules not judged),10863.3,SIGNOFF PASS: 26 checks passed; 26.6 mW; IR 0.34%; 55357 synthesized cells; mutants 28 of 30 and 20 of 20; bench on the whole chip's RTL of f1c06ec
+stadel_ll_forward,f1c06ec (buffer read forwarding the held word),global route (stopped),-0.3736 (layout tool after repair),-333.8325,not timed,0,not reached,not measured,holding flag's 776 loads strung on 286 buffers in series by placement; -340.5 ps at placement; dropped
+stadel_ll_defects,421bd3b,final DEF and GDS and views,-0.0183 (sign-off func SS; 14 endpoints),-0.0896,+0.0009 (sign-off func FF),0,0 (router),16475.6 own cells,143199 cells; SLVT 29.69%; hold buffers 25.79%; insertion 721.2 ps; skew 90.5 ps; bank clocks 44.4 ps off; capture group 17.0 ps off; flat func setup -40.8 ps at SS and hold +8.1 ps at FF; top placed +2.6 ps
+stadel_ll_slack_421bd3b,421bd3b,sign-off --only slack electrical,-0.0183 (sign-off func SS; 14 endpoints; outputs +0.0302),-0.0896,+0.0009 (sign-off func FF; shift FF +0.0069),0,not judged,16475.6 own cells,SIGNOFF FAIL: setup at SS and slew at the RING_CLK root mux selects (416.8 ps against 320 ps); every hold and output check passes; 80 minutes
+stadel_ll_drain,69959c8,final DEF and GDS and views,-0.0346 (sign-off func SS; 25 endpoints; run stopped after that corner),-0.2718,not judged (sign-off stopped),0,0 (router),16457.0 own cells,registered drain of a held head word: SLVT 13.25%; hold buffers 23.09%; flat func setup -77.8 ps at SS and flat hold -28.0 ps at FF on 1131 endpoints; bank clocks 67.0 ps off; taken back
