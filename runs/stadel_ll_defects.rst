@@ -114,6 +114,11 @@ select pins, which the buffered ``scan_mode`` net and the select inverter
 drive from 376 um away; both are held by case analysis in every mode. An
 ECO that buffers them beside the mux was not made in this session.
 
+The project's netlist checks (``make netlist-checks``) pass on the final
+netlists of runs ``ll_port_defects`` and ``stadel_ll_defects``: the scan
+shift simulation through all 50 chains of the partition and all 64 of the
+top (longest 2,147 flops), and the four-state reset simulation of each.
+
 What was not run
 ----------------
 
