@@ -101,8 +101,8 @@ carries every fix.
        partition pin, only early offsets, and the loops closed in logic.
        The trunk is drawn at the minimum width, since sign-off reads every
        wire at the rules' one width; on sign-off's parasitics the insertion
-       is 710.0 ps, over the cap (row insertion_core_clk, run
-       stadel_ll_capture_schedule).
+       is 721.2 ps, over the cap (row insertion_core_clk, run
+       stadel_ll_defects).
      - insertion script after the first clock tree (fails: open)
    * - DR12
      - A SCAN_CLK mux in each partition made the top's sinks lag the
