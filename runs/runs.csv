@@ -67,3 +67,4 @@ stadel_ll_forward,f1c06ec (buffer read forwarding the held word),global route (s
 stadel_ll_defects,421bd3b,final DEF and GDS and views,-0.0183 (sign-off func SS; 14 endpoints),-0.0896,+0.0009 (sign-off func FF),0,0 (router),16475.6 own cells,143199 cells; SLVT 29.69%; hold buffers 25.79%; insertion 721.2 ps; skew 90.5 ps; bank clocks 44.4 ps off; capture group 17.0 ps off; flat func setup -40.8 ps at SS and hold +8.1 ps at FF; top placed +2.6 ps
 stadel_ll_slack_421bd3b,421bd3b,sign-off --only slack electrical,-0.0183 (sign-off func SS; 14 endpoints; outputs +0.0302),-0.0896,+0.0009 (sign-off func FF; shift FF +0.0069),0,not judged,16475.6 own cells,SIGNOFF FAIL: setup at SS and slew at the RING_CLK root mux selects (416.8 ps against 320 ps); every hold and output check passes; 80 minutes
 stadel_ll_drain,69959c8,final DEF and GDS and views,-0.0346 (sign-off func SS; 25 endpoints; run stopped after that corner),-0.2718,not judged (sign-off stopped),0,0 (router),16457.0 own cells,registered drain of a held head word: SLVT 13.25%; hold buffers 23.09%; flat func setup -77.8 ps at SS and flat hold -28.0 ps at FF on 1131 endpoints; bank clocks 67.0 ps off; taken back
+stadel_ll_rest_421bd3b,421bd3b,sign-off --only lvs ir power alone (killed),not timed,not timed,not timed,0,not judged,16475.6 own cells,killed by the kernel out of memory after 31 minutes with the command's own process at 49 GB; no check finished

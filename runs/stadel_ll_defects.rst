@@ -122,6 +122,15 @@ top (longest 2,147 flops), and the four-state reset simulation of each.
 What was not run
 ----------------
 
-The top's other layout checks (macros, power, ir, lvs, corners, parasitics,
-grid, placement, drc, routing) were not run on either layout, because the
-two timing runs and the layouts took the machine's memory in this session.
+The top's other layout checks were not run to an end on either layout. A
+run of lvs, ir and power alone on the layout of run ``stadel_ll_defects``
+(run ``stadel_ll_rest_421bd3b``, two jobs, nothing else on the machine) was
+killed by the kernel after 31 minutes, when the sign-off command's own
+process reached 49 GB of the machine's 47 GB, with no check finished:
+
+::
+
+  Out of memory: Killed process 21451 (python3) total-vm:50565728kB, anon-rss:48949032kB
+
+Macros, corners, parasitics, grid, placement, drc and the routing check
+were not started on these layouts.
