@@ -402,8 +402,11 @@ An entry is a candidate when its weight is not zero and its VL is eligible.
 Each table has a current entry and its remaining weight. The grant goes to the
 first candidate at or after the current entry, in circular order. If that is
 not the current entry, it becomes current with its full weight. The granted
-packet's blocks are taken from the remaining weight, and when the remainder
-reaches zero or less the next entry becomes current with its full weight.
+packet's blocks are taken from the remaining weight. After the core reset,
+and when the remainder reaches zero or less, no entry holds a remaining
+weight: the next grant searches from entry 0, or from the entry after the one
+that ran out, and the entry that it grants becomes current with its full
+weight.
 
 A table write takes effect at the next grant that reads the entry. A write to
 the current entry keeps its remaining weight, and the new weight applies when
@@ -414,8 +417,9 @@ The high-priority limit counts the blocks granted from the high table while a
 low-table candidate exists. When the count reaches ``64 * HIGH_LIMIT`` (units
 of 4,096 bytes) the next grant, if a low-table candidate exists, is a
 low-priority grant. The count restarts at zero at every low-priority grant.
-``HIGH_LIMIT`` 255 means no limit. While ``HIGH_LIMIT`` is 255 the count holds
-its value. ``HIGH_LIMIT`` 0 allows one high-priority packet.
+``HIGH_LIMIT`` 255 means no limit. While ``HIGH_LIMIT`` is 255 high-priority
+grants add nothing to the count. ``HIGH_LIMIT`` 0 allows one high-priority
+packet.
 
 The grant, the credit charge and the new eligibility of the granted VL take
 effect in one cycle, so one VL can be granted in consecutive cycles.
