@@ -299,6 +299,17 @@ proc load_timing {limits mode} {
   read_sdc $sdc
   set_propagated_clock [all_clocks]
 
+  # Time the top's outputs as sign-off times them
+  # With one corner loaded, each output delay with a reference pin is set
+  # against the ideal clock less the reference's late arrival for setup and
+  # its early arrival for hold, which are sign-off's required times
+  # (outputs_at_reference_arrival in the flow's common settings). The
+  # layout tool's own reading of a reference pin read the top's outputs up
+  # to 143 ps tighter.
+  if {$copies_expected > 0} {
+    figure outputs_at_reference_arrival [outputs_at_reference_arrival]
+  }
+
   # Count the drivers whose loads got no parasitics
   # Synthesis leaves some adder carry outputs unconnected, and a driver
   # without a load needs no parasitics, so only loaded nets count.

@@ -33,6 +33,7 @@ foreach corner $::env(FLOW_CORNER) {
 set ::clock_tree_built 1
 read_sdc $func_sdc
 set_propagated_clock [all_clocks]
+time_outputs_as_signoff
 set_dont_use $dont_use_cells
 set_wire_values
 set_wire_rc -clock -layers $clock_wire_layers
@@ -98,14 +99,18 @@ foreach inst [$block getInsts] {
 }
 
 # Repair hold, then setup with hold guarded
-# The fillers go first, so that new cells find room.
+# The fillers go first, so that new cells find room. The setup repair takes
+# SLVT only as its last resort (repair_setup_holding_slvt).
 remove_fillers
 global_route -start_incremental
 buffer_bare_inputs "before the repairs"
 
-repair_timing -hold -hold_margin $eco_hold_margin -max_utilization $repair_max_utilization
+repair_hold_sparing_outputs $eco_hold_margin -max_utilization $repair_max_utilization
 slack_note "after the hold repair"
-repair_timing -setup -setup_margin $eco_setup_margin -max_utilization $repair_max_utilization
+lassign [repair_setup_holding_slvt $slvt_limit_pct $eco_slvt_reserve_pct \
+  -setup_margin $eco_setup_margin -max_utilization $repair_max_utilization] slvt_start slvt_first slvt_second
+note [format "SLVT share %.2f%% before the setup repair, %.2f%% after its pass without SLVT, %.2f%% at its end" \
+  $slvt_start $slvt_first $slvt_second]
 slack_note "after the setup repair"
 
 # Repair hold in the shift mode
@@ -119,8 +124,9 @@ if {[info exists ::env(SHIFT_SDC)]} {
   set ::clock_tree_built 1
   read_sdc $::env(SHIFT_SDC)
   set_propagated_clock [all_clocks]
+  time_outputs_as_signoff
   slack_note "shift mode before its hold repair"
-  repair_timing -hold -hold_margin $eco_shift_hold_margin -max_utilization $repair_max_utilization
+  repair_hold_sparing_outputs $eco_shift_hold_margin -max_utilization $repair_max_utilization
   slack_note "shift mode after its hold repair"
 }
 buffer_bare_inputs "after the repairs"

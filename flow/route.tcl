@@ -56,7 +56,10 @@ if {$overflow > 0} {
 }
 
 # Time the global routes
+# Outputs are timed as sign-off times them once the clock wires have
+# parasitics, where the level asks for it, and again after each change.
 estimate_parasitics -global_routing
+time_outputs_as_signoff
 note [format "global route timing: setup worst %.1f ps, total %.1f ps; hold worst %.1f ps" \
   [expr {[sta::worst_slack_cmd max] * 1e12}] [expr {[sta::total_negative_slack_cmd max] * 1e12}] \
   [expr {[sta::worst_slack_cmd min] * 1e12}]]
@@ -69,18 +72,26 @@ note [format "global route timing: setup worst %.1f ps, total %.1f ps; hold wors
 # top's repairs strung 2,942 of them on long nets such as the bank write data
 # (run stadel_ll_status_fix). They stay barred in the repair on extracted
 # routes, whose hold repair then takes buffers.
+#
+# Each repair is held to the level's SLVT share (slvt_guard_begin).
+if {![info exists slvt_reserve_pct]} {
+  set slvt_reserve_pct 5.0
+}
+set slvt_barred [slvt_guard_begin $slvt_limit_pct $slvt_reserve_pct]
 if {[info exists hold_delay_cells]} {
   repair_timing -setup -max_utilization $repair_max_utilization
   unset_dont_use [get_lib_cells $hold_delay_cells]
-  repair_timing -hold -hold_margin $hold_margin -max_utilization $repair_max_utilization
+  repair_hold_sparing_outputs $hold_margin -max_utilization $repair_max_utilization
   set_dont_use [get_lib_cells $hold_delay_cells]
 } else {
   repair_timing -setup -hold -hold_margin $hold_margin -max_utilization $repair_max_utilization
 }
+note [format "SLVT share after the repair on global routes: %.2f%%" [slvt_guard_end $slvt_limit_pct $slvt_barred]]
 detailed_placement
 check_placement -verbose
 global_route -guide_file $stage_name.guide -allow_congestion
 estimate_parasitics -global_routing
+time_outputs_as_signoff
 note [format "global route after repair: setup worst %.1f ps, total %.1f ps; hold worst %.1f ps" \
   [expr {[sta::worst_slack_cmd max] * 1e12}] [expr {[sta::total_negative_slack_cmd max] * 1e12}] \
   [expr {[sta::worst_slack_cmd min] * 1e12}]]
@@ -94,11 +105,53 @@ note "detailed route: [expr {[clock seconds] - $start}] s"
 
 # Repair on the extracted routes
 # The fast corner's hold and the last setup misses are judged on extracted
-# wires, and each repaired round is routed again in detail.
+# wires, and each repaired round is routed again in detail. Where the
+# outputs are timed as sign-off does, their hold is left out of the repair
+# with the level's margin and repaired in a second call with a margin just
+# under zero (repair_hold_sparing_outputs tells why).
+proc source_routed_repair {} {
+  if {![outputs_timed_as_signoff]} {
+    uplevel #0 {source $::env(ROUTED_REPAIR_HOOK)}
+    return
+  }
+  set_false_path -hold -to [all_outputs]
+  uplevel #0 {source $::env(ROUTED_REPAIR_HOOK)}
+  unset_path_exceptions -hold -to [all_outputs]
+  uplevel #0 {
+    set kept_hold_margin $routed_hold_margin
+    set routed_hold_margin $output_hold_margin
+    source $::env(ROUTED_REPAIR_HOOK)
+    set routed_hold_margin $kept_hold_margin
+  }
+}
 if {![info exists ::env(ROUTED_REPAIR_HOOK)] || ![file exists $::env(ROUTED_REPAIR_HOOK)]} {
   error "route: ROUTED_REPAIR_HOOK does not name the repair on extracted routes"
 }
-source $::env(ROUTED_REPAIR_HOOK)
+# Where outputs are timed as sign-off times them, their required times
+# follow the reference register's arrival when they are set, and the
+# repair extracts the wires again in each round without setting them anew.
+# Taken from the global routes, the clock arrived about 70 ps later at FF
+# than on the extracted wires, and the repair padded every output by that
+# much (27,000 hold buffers in a trial of this stage). The routes are
+# therefore extracted first, as the repair extracts them, read back, and the
+# outputs timed from there.
+if {[info exists output_reference_arrival] && $output_reference_arrival} {
+  extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+  set routed_spef $stage_name.extracted.spef
+  write_spef $routed_spef
+  foreach corner $::env(FLOW_CORNER) {
+    if {[llength $::env(FLOW_CORNER)] > 1} {
+      read_spef -corner $corner $routed_spef
+    } else {
+      read_spef $routed_spef
+    }
+  }
+  file delete $routed_spef
+  time_outputs_as_signoff
+}
+set slvt_barred [slvt_guard_begin $slvt_limit_pct $slvt_reserve_pct]
+source_routed_repair
+note [format "SLVT share after the repair on extracted routes: %.2f%%" [slvt_guard_end $slvt_limit_pct $slvt_barred]]
 note [format "extracted routes after repair: setup worst %.1f ps, total %.1f ps; hold worst %.1f ps, total %.1f ps" \
   [expr {[sta::worst_slack_cmd max] * 1e12}] [expr {[sta::total_negative_slack_cmd max] * 1e12}] \
   [expr {[sta::worst_slack_cmd min] * 1e12}] [expr {[sta::total_negative_slack_cmd min] * 1e12}]]
@@ -114,7 +167,10 @@ if {$routed_shift_repair} {
   set ::clock_tree_built 1
   read_sdc $::env(SHIFT_SDC)
   set_propagated_clock [all_clocks]
-  source $::env(ROUTED_REPAIR_HOOK)
+  time_outputs_as_signoff
+  set slvt_barred [slvt_guard_begin $slvt_limit_pct $slvt_reserve_pct]
+  source_routed_repair
+  slvt_guard_end $slvt_limit_pct $slvt_barred
   note [format "shift mode on extracted routes after repair: setup worst %.1f ps; hold worst %.1f ps, total %.1f ps" \
     [expr {[sta::worst_slack_cmd max] * 1e12}] [expr {[sta::worst_slack_cmd min] * 1e12}] \
     [expr {[sta::total_negative_slack_cmd min] * 1e12}]]

@@ -115,12 +115,30 @@ set routed_setup_margin 12
 # since the nets that it changes are timed on estimates until the next
 # extraction.
 set eco_setup_margin 5
+# Its setup repair takes SLVT cells only in a second pass, and only while
+# the share is five points or more under the limit.
+set eco_slvt_reserve_pct 5.0
 set eco_hold_margin 5
 set eco_shift_hold_margin 1
+
+# Outputs are timed after the tree as sign-off times them
+# (outputs_at_reference_arrival in the flow's common settings): on the
+# layout of run stadel_ll_defects the crossbar and PCS outputs were padded
+# for hold and repaired for setup against required times up to 143 ps
+# tighter than sign-off's.
+set output_reference_arrival 1
+# Their hold is repaired with a margin just under zero, which pads no output
+# that meets hold (repair_hold_sparing_outputs), in ps.
+set output_hold_margin -0.01
 
 # Port buffers
 set port_buffer_cell BUFx3_ASAP7_75t_SL
 set held_inputs {scan_mode scan_en}
+
+# Test clock mux selects (hold.tcl): a buffer beside each mux, with
+# repeaters at most 100 um apart from the scan_mode tree.
+set select_buffer_cell BUFx4_ASAP7_75t_R
+set select_repeater_step 100.0
 
 # The top's shift-mode hold is repaired on the routed wires too. Once, a
 # repair in shift mode alone, which sees ten nanoseconds of setup, strung

@@ -317,6 +317,7 @@ set ::clock_tree_built 1
 read_sdc $func_sdc
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
+time_outputs_as_signoff
 puts [format "cts: after the tree, setup worst %.1f ps, hold worst %.1f ps" \
   [expr {[sta::worst_slack_cmd max] * 1e12}] [expr {[sta::worst_slack_cmd min] * 1e12}]]
 
