@@ -112,12 +112,12 @@ modes = ["shift"]
 input_ns = [0.0, 3.0]
 
 # Crossbar capture registers
-# The registers behind the crossbar transmit inputs are scheduled 50 ps
-# early (the clock tree's skew schedule), so that their hold needs less
-# padding while their setup keeps its window.
+# The registers behind the crossbar transmit inputs and read requests are
+# scheduled 50 ps early (the clock tree's skew schedule), so that their hold
+# needs less padding while their setup keeps its window.
 [[timing.offset]]
-name = ["port_t*"]
-reason = "the capture registers of the crossbar transmit inputs are clocked 50 ps ahead of the mean at SS by the skew schedule, to open the window between setup at SS and hold at FF that the early and late derates on the clock paths of the budgets' reference register and of the capturing register close"
+name = ["port_t*", "u_rbuf*.request_*"]
+reason = "the capture registers of the crossbar transmit inputs and read requests are clocked 50 ps ahead of the mean at SS by the skew schedule, to open the window between setup at SS and hold at FF that the early and late derates on the clock paths of the budgets' reference register and of the capturing register close"
 
 # Chain inputs in functional mode
 # The chains carry no data in this mode, but their inputs keep the scan budget.
