@@ -89,6 +89,9 @@ set clock_buffers {
 set clock_root_buffer BUFx24_ASAP7_75t_SL
 set clock_group_delay_cell BUFx6f_ASAP7_75t_SL
 set clock_group_step 15
+# A partition's clock pin later than the median of the eight by more than
+# this moves up its column's tree (cts.tcl), in ps.
+set partition_pin_window 10
 set clock_trunk_cell INVx13_ASAP7_75t_SL
 set clock_max_skew 40
 set clock_tree_extra {-apply_ndr none -load_ratio 1.2}

@@ -571,6 +571,31 @@ foreach row $schedule_rows {
 }
 puts "cts: $scheduled groups scheduled"
 
+# Bring late partition clock pins up their column's tree
+# Each partition adds its own insertion (176.5 ps at SS) to the arrival at
+# its clock pin, so the latest column sets the top's CORE_CLK insertion. On
+# the layout of run stadel_ll_defects the pins of columns 0 and 1 arrived at
+# 547.9 and 531.0 ps at SS against 509.9 to 524.0 ps for the others. A pin
+# that arrives more than partition_pin_window after the median of the eight
+# moves up its column's tree to the net that arrives nearest that median.
+set partition_pins {}
+foreach inst [instances_of $partition_master] {
+  lappend partition_pins [get_pins [$inst getName]/CORE_CLK]
+}
+set pin_arrivals [lsort -real [lmap pin $partition_pins {rise_arrival $pin}]]
+set middle [expr {[llength $pin_arrivals] / 2}]
+set pin_median [expr {([lindex $pin_arrivals [expr {$middle - 1}]] + [lindex $pin_arrivals $middle]) / 2.0}]
+set pins_moved {}
+foreach pin $partition_pins {
+  if {[rise_arrival $pin] - $pin_median > $partition_pin_window && [move_up $pin $pin_median]} {
+    lappend pins_moved [get_full_name $pin]
+  }
+}
+estimate_parasitics -placement
+puts [format "cts: partition clock pins %s ps, median %.1f ps; moved up the tree: %s" \
+  [join [lmap pin $partition_pins {format %.1f [rise_arrival $pin]}] { }] $pin_median \
+  [expr {[llength $pins_moved] ? [join $pins_moved {, }] : "none"}]]
+
 # Repair setup
 repair_timing -setup -max_utilization $repair_max_utilization
 puts [format "cts: after setup repair, setup worst %.1f ps, total %.1f ps" \
