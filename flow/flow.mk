@@ -180,7 +180,10 @@ TOP_STREAM_GDS = $(PORT_STREAM_GDS) $(BUILD_ROOT)/ll_port/final/ll_port.gds
 # The routed layout is extracted as sign-off extracts it, and its last
 # misses are repaired on those parasitics (eco.tcl). A second round on the
 # first round's own extraction closes what the first round's estimated
-# wires left.
+# wires left, and a third round what the second left: on the layout of the
+# request registers' schedule with the partitions' pins brought up the
+# tree, the second round ended with hold met by 0.2 ps on its estimates and
+# the final extraction read -0.6 ps on two ends at FF.
 ECO_SCRIPTS := $(FLOW_DIR)/eco.tcl $(ROUTE_CHECK_HOOK) $(TOP_SCRIPTS) $(ROOT)/constraints/stadel_ll.shift.sdc
 eco_env = $(top_env) FLOW_CORNER="$(TOP_REPAIR_CORNERS)" LEVEL_CONFIG=$(TOP_FLOW)/config.tcl \
   SHIFT_SDC=$(ROOT)/constraints/stadel_ll.shift.sdc
@@ -199,7 +202,14 @@ $(TOP_DIR)/8_eco.odb: $(TOP_DIR)/7_eco.odb $(TOP_DIR)/7_eco.spef $(ECO_SCRIPTS)
 	$(eco_env) STAGE_INPUT=$< STAGE_OUTPUT=$@ ECO_SPEF=$(TOP_DIR)/7_eco.spef \
 	  $(call run_pnr,$(FLOW_DIR)/eco.tcl,$(TOP_DIR)/eco_2.log)
 
-$(TOP_FINAL)/stadel_ll.def: $(TOP_DIR)/8_eco.odb $(FLOW_DIR)/final.tcl $(TOP_SCRIPTS)
+$(TOP_DIR)/8_eco.spef: $(TOP_DIR)/8_eco.odb $(FLOW_DIR)/extract.tcl $(FLOW_DIR)/common.tcl
+	$(top_env) EXTRACT_DEF=$(TOP_DIR)/8_eco.def EXTRACT_SPEF=$@ $(call run_extract,$(FLOW_DIR)/extract.tcl,$(TOP_DIR)/extract_eco_2.log)
+
+$(TOP_DIR)/9_eco.odb: $(TOP_DIR)/8_eco.odb $(TOP_DIR)/8_eco.spef $(ECO_SCRIPTS)
+	$(eco_env) STAGE_INPUT=$< STAGE_OUTPUT=$@ ECO_SPEF=$(TOP_DIR)/8_eco.spef \
+	  $(call run_pnr,$(FLOW_DIR)/eco.tcl,$(TOP_DIR)/eco_3.log)
+
+$(TOP_FINAL)/stadel_ll.def: $(TOP_DIR)/9_eco.odb $(FLOW_DIR)/final.tcl $(TOP_SCRIPTS)
 	$(top_env) LEVEL_CONFIG=$(TOP_FLOW)/config.tcl STAGE_INPUT=$< \
 	  $(call run_pnr,$(FLOW_DIR)/final.tcl,$(TOP_DIR)/final.log)
 
