@@ -101,8 +101,8 @@ carries every fix.
        partition pin, only early offsets, and the loops closed in logic.
        The trunk is drawn at the minimum width, since sign-off reads every
        wire at the rules' one width; on sign-off's parasitics the insertion
-       is 721.2 ps, over the cap (row insertion_core_clk, run
-       stadel_ll_defects).
+       is 710.1 ps, over the cap (row insertion_core_clk, run
+       stadel_ll_third_eco).
      - insertion script after the first clock tree (fails: open)
    * - DR12
      - A SCAN_CLK mux in each partition made the top's sinks lag the
@@ -170,9 +170,10 @@ carries every fix.
        padding 2.65 times as long at SS as at FF, the crossbar transmit inputs
        missed setup by 21.0 ps with hold met by 0.1 ps.
      - major
-     - The capture registers are scheduled 50 ps early (crossbar_capture),
-       against the plan's rule that port registers are never scheduled. The
-       schedule is applied when the tree is built, ahead of every hold repair.
+     - The capture registers, and the crossbar read request registers, are
+       scheduled 50 ps early (crossbar_capture), against the plan's rule that
+       port registers are never scheduled. The schedule is applied when the
+       tree is built, ahead of every hold repair.
      - sign-off timing of the top
    * - DR21
      - Moving 2,256 of the 13,210 registers by -50 ps moves the mean that
@@ -201,6 +202,8 @@ carries every fix.
        inside 595 ps: removing even 57% of the padding on the crossbar inputs
        leaves about 12%.
      - major
-     - Both stay open with their figures (rows hold_buffers_top and
-       insertion_core_clk).
-     - hold-buffer and insertion checks (fail: open)
+     - The flow times outputs as sign-off does, so its repairs no longer pad
+       outputs that sign-off passes; the hold buffers are 8.03% of the top's
+       cell area (run stadel_ll_third_eco). The insertion stays open with its
+       figure (row insertion_core_clk).
+     - hold-buffer check (passes) and insertion check (fails: open)

@@ -276,6 +276,7 @@ kept with the clock tree scripts, and every offset counts from the mean
 arrival of the level's unscheduled registers.
 
 The registers that capture the crossbar transmit inputs (``port_t*``, 2,256
+registers) and the crossbar read requests (``u_rbuf<p>.request_*``, 56
 registers) are scheduled 50 ps early too. This departs from the plan, in
 which port registers are never scheduled because port budgets count from
 the mean arrival (DR20). Sign-off times each budget from the one register
@@ -294,8 +295,9 @@ partitions' inputs behind these registers had 95 ps of hold at FF before
 the change, so the offset should leave them about 50 ps. The sign-off
 configuration lists the group as clocked apart from the mean. The group
 moves the mean that every budget counts from by about -8.5 ps, which the
-other ports with narrow windows pay for (``pcs<p>_tx_ready`` and the
-crossbar read requests, run stadel_ll_capture_schedule).
+other port with a narrow window pays for (``pcs<p>_tx_ready``). The read
+request registers are in the group because at the mean their windows are
+5 to 25 ps too narrow for the hold padding at FF (run stadel_ll_outputs).
 
 Clock gates sit per VL (the transmit descriptor queues) and per bank, behind
 the ``clock_gate`` wrapper, with their test enable on ``scan_en``.
