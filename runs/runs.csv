@@ -69,7 +69,7 @@ stadel_ll_slack_421bd3b,421bd3b,sign-off --only slack electrical,-0.0183 (sign-o
 stadel_ll_drain,69959c8,final DEF and GDS and views,-0.0346 (sign-off func SS; 25 endpoints; run stopped after that corner),-0.2718,not judged (sign-off stopped),0,0 (router),16457.0 own cells,registered drain of a held head word: SLVT 13.25%; hold buffers 23.09%; flat func setup -77.8 ps at SS and flat hold -28.0 ps at FF on 1131 endpoints; bank clocks 67.0 ps off; taken back
 stadel_ll_rest_421bd3b,421bd3b,sign-off --only lvs ir power alone (killed),not timed,not timed,not timed,0,not judged,16475.6 own cells,killed by the kernel out of memory after 31 minutes with the command's own process at 49 GB; no check finished
 stadel_ll_outputs_frozen,working tree before d9da745 (first version of the output timing),first repair on sign-off parasitics (stopped),-0.4346 (layout tool on sign-off parasitics; 5592 endpoints),-1000.0422,-0.0359 (FF; 915 endpoints),0,0 (router),not measured,outputs timed from clock arrivals read before the clock wires had parasitics (251.3 ps at SS against about 660 routed); stopped
-stadel_ll_outputs_narrow,working tree before d9da745 (outputs timed from the route stage's global-route estimates),second repair on sign-off parasitics (stopped),-0.3158 (layout tool on sign-off parasitics; 1642 outputs),-447.9137,-0.0232 (FF; 42 endpoints),0,0 (router),not measured,the route stage's hold repairs padded outputs for variation (about 41000 hold buffers); stopped
+stadel_ll_outputs_narrow,working tree before d9da745 (outputs timed from the reference picked before the wires had parasitics),second repair on sign-off parasitics (stopped),-0.3158 (layout tool on sign-off parasitics; 1642 outputs),-447.9137,-0.0232 (FF; 42 endpoints),0,0 (router),not measured,the hold repairs padded outputs for variation (13128 buffers in the first round's shift-mode pass alone); stopped
 stadel_ll_outputs,d9da745,final DEF and GDS,-0.0000 (second repair round's own estimate),0.0000,-0.0248 (FF; 32 endpoints; second repair round's own estimate),0,0 (router),12779.0 own cells,100939 cells; SLVT 3.42%; hold buffers 6.78%; insertion 720.2 ps; skew 92.0 ps; bank clocks 47.5 ps off; flat func setup -25.6 ps at SS (3013) and flat hold -12.8 ps at FF (26): read request and pcs_tx_ready windows too narrow
 stadel_ll_requests,9bb354e,final DEF and GDS,-0.0133 (flow's timer on final parasitics with outputs as sign-off; 34 endpoints),-0.0358,+0.0003 (FF),0,0 (router),13254.6 own cells,104853 cells; SLVT 2.81%; hold buffers 8.44%; insertion 725.8 ps; skew 88.9 ps; bank clocks 39.1 ps off; capture group 23.0 ps off; flat func setup -37.2 ps at SS (3890) and hold +11.7 ps at FF
 stadel_ll_pins,eef9f16,final DEF and GDS,-0.0076 (flow's timer on final parasitics with outputs as sign-off; 3 endpoints),-0.0110,-0.0006 (FF; 2 endpoints),0,0 (router),13212.4 own cells,104149 cells; SLVT 2.71%; hold buffers 8.02%; insertion 710.1 ps; skew 71.5 ps; bank clocks 42.2 ps off; capture group 18.7 ps off; flat func setup -31.0 ps at SS (2987) and hold +10.8 ps at FF

@@ -122,11 +122,12 @@ Trials stopped
   read, before the clock wires had parasitics (251.3 ps at SS where the
   routed tree gives about 660 ps): the first repair round on sign-off
   parasitics started from -434.6 ps on 5,592 ends.
-- The route stage's repair timed outputs from global-route estimates of
-  the clock, about 70 ps later at FF than its own extraction, and its
-  hold repairs with a zero or larger margin padded outputs for variation:
-  it added about 41,000 hold buffers, and the second round on sign-off
-  parasitics started from -315.8 ps on 1,642 outputs.
+- Outputs timed from the reference register that the constraints picked
+  when first read, before the wires had parasitics; on global routes it
+  arrived 87 ps after the register nearest the mean at FF. The hold repairs,
+  with a zero or larger margin, also padded outputs for variation, the
+  first round's shift-mode pass alone with 13,128 buffers, and the second
+  round on sign-off parasitics started from -315.8 ps on 1,642 outputs.
 
 Sign-off
 --------
