@@ -168,9 +168,16 @@ from 14 to 39 while the worst and total miss fell. The third repair round
 ended with 7 ends short on its own estimates of the nets that it changed;
 the final extraction read 39, the others within 1.3 ps.
 
+The command's lvs check alone on the same layout passes (run
+``stadel_ll_lvs_a12d3b1``, 24 minutes, its own process at about 24 GB,
+excerpt in ``runs/signoff/``)::
+
+  PASS   lvs          7 of 7 items passed
+         note: asap7 has no LVS deck: the GDS's metal and vias were traced to the cells' pins, and no device was extracted
+
 What was not run
 ----------------
 
-The top's other layout checks (lvs, ir, power, drc, routing and the rest)
-were not run on this layout. The top's mutant draw and bench were not run
+The top's other layout checks (ir, power, drc, routing and the rest) were
+not run on this layout. The top's mutant draw and bench were not run
 again; the RTL did not change.
