@@ -76,3 +76,4 @@ stadel_ll_pins,eef9f16,final DEF and GDS,-0.0076 (flow's timer on final parasiti
 stadel_ll_third_eco,a12d3b1,final DEF and GDS and views,-0.0079 (flow's timer on final parasitics with outputs as sign-off; 47 endpoints),-0.0364,+0.0006 (FF),0,0 (router),13214.8 own cells,104160 cells; SLVT 2.71%; hold buffers 8.03%; insertion 710.1 ps; skew 71.5 ps; bank clocks 42.2 ps off; capture group 18.7 ps off; flat func setup -31.9 ps at SS (3333) and hold +12.5 ps at FF; flat shift hold +24.8 ps (SS) and +7.9 ps (FF); scan shift (64 chains) and four-state reset simulations pass
 stadel_ll_slack_a12d3b1,a12d3b1,sign-off --only slack electrical,-0.0077 (sign-off func SS; 39 endpoints; outputs +0.1089),-0.0296,+0.0013 (sign-off func FF; shift FF +0.0079),0,not judged,13214.8 own cells,SIGNOFF FAIL: setup at SS on 39 endpoints (pcs0 and pcs2 tx_ready; read requests and capture-group inputs within 2.2 ps) and the electrical check's stale pending row; every hold and output check passes and every pin meets its slew limit; 66 minutes
 stadel_ll_lvs_a12d3b1,a12d3b1,sign-off --only lvs,not timed,not timed,not timed,0,not judged,13214.8 own cells,PASS lvs: 7 of 7 items (metal and vias traced to the cells' pins; the banks as LEF black boxes; the partitions traced to their pins); 24 minutes with the command's own process at about 24 GB
+stadel_ll_ir_a12d3b1,a12d3b1,sign-off --only ir (stopped),not timed,not timed,not timed,0,not judged,13214.8 own cells,stopped by the session's own 25-minute limit while the command was still preparing the switching activity from gate-level simulation; no check finished

@@ -178,6 +178,9 @@ excerpt in ``runs/signoff/``)::
 What was not run
 ----------------
 
-The top's other layout checks (ir, power, drc, routing and the rest) were
-not run on this layout. The top's mutant draw and bench were not run
+A run of the ir check alone (run ``stadel_ll_ir_a12d3b1``) was stopped by
+the session's own 25-minute limit while the command was still preparing the
+switching activity from gate-level simulation; no check finished. The top's
+other layout checks (power, drc, routing and the rest) were not run on this
+layout. The top's mutant draw and bench were not run
 again; the RTL did not change.
