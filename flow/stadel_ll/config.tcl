@@ -92,6 +92,22 @@ set clock_group_step 15
 # A partition's clock pin later than the median of the eight by more than
 # this moves up its column's tree (cts.tcl), in ps.
 set partition_pin_window 10
+# The clock schedule repair on sign-off parasitics (clock_eco.tcl) moves a
+# scheduled sink that is off its plan by more than this, half the schedule
+# check's tolerance, in ps; it adds at most this many delay buffers to one
+# bank clock, and leaves this much of a sink's hold at FF and of its
+# launched setup at SS.
+set clock_trim_window 7.5
+set clock_trim_steps 6
+set clock_trim_keep 3
+# The threshold swaps on the narrow port windows (vt_trim.tcl) take ends
+# short by up to vt_trim_reach and leave them vt_trim_keep over, in ps. The
+# port budgets count from the register nearest the mean clock arrival, which
+# a session with two corners loaded picked 0.8 ps earlier than sign-off did
+# on the layout of run stadel_ll_third_eco, and it read a crossbar input at
+# -0.5 ps where sign-off read -1.3 ps, so the swaps keep 3 ps.
+set vt_trim_reach 25
+set vt_trim_keep 3
 set clock_trunk_cell INVx13_ASAP7_75t_SL
 set clock_max_skew 40
 set clock_tree_extra {-apply_ndr none -load_ratio 1.2}
