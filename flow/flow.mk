@@ -212,9 +212,12 @@ $(TOP_DIR)/9_eco.odb: $(TOP_DIR)/8_eco.odb $(TOP_DIR)/8_eco.spef $(ECO_SCRIPTS)
 $(TOP_DIR)/9_eco.spef: $(TOP_DIR)/9_eco.odb $(FLOW_DIR)/extract.tcl $(FLOW_DIR)/common.tcl
 	$(top_env) EXTRACT_DEF=$(TOP_DIR)/9_eco.def EXTRACT_SPEF=$@ $(call run_extract,$(FLOW_DIR)/extract.tcl,$(TOP_DIR)/extract_eco_3.log)
 
-# Clock schedule repair on sign-off parasitics (clock_eco.tcl): delay
-# buffers for the early bank clocks and the early leaves of the capture
-# group's trees
+# Clock schedule repair on sign-off parasitics (clock_eco.tcl): tap-net
+# gates fed through buffers of their own, late partition clock pins moved
+# up the tree, bank clocks and early capture leaves brought to their plan.
+# A repair round (eco.tcl) on its extraction mends the hold that the moved
+# clocks disturbed, and the threshold swaps (vt_trim.tcl) on that round's
+# extraction close the narrow port windows without moving a cell or a wire.
 $(TOP_DIR)/10_clock.odb: $(TOP_DIR)/9_eco.odb $(TOP_DIR)/9_eco.spef $(TOP_FLOW)/clock_eco.tcl $(CLOCK_SCHEDULE) $(ROUTE_CHECK_HOOK) $(TOP_SCRIPTS)
 	$(eco_env) CLOCK_SCHEDULE=$(CLOCK_SCHEDULE) STAGE_INPUT=$< STAGE_OUTPUT=$@ ECO_SPEF=$(TOP_DIR)/9_eco.spef \
 	  $(call run_pnr,$(TOP_FLOW)/clock_eco.tcl,$(TOP_DIR)/clock_eco.log)
@@ -222,14 +225,19 @@ $(TOP_DIR)/10_clock.odb: $(TOP_DIR)/9_eco.odb $(TOP_DIR)/9_eco.spef $(TOP_FLOW)/
 $(TOP_DIR)/10_clock.spef: $(TOP_DIR)/10_clock.odb $(FLOW_DIR)/extract.tcl $(FLOW_DIR)/common.tcl
 	$(top_env) EXTRACT_DEF=$(TOP_DIR)/10_clock.def EXTRACT_SPEF=$@ $(call run_extract,$(FLOW_DIR)/extract.tcl,$(TOP_DIR)/extract_clock.log)
 
-# Threshold swaps on the narrow port windows (vt_trim.tcl), on the clock
-# repair's extraction; no cell moves and no wire changes
-$(TOP_DIR)/11_trim.odb: $(TOP_DIR)/10_clock.odb $(TOP_DIR)/10_clock.spef $(TOP_FLOW)/vt_trim.tcl $(TOP_SCRIPTS) \
-  $(ROOT)/constraints/stadel_ll.shift.sdc
+$(TOP_DIR)/11_eco.odb: $(TOP_DIR)/10_clock.odb $(TOP_DIR)/10_clock.spef $(ECO_SCRIPTS)
 	$(eco_env) STAGE_INPUT=$< STAGE_OUTPUT=$@ ECO_SPEF=$(TOP_DIR)/10_clock.spef \
+	  $(call run_pnr,$(FLOW_DIR)/eco.tcl,$(TOP_DIR)/eco_4.log)
+
+$(TOP_DIR)/11_eco.spef: $(TOP_DIR)/11_eco.odb $(FLOW_DIR)/extract.tcl $(FLOW_DIR)/common.tcl
+	$(top_env) EXTRACT_DEF=$(TOP_DIR)/11_eco.def EXTRACT_SPEF=$@ $(call run_extract,$(FLOW_DIR)/extract.tcl,$(TOP_DIR)/extract_eco_4.log)
+
+$(TOP_DIR)/12_trim.odb: $(TOP_DIR)/11_eco.odb $(TOP_DIR)/11_eco.spef $(TOP_FLOW)/vt_trim.tcl $(TOP_SCRIPTS) \
+  $(ROOT)/constraints/stadel_ll.shift.sdc
+	$(eco_env) STAGE_INPUT=$< STAGE_OUTPUT=$@ ECO_SPEF=$(TOP_DIR)/11_eco.spef \
 	  $(call run_pnr,$(TOP_FLOW)/vt_trim.tcl,$(TOP_DIR)/vt_trim.log)
 
-$(TOP_FINAL)/stadel_ll.def: $(TOP_DIR)/11_trim.odb $(FLOW_DIR)/final.tcl $(TOP_SCRIPTS)
+$(TOP_FINAL)/stadel_ll.def: $(TOP_DIR)/12_trim.odb $(FLOW_DIR)/final.tcl $(TOP_SCRIPTS)
 	$(top_env) LEVEL_CONFIG=$(TOP_FLOW)/config.tcl STAGE_INPUT=$< \
 	  $(call run_pnr,$(FLOW_DIR)/final.tcl,$(TOP_DIR)/final.log)
 

@@ -1,27 +1,41 @@
 # Clock schedule repair on sign-off parasitics
 #
 # The routed top is timed on the parasitics that the sign-off command
-# extracts, and scheduled clock sinks that ended off their plan there are
-# moved, by buffers on the clock nets only:
+# extracts, and clock sinks that ended off their plan there are moved by
+# buffers and connections on the clock nets only, in this order:
 #
-# - a bank clock that comes early by more than clock_trim_window gets delay
-#   buffers in front of its clock gate's clock input, the first of them
-#   beside the tree buffer that drives the gate, so that the long wire to
-#   the gate hangs on the delay buffers rather than on the tree. Their
-#   number is the delay wanted over clock_group_step. A bank clock that
-#   comes late is reported and left alone: moving its gate up the tree
-#   loads the net above and made the column's other bank clock 10 ps later
-#   in a trial on the layout of run stadel_ll_third_eco.
-# - a leaf of the crossbar capture group's trees whose sinks come early by
-#   more than clock_trim_window gets a delay buffer at the leaf buffer's
-#   input, as far as the hold of its sinks at FF and the setup of the paths
-#   that they launch at SS allow.
+# - A clock gate that the tree stage hung on a column's tap net (the net
+#   from the trunk's last inverter to the column's first tree buffer) is fed
+#   through a buffer of its own beside the tap inverter. Its long branch
+#   made the whole of column 0 late: the column's first buffer reached its
+#   input 28.5 ps after the tap, against 12 to 15 ps in the other columns
+#   (run stadel_ll_third_eco).
+# - A partition clock pin later than the earliest of the eight by more than
+#   partition_pin_window moves up its column's tree to the net of the
+#   clock's own polarity that arrives nearest the earliest pin, as at the
+#   tree stage. The partition adds its own insertion behind the pin, so the
+#   latest pin sets the top's CORE_CLK insertion.
+# - A bank clock that comes early by more than clock_trim_window gets delay
+#   buffers in front of its gate's clock input, the first beside the tree
+#   buffer that drives the gate, so that the gate's wire hangs on the delay
+#   buffers rather than on the tree; their number is the delay wanted over
+#   clock_group_step. A bank clock that comes late by more than the window
+#   has its gate fed through a buffer from the net above its tree buffer,
+#   where that brings it nearer its plan. Moving the gate itself up the
+#   tree loaded the net above and made the column's other bank clock 10 ps
+#   later in a trial.
+# - A leaf of the crossbar capture group's trees whose sinks come early by
+#   more than the window gets a delay buffer at the leaf buffer's input, as
+#   far as the hold of its sinks at FF and the setup of the paths that they
+#   launch at SS allow.
 #
-# A leaf's buffer is judged on the placement estimates of the clock wires:
-# the change that it makes there is added to the arrival that sign-off's
-# parasitics gave before it. The next extraction judges the result. Only the
-# new cells move; the nets on them and the nets that lost or gained a pin
-# are routed again, globally and in detail, around the others.
+# Each edit is judged on the placement estimates of the clock wires: the
+# change that it makes there is added to the arrival that sign-off's
+# parasitics gave before it. The estimates of the long tap and gate wires
+# are rough, so a repair round on the next extraction follows (eco.tcl),
+# and the threshold swaps after it (vt_trim.tcl). Only the new cells move;
+# the nets on them and the nets that lost or gained a pin are routed again,
+# globally and in detail, around the others.
 
 source $::env(FLOW_DIR)/common.tcl
 source $::env(LEVEL_CONFIG)
@@ -153,6 +167,11 @@ foreach row $schedule_rows {
   dict set group_pins $group $pins
 }
 set followed {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] eq $partition_master} {
+    lappend followed [get_pins [$inst getName]/CORE_CLK]
+  }
+}
 dict for {group pins} $group_pins {
   lappend followed {*}$pins
 }
@@ -234,7 +253,19 @@ proc place_beside {inst pin} {
 
 # Insert a clock buffer in front of some loads, beside the first of them
 proc insert_clock_buffer {cell loads name} {
+  # A load on a cell that is held against repair is freed for the edit
+  set held {}
+  foreach load $loads {
+    set load_inst [[db_pin $load] getInst]
+    if {[$load_inst isDoNotTouch]} {
+      $load_inst setDoNotTouch 0
+      lappend held $load_inst
+    }
+  }
   insert_buffer -buffer_cell $cell -load_pins $loads -buffer_name $name -net_name ${name}_clock
+  foreach load_inst $held {
+    $load_inst setDoNotTouch 1
+  }
   set inst [[db_pin [net_driver [lindex $loads 0]]] getInst]
   set output [[$inst findITerm Y] getNet]
   $output setSigType CLOCK
@@ -245,6 +276,120 @@ proc insert_clock_buffer {cell loads name} {
   estimate_parasitics -placement
   return $inst
 }
+
+# Feed a clock input through a new buffer from another net, with the buffer
+# beside a given cell; the buffer's output net takes the clock input alone
+proc feed_through_buffer {cell input net beside} {
+  set inst [insert_clock_buffer $cell [list $input] schedule_feed]
+  set term [$inst findITerm A]
+  touch [$term getNet]
+  $term disconnect
+  $term connect $net
+  touch $net
+  place_beside $inst $beside
+  estimate_parasitics -placement
+  return $inst
+}
+
+# Clock gates on a column's tap net
+# The tap net runs from the trunk's last inverter to the column's first
+# tree buffer. A clock gate that the tree stage hung on it there pulls a
+# long branch off the trunk's end, which makes the whole column late; it is
+# fed through a buffer of its own beside the tap inverter.
+set fed {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] ne $clock_trunk_cell} {
+    continue
+  }
+  set output [[$inst findITerm Y] getNet]
+  if {$output eq "NULL"} {
+    continue
+  }
+  set gates {}
+  foreach term [$output getITerms] {
+    if {[$term isInputSignal] && [string match ICG* [[[$term getInst] getMaster] getName]]} {
+      lappend gates $term
+    }
+  }
+  if {[llength $gates] == 0 || [llength [$output getITerms]] < 3} {
+    continue
+  }
+  foreach term $gates {
+    set pin [get_pins [[$term getInst] getName]/[[$term getMTerm] getName]]
+    set driver [get_pins [$inst getName]/Y]
+    feed_through_buffer $clock_feed_cell $pin $output $driver
+    lappend fed [get_full_name $pin]
+  }
+}
+note "clock gates fed from a tap net through a buffer of their own: [expr {[llength $fed] ? [join $fed {, }] : "none"}]"
+
+# Partition clock pins
+# A pin later than the earliest of the eight by more than
+# partition_pin_window moves up its column's tree to the net of the clock's
+# own polarity whose arrival comes nearest the earliest pin's, as at the
+# tree stage. The partition adds its own insertion behind the pin, so the
+# latest pin sets the top's CORE_CLK insertion.
+proc move_up {pin target} {
+  set best_driver [net_driver $pin]
+  set best_error [expr {abs([late_arrival $pin] - $target)}]
+  set input $pin
+  set inverted 0
+  while {1} {
+    set driver [net_driver $input]
+    if {$driver eq "" || [get_property $driver is_port]} {
+      break
+    }
+    set driver_cell [get_property [get_cells -of_objects $driver] ref_name]
+    if {[string match ICG* $driver_cell]} {
+      break
+    }
+    if {[string match INV* $driver_cell]} {
+      set inverted [expr {!$inverted}]
+    }
+    set input [clock_input $driver]
+    if {$input eq ""} {
+      break
+    }
+    set arrival [late_arrival $input]
+    if {!$inverted && abs($arrival - $target) < $best_error} {
+      set best_error [expr {abs($arrival - $target)}]
+      set best_driver [net_driver $input]
+    }
+    if {$arrival < $target} {
+      break
+    }
+  }
+  set best_net [[db_pin $best_driver] getNet]
+  set term [db_pin $pin]
+  if {$best_net eq [$term getNet]} {
+    return 0
+  }
+  touch [$term getNet]
+  $term disconnect
+  $term connect $best_net
+  touch $best_net
+  estimate_parasitics -placement
+  return 1
+}
+
+set partition_pins {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] eq $partition_master} {
+    lappend partition_pins [get_pins [$inst getName]/CORE_CLK]
+  }
+}
+set pin_times [lmap pin $partition_pins {predicted $pin}]
+set earliest [tcl::mathfunc::min {*}$pin_times]
+set pins_moved {}
+foreach pin $partition_pins time $pin_times {
+  if {$time - $earliest > $partition_pin_window && [move_up $pin [expr {[late_arrival $pin] - ($time - $earliest)}]]} {
+    lappend pins_moved [get_full_name $pin]
+  }
+}
+note [format "partition clock pins %s ps at SS, earliest %.1f ps; moved up the tree: %s; now %s ps on the estimates" \
+  [join [lmap time $pin_times {format %.1f $time}] { }] $earliest \
+  [expr {[llength $pins_moved] ? [join $pins_moved {, }] : "none"}] \
+  [join [lmap pin $partition_pins {format %.1f [predicted $pin]}] { }]]
 
 # Scheduled groups
 # A group's offset counts from the unscheduled flops' mean arrival. The
@@ -266,7 +411,25 @@ foreach row $schedule_rows {
     foreach pin $pins {
       set offset [offset_of $pin]
       if {$offset - $plan > $clock_trim_window} {
-        lappend held [format "%s comes %.1f ps late" [get_full_name $pin] [expr {$offset - $plan}]]
+        # A late gate is fed through a buffer from the net above its tree
+        # buffer, where that brings it nearer its plan
+        set gate_input [clock_input [net_driver $pin]]
+        set tree_driver [net_driver $gate_input]
+        set tree_cell [get_property [get_cells -of_objects $tree_driver] ref_name]
+        set tree_input [clock_input $tree_driver]
+        if {![string match BUF* $tree_cell] || $tree_input eq ""} {
+          lappend held [format "%s comes %.1f ps late, behind a %s" [get_full_name $pin] [expr {$offset - $plan}] $tree_cell]
+          continue
+        }
+        set gain [expr {[late_arrival $tree_driver] - [late_arrival $tree_input] - $clock_group_step}]
+        if {abs($offset - $gain - $plan) >= abs($offset - $plan)} {
+          lappend held [format "%s comes %.1f ps late, and a level up would give %.1f ps" [get_full_name $pin] [expr {$offset - $plan}] $gain]
+          continue
+        }
+        feed_through_buffer $clock_feed_cell $gate_input [[db_pin $tree_input] getNet] $tree_driver
+        incr delayed
+        note [format "  %s: %.1f ps, gate fed from the net above %s through a buffer (about %.1f ps earlier)" \
+          [get_full_name $pin] $offset [get_full_name [get_cells -of_objects $tree_driver]] $gain]
         continue
       }
       if {$offset - $plan >= -$clock_trim_window} {

@@ -100,6 +100,9 @@ set partition_pin_window 10
 set clock_trim_window 7.5
 set clock_trim_steps 6
 set clock_trim_keep 3
+# The buffer that feeds a clock gate from a tap net or from the net above
+# its tree buffer drives the gate's long wire.
+set clock_feed_cell BUFx12f_ASAP7_75t_SL
 # The threshold swaps on the narrow port windows (vt_trim.tcl) take ends
 # short by up to vt_trim_reach and leave them vt_trim_keep over, in ps. The
 # port budgets count from the register nearest the mean clock arrival, which
