@@ -108,9 +108,14 @@ set clock_feed_cell BUFx12f_ASAP7_75t_SL
 # port budgets count from the register nearest the mean clock arrival, which
 # a session with two corners loaded picked 0.8 ps earlier than sign-off did
 # on the layout of run stadel_ll_third_eco, and it read a crossbar input at
-# -0.5 ps where sign-off read -1.3 ps, so the swaps keep 3 ps.
+# -0.5 ps where sign-off read -1.3 ps, so the swaps aim at 3 ps. A swap
+# for one side stops where the other side would keep less than
+# vt_trim_guard: with the guard at the aim, the first trial left 82 crossbar
+# inputs between 0.1 and 3 ps of hold at FF with their setup at 3 ps or
+# more.
 set vt_trim_reach 25
 set vt_trim_keep 3
+set vt_trim_guard 1.5
 set clock_trunk_cell INVx13_ASAP7_75t_SL
 set clock_max_skew 40
 set clock_tree_extra {-apply_ndr none -load_ratio 1.2}

@@ -12,11 +12,14 @@
 #
 # - Each end short of setup at SS by less than vt_trim_reach gets the cells
 #   of its worst path swapped one flavour faster (RVT to LVT to SLVT), one
-#   at a time, the slowest first, for as long as every hold end through the
-#   cell keeps vt_trim_keep at FF, until it meets setup with vt_trim_keep.
+#   at a time, from its start, for as long as every hold end through the
+#   cell keeps vt_trim_guard at FF, until it meets setup with vt_trim_keep.
 # - Each end short of hold at FF gets the cells of its worst path swapped
 #   one flavour slower, for as long as every setup end through the cell
-#   keeps vt_trim_keep at SS.
+#   keeps vt_trim_guard at SS.
+#
+# The guard is below the aim, so that an end whose window is narrower than
+# twice the aim is left with room on both sides rather than all on one.
 #
 # The stage reports the slack before and after in both modes, and stops if
 # the SLVT share passes its limit or a shift-mode hold end fails.
@@ -115,7 +118,7 @@ proc path_cells {path_end} {
 # Swap the cells of each end's worst path one flavour at a time
 # side: max for setup (swaps faster), min for hold (swaps slower)
 proc trim_ends {side} {
-  global vt_trim_keep vt_trim_reach
+  global vt_trim_keep vt_trim_reach vt_trim_guard
   if {$side eq "max"} {
     set step 1
     set other min
@@ -145,7 +148,7 @@ proc trim_ends {side} {
           break
         }
         $inst swapMaster $next
-        if {[pin_slack $pin $other] < $vt_trim_keep} {
+        if {[pin_slack $pin $other] < $vt_trim_guard} {
           $inst swapMaster $master
           break
         }
