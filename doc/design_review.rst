@@ -101,8 +101,8 @@ carries every fix.
        partition pin, only early offsets, and the loops closed in logic.
        The trunk is drawn at the minimum width, since sign-off reads every
        wire at the rules' one width; on sign-off's parasitics the insertion
-       is 710.1 ps, over the cap (row insertion_core_clk, run
-       stadel_ll_third_eco).
+       is 689.3 ps, over the cap (row insertion_core_clk, run
+       stadel_ll_clock_eco).
      - insertion script after the first clock tree (fails: open)
    * - DR12
      - A SCAN_CLK mux in each partition made the top's sinks lag the
@@ -203,7 +203,7 @@ carries every fix.
        leaves about 12%.
      - major
      - The flow times outputs as sign-off does, so its repairs no longer pad
-       outputs that sign-off passes; the hold buffers are 8.03% of the top's
-       cell area (run stadel_ll_third_eco). The insertion stays open with its
+       outputs that sign-off passes; the hold buffers are 8.11% of the top's
+       cell area (run stadel_ll_clock_eco). The insertion stays open with its
        figure (row insertion_core_clk).
      - hold-buffer check (passes) and insertion check (fails: open)

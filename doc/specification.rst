@@ -273,7 +273,16 @@ gains time. The CRC state and the VL credit registers each feed themselves,
 so a late offset gains them nothing, and those loops are closed in logic
 (DR11). The skew schedule, with each group's planned offset and reason, is
 kept with the clock tree scripts, and every offset counts from the mean
-arrival of the level's unscheduled registers.
+arrival of the level's unscheduled registers. The tree stage sets the
+offsets on placement estimates, by whole tree levels and delay buffers, so
+the routed top's clocks are repaired once more on sign-off's parasitics: an
+early bank clock gets delay buffers in front of its gate, a late one has its
+gate fed through a buffer from the net above its tree buffer, an early leaf
+of the capture group gets a delay buffer where its sinks' hold allows, a
+partition clock pin more than 10 ps after the earliest moves up its column's
+tree, and a clock gate left on a column's tap net is fed through a buffer of
+its own, since its branch made the whole column late (run
+stadel_ll_clock_eco).
 
 The registers that capture the crossbar transmit inputs (``port_t*``, 2,256
 registers) and the crossbar read requests (``u_rbuf<p>.request_*``, 56

@@ -77,3 +77,6 @@ stadel_ll_third_eco,a12d3b1,final DEF and GDS and views,-0.0079 (flow's timer on
 stadel_ll_slack_a12d3b1,a12d3b1,sign-off --only slack electrical,-0.0077 (sign-off func SS; 39 endpoints; outputs +0.1089),-0.0296,+0.0013 (sign-off func FF; shift FF +0.0079),0,not judged,13214.8 own cells,SIGNOFF FAIL: setup at SS on 39 endpoints (pcs0 and pcs2 tx_ready; read requests and capture-group inputs within 2.2 ps) and the electrical check's stale pending row; every hold and output check passes and every pin meets its slew limit; 66 minutes
 stadel_ll_lvs_a12d3b1,a12d3b1,sign-off --only lvs,not timed,not timed,not timed,0,not judged,13214.8 own cells,PASS lvs: 7 of 7 items (metal and vias traced to the cells' pins; the banks as LEF black boxes; the partitions traced to their pins); 24 minutes with the command's own process at about 24 GB
 stadel_ll_ir_a12d3b1,a12d3b1,sign-off --only ir (stopped),not timed,not timed,not timed,0,not judged,13214.8 own cells,stopped by the session's own 25-minute limit while the command was still preparing the switching activity from gate-level simulation; no check finished
+stadel_ll_clock_eco,3e65d34,final DEF and GDS and views,+0.0035 (flow's timer on final parasitics with outputs as sign-off; one corner a session),0.0000,-0.0000 (FF; 1 endpoint short by less than 0.005 ps),0,0 (router),13276.8 own cells,104545 cells; SLVT 2.74%; hold buffers 8.11%; insertion 689.3 ps; skew 49.8 ps; bank clocks 14.1 ps off; capture group 14.8 ps off; flat func setup -11.7 ps at SS (1531) and hold +8.9 ps at FF; flat shift hold +24.4 ps (SS) and +7.6 ps (FF); scan shift (64 chains) and four-state reset simulations pass; from 9_eco of stadel_ll_third_eco through the clock repair (10_clock) the fourth repair round (11_eco) and threshold swaps (12_trim)
+stadel_ll_slack_3e65d34,3e65d34,sign-off --only slack electrical,+0.0025 (sign-off func SS; outputs +0.1154),0.0000,+0.0005 (sign-off func FF; shift FF +0.0076),0,not judged,13276.8 own cells,SIGNOFF FAIL only on the pending row of the setup miss that the layout closed (remove the row; removed); every timing item and all 13 electrical items pass; 71 minutes of checks
+stadel_ll_lvs_3e65d34,3e65d34,sign-off --only lvs,not timed,not timed,not timed,0,not judged,13276.8 own cells,PASS lvs: 7 of 7 items (metal and vias traced to the cells' pins; the banks as LEF black boxes; the partitions traced to their pins); 26 minutes

@@ -1,0 +1,167 @@
+The top's clocks repaired on sign-off parasitics, and the narrow port windows closed by threshold swaps
+=======================================================================================================
+
+Why
+---
+
+The top's layout of run ``stadel_ll_third_eco`` met most of issue 22's list
+but not all of it: CORE_CLK insertion 710.1 ps (against 710.0 ps before the
+seven mends), bank clocks 42.2 ps off their plan (against 31.2 ps), the
+capture group 18.7 ps off (against 16.4 ps), and sign-off setup at SS short
+on 39 endpoints (against 14 in run ``stadel_ll_defects``), flat setup on
+3,333 (against 2,726).
+
+Cause
+-----
+
+Probes of that layout on its final parasitics, one corner a session:
+
+- Column 0's first tree buffer reached its input 28.5 ps after the tap
+  inverter, against 12 to 15 ps in the other seven columns, since the tree
+  stage had hung the clock gate of ``u_rbuf0.g_bank[1]``'s holding register
+  on the tap net, about 100 um to the west. Column 0 and its partition pin
+  (528.7 ps at SS) came late, and the pin set the insertion.
+- One bank clock, ``u_rbuf0.g_bank[1]``, came 82 ps early: its gate hung on
+  column 0's first tree net, whose wire it lengthened. The other bank clocks
+  lay between -42 and -21 ps against the -40 ps plan; the late ones are
+  gated behind the columns' deepest tree buffers.
+- The earliest sinks of the capture group were seven read request registers
+  of ``u_rbuf7`` on small leaves (-68.5 ps).
+- The repair on sign-off parasitics loads the slow and fast corners in one
+  session. The port budgets count from the register nearest the mean clock
+  arrival, and that session picked a register 0.8 ps earlier than sign-off
+  did, so it read a crossbar input at -0.5 ps where sign-off read -1.3 ps,
+  and saw 8 setup misses where a session of the slow corner alone saw 47.
+  The crossbar inputs and ``pcs<p>_tx_ready`` are padded for hold at FF,
+  with setup at SS nearly spent, so neither repair could close them.
+
+Changes
+-------
+
+========== =====================================================================
+Commit     Change
+========== =====================================================================
+5f1b2da    Stages 10_clock (``flow/stadel_ll/clock_eco.tcl``) and 11_trim
+           (``flow/stadel_ll/vt_trim.tcl``): delay buffers for the early bank
+           clocks, in front of the gate's clock input, and for the early
+           leaves of the capture group, as far as their sinks' hold allows;
+           threshold swaps along the paths of ends short of setup or hold.
+5e17789    The clock repair also feeds a gate on a tap net through a buffer
+           beside the tap inverter, moves a partition clock pin more than
+           10 ps after the earliest up its column's tree, and feeds a late
+           bank gate through a buffer from the net above its tree buffer. A
+           fourth repair round (11_eco, ``flow/eco.tcl``) on its extraction
+           follows, and the threshold swaps become 12_trim.
+3e65d34    The swaps for one side stop where the other side would keep less
+           than 1.5 ps, below their 3 ps aim (no swap changed on this
+           layout: the short hold ends' path cells are RVT already).
+========== =====================================================================
+
+The stages start from the third repair round's layout (9_eco), whose
+placement, tree and routes are those of run ``stadel_ll_third_eco``; the
+partition's layout and sign-off do not change.
+
+What each stage did
+-------------------
+
+- 10_clock: u_rbuf0.g_bank[1]'s holding gate fed from the tap net through a
+  BUFx12f beside the tap inverter; u_port2, u_port4 and u_port5's clock pins
+  moved up to their columns' first tree nets; six delay buffers in front of
+  column 0's two bank gates; seven late bank gates fed through a buffer from
+  the net above their tree buffers; four delay buffers at the inputs of the
+  capture group's earliest leaves (two more leaves were left alone, since a
+  buffer there would have taken 7.7 ps of their sinks' hold at FF where they
+  have 4.2 to 6.2 ps). 18 new cells, 40 nets routed again, no router
+  violation.
+- 11_eco, on 10_clock's extraction: 43 setup misses at SS (-28.6 ps, mostly
+  the moved partitions' ``pcs<p>_tx_ready`` and crossbar inputs) and 3
+  shift-mode hold misses at FF (-7.8 ps, into ``u_rbuf0.g_bank[1]``'s
+  holding registers, now later) closed; 3,665 cells new or resized, 8,236
+  nets routed again, no router violation.
+- 12_trim, on 11_eco's extraction: 16 ends short of the 3 ps aim in setup
+  swapped faster, 2 of the 84 short of it in hold swapped slower. Both
+  corners in one session then read setup +3.0 ps and hold +0.1 ps.
+
+Figures
+-------
+
+The project's checks on the final layout and its parasitics (run
+``stadel_ll_clock_eco``, commit 3e65d34, eight threads):
+
+====================================== ======================= =======================
+Figure                                 stadel_ll_third_eco     stadel_ll_clock_eco
+====================================== ======================= =======================
+CORE_CLK insertion (cap 595 ps)        710.1 ps (a u_port0     689.3 ps (a holding
+                                       flop)                   register of
+                                                               u_rbuf2.g_bank[1])
+Partition clock pins at SS             508.8 to 528.7 ps       497.1 to 515.3 ps
+CORE_CLK skew, unscheduled flops       71.5 ps                 49.8 ps
+Bank clocks, worst off -40 ps          42.2 ps (fails)         14.1 ps (passes)
+Capture group, worst off -50 ps        18.7 ps (fails)         14.8 ps (passes)
+SLVT share of cells                    2.71%                   2.74%
+Hold buffers, share of cell area       8.03%                   8.11%
+Cells                                  104,160                 104,545
+Utilization                            43.05%                  43.07%
+Flat func setup at SS                  -31.9 ps (3,333)        -11.7 ps (1,531)
+Flat func hold at FF                   +12.5 ps                +8.9 ps
+Flat shift hold at SS / FF             +24.8 / +7.9 ps         +24.4 / +7.6 ps
+====================================== ======================= =======================
+
+The flow's timer on the final layout and parasitics, one corner a session,
+with outputs timed as sign-off times them: setup at SS +3.5 ps, hold at FF
+-0.0 ps on one crossbar input (``port_txb_data[915]``), shift hold +24.4 ps
+(SS) and +7.6 ps (FF). Before the clock repair the same reading gave
+-7.9 ps on 47 ends at SS and +0.6 ps at FF.
+
+Sign-off
+--------
+
+The command's slack and electrical checks on the layout of run
+``stadel_ll_clock_eco`` (run ``stadel_ll_slack_3e65d34``, one job, 71
+minutes of checks, excerpt in ``runs/signoff/``)::
+
+  FAIL   slack        36 of 37 items passed
+         fail pending/setup/func/SS: nothing fails under the pending row stadel_ll:slack:setup/func/SS: remove the row
+  PASS   electrical   13 of 13 items passed
+
+Every timing item passes; the only failure is the open row of the setup
+miss that this layout closed, which is now removed from
+``signoff/pending``. Against the sign-off run of the layout before:
+
+========================================== ===================== =====================
+Figure                                     stadel_ll_slack       stadel_ll_slack
+                                           _a12d3b1              _3e65d34
+========================================== ===================== =====================
+Func setup at SS                           -7.7 ps (39 ends,     +2.5 ps
+                                           -29.6 ps in all)
+Func setup at TT / FF                      passes                +108.9 / +162.9 ps
+Output budgets at SS (setup)               +108.9 ps             +115.4 ps
+Output hold at FF                          passes                +36.6 ps
+Func hold at SS / TT / FF                  +45.7 / +27.0 /       +45.7 / +27.4 /
+                                           +1.3 ps               +0.5 ps
+Shift hold at SS / TT / FF                 +24.9 / +14.9 /       +24.4 / +14.1 /
+                                           +7.9 ps               +7.6 ps
+Slew                                       every pin within its  every pin within its
+                                           limit                 limit
+========================================== ===================== =====================
+
+The worst setup end is a crossbar transmit input
+(``xbar5_txb_data[17]`` into ``port_txb_data[1297]``), the worst hold end
+another (``xbar3_txb_data[147]`` into ``port_txb_data[915]``, +0.5 ps at
+FF, which the flow's timer read at -0.0 ps). These inputs' windows between
+setup at SS and hold at FF are a few picoseconds wide (DR20), and the
+threshold swaps cannot widen them: the short hold ends' path cells are RVT
+already.
+
+The command's lvs check alone on the same layout passes (run
+``stadel_ll_lvs_3e65d34``, 26 minutes, excerpt in ``runs/signoff/``)::
+
+  PASS   lvs          7 of 7 items passed
+         note: asap7 has no LVS deck: the GDS's metal and vias were traced to the cells' pins, and no device was extracted
+
+What was not run
+----------------
+
+The top's ir, power, drc, routing and other layout checks were not run on
+this layout, nor its whole run (the 'tool:' row in ``signoff/pending``). The
+top's mutant draw and bench were not run again; the RTL did not change.
