@@ -53,8 +53,8 @@ Commit     Change
            fourth repair round (11_eco, ``flow/eco.tcl``) on its extraction
            follows, and the threshold swaps become 12_trim.
 3e65d34    The swaps for one side stop where the other side would keep less
-           than 1.5 ps, below their 3 ps aim (no swap changed on this
-           layout: the short hold ends' path cells are RVT already).
+           than 1.5 ps, below their 3 ps aim (on this layout the swaps came
+           out the same as with the guard at 3 ps).
 ========== =====================================================================
 
 The stages start from the third repair round's layout (9_eco), whose
@@ -150,14 +150,52 @@ The worst setup end is a crossbar transmit input
 another (``xbar3_txb_data[147]`` into ``port_txb_data[915]``, +0.5 ps at
 FF, which the flow's timer read at -0.0 ps). These inputs' windows between
 setup at SS and hold at FF are a few picoseconds wide (DR20), and the
-threshold swaps cannot widen them: the short hold ends' path cells are RVT
-already.
+threshold swaps cannot widen them: the worst hold end's four path cells are
+RVT already.
 
 The command's lvs check alone on the same layout passes (run
 ``stadel_ll_lvs_3e65d34``, 26 minutes, excerpt in ``runs/signoff/``)::
 
   PASS   lvs          7 of 7 items passed
          note: asap7 has no LVS deck: the GDS's metal and vias were traced to the cells' pins, and no device was extracted
+
+Against issue 22's list
+-----------------------
+
+========================================== ===================== ===================== ===========
+Figure                                     Bar (run)             This layout           Met
+========================================== ===================== ===================== ===========
+SLVT share of the top's cells              25%                   2.74%                 yes
+Sign-off slew                              no violation          none                  yes
+CORE_CLK insertion                         710.0 ps              689.3 ps              yes
+                                           (capture_schedule)
+Hold buffers, share of cell area           22.17%                8.11%                 yes
+                                           (capture_schedule)
+Bank clocks, worst off plan                31.2 ps               14.1 ps               yes
+                                           (capture_schedule)
+Capture group, worst off plan              16.4 ps               14.8 ps               yes
+                                           (capture_schedule)
+Sign-off func setup at SS                  -18.3 ps, 14 ends     +2.5 ps, none         yes
+                                           (defects)
+Sign-off output budgets                    +30.2 ps (defects)    +115.4 ps             yes
+Flat func setup at SS                      -40.8 ps, 2,726 ends  -11.7 ps, 1,531 ends  yes
+                                           (defects)
+Sign-off func hold at SS / TT / FF         +28.0 / +14.4 /       +45.7 / +27.4 /       no at FF,
+                                           +0.9 ps (defects)     +0.5 ps               by 0.4 ps
+Sign-off shift hold at SS / TT / FF        +21.5 / +12.1 /       +24.4 / +14.1 /       yes
+                                           +6.9 ps (defects)     +7.6 ps
+Flat func hold at FF; shift at SS / FF     +8.1; +21.5 / +7.0    +8.9; +24.4 / +7.6    yes
+                                           ps (defects)          ps
+========================================== ===================== ===================== ===========
+
+Sign-off's functional hold at FF passes by 0.5 ps, 0.4 ps less than in run
+``stadel_ll_defects`` (``stadel_ll_slack_421bd3b``) and 0.8 ps less than in
+run ``stadel_ll_third_eco``. The worst end is a crossbar transmit input,
+whose budget counts from the register nearest the mean arrival. After the
+fourth repair round the threshold swaps read 84 ends under 3 ps of hold at
+FF, all but one crossbar inputs, with their setup at SS nearly spent, and found a slower
+flavour within the 1.5 ps setup guard for only two of them (the worst end's
+four path cells are RVT already).
 
 What was not run
 ----------------
