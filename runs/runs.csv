@@ -80,3 +80,4 @@ stadel_ll_ir_a12d3b1,a12d3b1,sign-off --only ir (stopped),not timed,not timed,no
 stadel_ll_clock_eco,3e65d34,final DEF and GDS and views,+0.0035 (flow's timer on final parasitics with outputs as sign-off; one corner a session),0.0000,-0.0000 (FF; 1 endpoint short by less than 0.005 ps),0,0 (router),13276.8 own cells,104545 cells; SLVT 2.74%; hold buffers 8.11%; insertion 689.3 ps; skew 49.8 ps; bank clocks 14.1 ps off; capture group 14.8 ps off; flat func setup -11.7 ps at SS (1531) and hold +8.9 ps at FF; flat shift hold +24.4 ps (SS) and +7.6 ps (FF); scan shift (64 chains) and four-state reset simulations pass; from 9_eco of stadel_ll_third_eco through the clock repair (10_clock) the fourth repair round (11_eco) and threshold swaps (12_trim)
 stadel_ll_slack_3e65d34,3e65d34,sign-off --only slack electrical,+0.0025 (sign-off func SS; outputs +0.1154),0.0000,+0.0005 (sign-off func FF; shift FF +0.0076),0,not judged,13276.8 own cells,SIGNOFF FAIL only on the pending row of the setup miss that the layout closed (remove the row; removed); every timing item and all 13 electrical items pass; 71 minutes of checks
 stadel_ll_lvs_3e65d34,3e65d34,sign-off --only lvs,not timed,not timed,not timed,0,not judged,13276.8 own cells,PASS lvs: 7 of 7 items (metal and vias traced to the cells' pins; the banks as LEF black boxes; the partitions traced to their pins); 26 minutes
+stadel_ll_slack_d3cb01e,d3cb01e,sign-off --only slack electrical (layout of 3e65d34),+0.0025 (sign-off func SS; outputs +0.1154),0.0000,+0.0005 (sign-off func FF; shift FF +0.0076),0,not judged,13276.8 own cells,PASS slack (36 of 36) and PASS electrical (13 of 13) with the pending row of the closed setup miss removed; 76 minutes of checks

@@ -125,8 +125,15 @@ minutes of checks, excerpt in ``runs/signoff/``)::
   PASS   electrical   13 of 13 items passed
 
 Every timing item passes; the only failure is the open row of the setup
-miss that this layout closed, which is now removed from
-``signoff/pending``. Against the sign-off run of the layout before:
+miss that this layout closed, which was then removed from
+``signoff/pending``. Run again with the row removed, at commit d3cb01e on
+the same layout (run ``stadel_ll_slack_d3cb01e``, 76 minutes of checks,
+excerpt in ``runs/signoff/``), both checks pass with the same figures::
+
+  PASS   slack        36 of 36 items passed
+  PASS   electrical   13 of 13 items passed
+
+Against the sign-off run of the layout before:
 
 ========================================== ===================== =====================
 Figure                                     stadel_ll_slack       stadel_ll_slack
