@@ -18,10 +18,11 @@ include checks/checks.mk
 
 all: ci
 
-# Continuous integration: the sign-off command's source checks, the
-# partition through global placement with its gates, equivalence of its
-# placed netlist, and the early sign-off of both levels
-ci: lint ci-signoff ci-port equiv-port early-port early-top-synth
+# Continuous integration: the sign-off command's source checks, the skew
+# schedule as the flow reads it, the partition through global placement with
+# its gates, equivalence of its placed netlist, and the early sign-off of both
+# levels
+ci: lint ci-signoff check-schedule-file ci-port equiv-port early-port early-top-synth
 	@echo "ci: all checks passed"
 
 # Lint every RTL file with the simulation models

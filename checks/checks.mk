@@ -52,7 +52,22 @@ run_flat_checks = for mode in $(FLAT_MODES); do \
     done; \
   done
 
-.PHONY: checks-port checks-top checks-top-flat checks-bad
+BAD_SCHEDULE_HEADER := level,group,pins,offset_ps,means,reason
+
+.PHONY: checks-port checks-top checks-top-flat checks-bad check-schedule-file
+
+# Read the skew schedule as every stage of the flow reads it, then show the
+# check rejecting a row whose reason holds a comma, bare and quoted. It needs
+# no layout, so continuous integration runs it.
+SCHEDULE_FILE_BAD := $(CHECKS_BUILD)/schedule_file_bad
+schedule_file_env = $(check_env) CHECK_LEVEL=stadel_ll
+check-schedule-file:
+	$(call run_check,$(schedule_file_env) CHECK_RESULTS=$(CHECKS_BUILD)/schedule_file,schedule_file,$(CHECKS_BUILD)/schedule_file)
+	mkdir -p $(SCHEDULE_FILE_BAD)
+	printf '%s\nll_port,gate,u_tx_data.u_gate.u_icg/CLK,-20,clock tree,early, for hold\n' $(BAD_SCHEDULE_HEADER) > $(SCHEDULE_FILE_BAD)/comma.csv
+	$(call expect_failure,schedule_file_comma,schedule_file,$(schedule_file_env) CHECK_SCHEDULE=$(SCHEDULE_FILE_BAD)/comma.csv,has 7 fields)
+	printf '%s\nll_port,gate,u_tx_data.u_gate.u_icg/CLK,-20,clock tree,"early, for hold"\n' $(BAD_SCHEDULE_HEADER) > $(SCHEDULE_FILE_BAD)/quoted.csv
+	$(call expect_failure,schedule_file_quoted,schedule_file,$(schedule_file_env) CHECK_SCHEDULE=$(SCHEDULE_FILE_BAD)/quoted.csv,split)
 
 # Every check runs, and the target fails if any of them does
 checks-port:
@@ -84,7 +99,6 @@ checks-top-flat:
 # or routed top, which has macros.
 CHECKS_BAD := $(CHECKS_BUILD)/checks_bad
 BAD_TOP_DB ?= $(TOP_DIR)/4_place.odb
-BAD_SCHEDULE_HEADER := level,group,pins,offset_ps,means,reason
 
 # $(1): case, $(2): check script, $(3): environment, $(4): pattern that the FAIL line must match
 expect_failure = rm -rf $(CHECKS_BAD)/$(1); mkdir -p $(CHECKS_BAD)/$(1); \

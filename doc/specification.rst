@@ -272,7 +272,9 @@ scheduled early, so that the bank inputs gain hold margin and the read path
 gains time. The CRC state and the VL credit registers each feed themselves,
 so a late offset gains them nothing, and those loops are closed in logic
 (DR11). The skew schedule, with each group's planned offset and reason, is
-kept with the clock tree scripts, and every offset counts from the mean
+kept with the clock tree scripts as a CSV file whose fields hold no comma,
+since the top's clock stages split each row on every comma (the schedule
+file check in ``make ci``), and every offset counts from the mean
 arrival of the level's unscheduled registers. The tree stage sets the
 offsets on placement estimates, by whole tree levels and delay buffers, so
 the routed top's clocks are repaired once more on sign-off's parasitics: an
