@@ -1411,6 +1411,21 @@ module stadel_tb;
     return item;
   endfunction
 
+  // An open packet that a lane with gend and bend cuts after its first kept_bytes bytes, from a given start lane,
+  // then a good packet at lane 0 of a later beat
+  task automatic cut_after(int port, int vl, int pktlen, int lane, int kept_bytes);
+    byte_array_t body = good_packet(port, vl, LNH_LOCAL, pktlen, port);
+    byte_array_t other = new[kept_bytes](body);
+    rx_item item = local_item(port, other);
+    item.cut = 1;
+    item.start_lane = lane;
+    partners[port].directed.push_back(item);
+    partners[port].directed.push_back(fault_item(port, 0, 0, 1, 1, 0));
+    item = local_item(port, good_packet(port, vl, LNH_LOCAL, 8, port));
+    item.start_lane = 0;
+    partners[port].directed.push_back(item);
+  endtask
+
   // Protocol errors, each followed by a good packet in a later beat. The far end sends no flow control of its
   // own meanwhile, so CL of VL3 must stay where its last good flow-control packet left it.
   task automatic protocol_errors(int port);
@@ -1482,6 +1497,18 @@ module stadel_tb;
     item.counter = CNT_LENGTH_ERR;
     partners[port].directed.push_back(item);
     partners[port].directed.push_back(local_item(port, good_packet(port, 2, LNH_LOCAL, 8, port)));
+
+    // Cuts around the end of the first word, 32 bytes from the start lane. A packet cut before its first word is
+    // complete is dropped, one cut after it is stored bad. The pairs from start lanes 10 and 2 put the cut in the
+    // next beat, below the start lane but not in the top lanes of the beat, and in its top lane above the start
+    // lane. The pair from lane 6 cuts one lane before and at the end of the first word. From lanes 0 and 1 the cut
+    // lies in the start beat.
+    cut_after(port, 1, 20, 10, 16);
+    cut_after(port, 2, 20, 2, 58);
+    cut_after(port, 3, 20, 6, 30);
+    cut_after(port, 4, 20, 6, 32);
+    cut_after(port, 5, 20, 0, 24);
+    cut_after(port, 1, 20, 1, 28);
 
     while (partners[port].directed.size() != 0) #50.0;
     partners[port].in_order = 0;

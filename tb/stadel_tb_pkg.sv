@@ -347,6 +347,14 @@ package stadel_tb_pkg;
       if (item.credit_vl < 0) item.credit_vl = item.vl;
       item.charge = item.credit_vl < 8 && pktlen_legal(item.pktlen);
       if (item.outcome == OUT_DISCARD) return;
+
+      // A protocol error that cuts a packet before its first word is complete drops it with no count of its own;
+      // the error's one CNT_LENGTH_ERR is charged to the packet here, since the lane that cuts it counts nothing
+      if (item.cut && body_bytes < WORD_BYTES) begin
+        item.outcome = OUT_DISCARD;
+        item.counter = CNT_LENGTH_ERR;
+        return;
+      end
       if (body_bytes < RUNT_BYTES && !item.cut) begin
         item.outcome = OUT_DISCARD;
         item.counter = CNT_LENGTH_ERR;
