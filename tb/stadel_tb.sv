@@ -1502,13 +1502,16 @@ module stadel_tb;
     // complete is dropped, one cut after it is stored bad. The pairs from start lanes 10 and 2 put the cut in the
     // next beat, below the start lane but not in the top lanes of the beat, and in its top lane above the start
     // lane. The pair from lane 6 cuts one lane before and at the end of the first word. From lanes 0 and 1 the cut
-    // lies in the start beat.
+    // lies in the start beat. The last pair cuts at lane 1 of the next beat, at the end of the first word from
+    // start lane 1 and before it from start lane 2.
     cut_after(port, 1, 20, 10, 16);
     cut_after(port, 2, 20, 2, 58);
     cut_after(port, 3, 20, 6, 30);
     cut_after(port, 4, 20, 6, 32);
     cut_after(port, 5, 20, 0, 24);
     cut_after(port, 1, 20, 1, 28);
+    cut_after(port, 2, 20, 1, 32);
+    cut_after(port, 3, 20, 2, 30);
 
     while (partners[port].directed.size() != 0) #50.0;
     partners[port].in_order = 0;
