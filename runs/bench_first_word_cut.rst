@@ -46,6 +46,8 @@ Start lane Bytes kept   Cutting lane                   Expected
 6          32           lane 6 of the next beat        stored bad
 0          24           lane 12 of the start beat      dropped
 1          28           lane 15 of the start beat      dropped
+1          32           lane 1 of the next beat        stored bad
+2          30           lane 1 of the next beat        dropped
 ========== ============ ============================== ==========================
 
 The lanes in the third column follow from the driver's rules (each item
@@ -54,34 +56,66 @@ packet's last); no probe printed them. The first two rows are the ones that
 the mutant changes: lane 2 lies below start lane 10 but outside the top ten
 lanes, and lane 15 lies above start lane 2 but inside the top two lanes.
 
+The last two rows were added (commit f15125a) for a second mutant of
+the same line, which the sign-off command's mutant check of the partition
+had drawn and listed as survivor 0 in every whole run of the partition, the
+latest ``ll_port_signoff_36e62b7``::
+
+    survivor 0 (all): rtl/port/rx_lanes.sv:507: bit 1 of '16'hFFFF << open_phase'
+      inverted in '~(16'hFFFF << open_phase)', in the logic of u_rx_lanes.first_word_lanes
+
+It flips lane 1 in the mask: with start lane 1 a cut at lane 1 then drops a
+packet whose first word is complete, and with start lane 2 or more a cut at
+lane 1 no longer drops a packet whose first word is not. The first six
+cuts never cut at lane 1.
+
 Results
 -------
 
-Commit 36e62b7, bench built with ``make sim`` (the real RTL) and, for the
-mutant, from a copy of the sources outside the repository with only line
-507 changed, run as::
+Benches built with ``make sim`` (the real RTL) and, for each mutant, from a
+copy of the sources outside the repository with only line 507 changed, run
+as::
 
     build/tb/obj/Vstadel_tb +test=errors +period_ns=0.88888 [+seed=N]
 
-========== ================= =====================================
-Seed       Real RTL          Mutant
-========== ================= =====================================
-default    BENCH PASS        BENCH FAIL, 60 errors on all 8 ports
-1          BENCH PASS        BENCH FAIL, 60 errors on all 8 ports
-2          BENCH PASS        BENCH FAIL, 60 errors on all 8 ports
-3          BENCH PASS        BENCH FAIL, 60 errors on all 8 ports
-========== ================= =====================================
+Survivor 0 was written into the copy as
+``~((16'hFFFF << open_phase) ^ 16'h0002)``.
 
-The first errors of port 0 on the mutant (default seed)::
+========== ============ ================ ================ ================
+Seed       Real RTL     Shift mutant,    Shift mutant,    Survivor 0,
+           (both        bench of         bench of         bench of
+           benches)     36e62b7          f15125a          f15125a
+========== ============ ================ ================ ================
+default    BENCH PASS   BENCH FAIL, 160  BENCH FAIL, 200  BENCH FAIL, 80
+                        errors           errors           errors
+1          BENCH PASS   FAIL, 160        FAIL, 200        FAIL, 80
+2          BENCH PASS   FAIL, 160        FAIL, 200        FAIL, 80
+3          BENCH PASS   FAIL, 159        FAIL, 200        FAIL, 80
+========== ============ ================ ================ ================
+
+The error counts are the errors run's own totals ("errors: done, N
+errors"). The bench prints the first 60 errors, and in every failing run
+they fall on all eight ports.
+
+The first errors of port 0 with the shift mutant (default seed, bench of
+36e62b7)::
 
     [2403.372 ns] BENCH ERROR: port 0 descriptor VL1 DLID 0x03d8 PktLen 20 matches no packet sent
     [2408.700 ns] BENCH ERROR: port 0 VL2 packet DLID 0x03e8 (82 bytes, first beat at 2398.190 ns) was never stored
 
 The first is the cut from lane 10, stored by the mutant, the second the cut
-from lane 2, dropped by it; the rest follow from the packets that these
-two shift. ``make sim`` passes all ten runs on the real RTL (57.4 s, with
-layout runs on the machine). The errors run ends at 16,310 ns before and
-after the change, so the bench's simulated time is unchanged.
+from lane 2, dropped by it. With survivor 0 (default seed, bench of
+f15125a)::
+
+    [2428.236 ns] BENCH ERROR: port 0 VL2 packet DLID 0x0438 (82 bytes, first beat at 2417.390 ns) was never stored
+    [2430.012 ns] BENCH ERROR: port 0 descriptor VL3 DLID 0x0448 PktLen 20 matches no packet sent
+
+that is, the lane-1 cut from start lane 1 dropped and the one from start
+lane 2 stored. In each case the later errors follow from the packets that
+these shift. ``make sim`` passes all ten runs on the real RTL with the
+bench of f15125a (62.1 s, with layout and sign-off runs on the machine).
+The errors run ends at 16,310 ns with the bench before the change and with
+both benches after it, so the bench's simulated time is unchanged.
 
 What stays open
 ---------------
@@ -93,5 +127,7 @@ What stays open
   drop: the bench gives every packet near a reset an uncertain fate. The
   reset's cut mark enters the same term whole (``checked_cut``), so the lane
   mask does not decide it.
-- The sign-off command's mutant check draws its own mutants; this one was
-  run by hand, as above.
+- The sign-off command's mutant check draws its own mutants; the shift
+  mutant was run by hand, as above, and survivor 0 by hand too. Whether the
+  command's own check now catches survivor 0 is shown by the partition's
+  whole run on the bench of f15125a (``runs/ll_port_signoff.rst``).

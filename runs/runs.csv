@@ -84,3 +84,6 @@ stadel_ll_slack_d3cb01e,d3cb01e,sign-off --only slack electrical (layout of 3e65
 stadel_ll_routing_f6ab2cb,f6ab2cb,sign-off --only routing (layout of 3e65d34),not timed,not timed,not timed,0,0 (sign-off routing check),13276.8 own cells,PASS routing: 5 of 5 items (0 rule violations; 0 of 124537 signal nets open; 0 shorts; 0 nets above M7; 2.09 m of wire); its strip reports listed 91 markers in the first pass of 15 strips and 33 in the second and its violation list is empty; 110 minutes
 stadel_ll_rest_f6ab2cb,f6ab2cb,sign-off --only size structure equiv rtl crossings placement macros grid antenna corners parasitics (layout of 3e65d34),not timed,not timed,not timed,0,not judged,13276.8 own cells,PASS size structure equiv rtl crossings placement macros grid corners and parasitics (10 checks); antenna N/A (the kit has no antenna rules); 39610 synthesized cells; 104545 placed cells; 128 minutes
 stadel_ll_ir_ff7b871,ff7b871,sign-off --only power ir (layout of 3e65d34) stopped after 77 minutes during ir on VSS,not timed,not timed,not timed,0,not judged,13276.8 own cells,PASS power (13 of 13) on the console; ir analysed VDD (0.78% worst drop and 0.122 W in its log) and was stopped on VSS to land within the session; no report written and no ir verdict
+ll_port_rebuild_c4fd27b,c4fd27b,partition final and views from an empty build folder (eight threads),not timed,not timed,not timed,0,0 (router),10863.3,first build after the skew schedule's comma was removed; 70650 cells; utilization 56.6%; CORE_CLK insertion 176.5 ps; skew 18.1 ps; hold buffers 6.19%; SLVT 10.3%: the figures of ll_port_defects
+stadel_ll_rebuild_c4fd27b,c4fd27b,top final and views from an empty build folder (eight threads; about 83 minutes),-0.0117 (SS flat func on the flow's final extraction),not timed,+0.0089 (FF flat func),0,0 (router),13276.8 own cells,make checks-top gives every figure of stadel_ll_clock_eco: 104545 cells; SLVT 2.74%; hold buffers 8.11%; utilization 43.07%; insertion 689.3 ps; skew 49.8 ps; flat func SS -11.7 ps on 1531 ends
+ll_port_signoff_36e62b7,36e62b7 (layout of ll_port_rebuild_c4fd27b),whole sign-off run,+0.0138 (sign-off every mode and corner),0,+0.0061,0,drc pass (19668 markers in 12 rules not judged),10863.3,SIGNOFF PASS: 27 checks passed; 26.6 mW; IR 0.34%; 55357 synthesized cells; mutants 28 of 30 (survivor 0 on rx_lanes.sv line 507 and survivor 29) and 20 of 20; bench 46 s; record 38 of 38 against runs/signoff.csv

@@ -234,6 +234,22 @@ FF, all but one crossbar inputs, with their setup at SS nearly spent, and found 
 flavour within the 1.5 ps setup guard for only two of them (the worst end's
 four path cells are RVT already).
 
+Rebuilt from an empty build folder
+----------------------------------
+
+Commit c4fd27b removed a comma from the skew schedule's reason text; the
+top's clock stages read only the first five fields of each row, which it
+left as they were. On a new machine, at the content of that commit, ``make
+THREADS=8 final-port views-port`` and then ``make THREADS=8 final-top
+views-top`` rebuilt both levels from synthesis in an empty build folder,
+the top in about 83 minutes. ``make THREADS=4 checks-top`` on the rebuilt
+top gave every figure of the table above as it stands for this run: 104,545
+cells, SLVT 2.74%, hold buffers 8.11%, utilization 43.07%, CORE_CLK
+insertion 689.3 ps (spread 195.9 ps), skew 49.8 ps, flat func setup at SS
+-11.7 ps on 1,531 ends, flat func hold at FF +8.9 ps, and shift hold +24.4
+ps (SS) and +7.6 ps (FF). The GDS and DEF were not compared byte for byte
+with the earlier build, which was not kept.
+
 What was not run
 ----------------
 
