@@ -1,9 +1,41 @@
 Sign-off runs
 =============
 
+Current run
+-----------
+
 The partition ``ll_port`` passes the sign-off command's whole run
 (``signoff run signoff/ll_port.toml -j 6``, SIGNOFF PASS, run
-``ll_port_signoff_952b1cb``) on the RTL and budgets of commit 69ba060 and
+``ll_port_signoff_f15125a``, 75 minutes beside a CI run, excerpt
+``runs/signoff/ll_port_signoff_f15125a.txt``) with the checkout of commit
+f15125a. Its layout is the one that ``make THREADS=8 final-port
+views-port`` rebuilt on a new machine from an empty build folder at the
+content of commit c4fd27b (run ``ll_port_rebuild_c4fd27b``), the first
+build after the skew schedule's reason lost the comma that had stopped the
+partition's final stage. Its bench, gatesim and mutants checks simulated
+the whole chip's RTL with the bench of f15125a. The figures: setup +13.8 ps
+and hold +6.1 ps over every mode and corner, 26.6 mW on the workload,
+static IR drop 0.34%, 55,357 synthesized cells (14,010 registers), 70,650
+placed cells, line and branch coverage 99.2% and 99.2%, mutants 29 of 30
+and 20 of 20 in control logic, and the DRC deck clean on the windows it drew
+(19,668 markers in 12 rules that stock blocks also break, not judged). Its
+record check compares them with ``runs/signoff.csv`` and passes, 38 of 38.
+
+The run before it on the same layout (run ``ll_port_signoff_36e62b7``, the
+bench of commit 36e62b7, excerpt ``runs/signoff/ll_port_signoff_36e62b7.txt``)
+also passed with the same figures but mutants 28 of 30. Its survivors were
+mutant 0, bit 1 of the first word's lane mask in the lane decode, which the
+bench of f15125a now catches (``runs/bench_first_word_cut.rst``), and
+mutant 29, which holds the VL check of a link packet's bit 23 at legal
+(``rtl/port/rx_link.sv`` line 72) and still survives (``signoff/pending``,
+bench_weaknesses). Every figure of both runs but
+the mutants and the bench's own time (46 s and 44 s, with other runs on
+the machine) equals run ``ll_port_signoff_f1c06ec``'s.
+
+Earlier runs
+------------
+
+Run ``ll_port_signoff_952b1cb`` passed on the RTL and budgets of commit 69ba060 and
 the layout built from the content of commit 5a172f3, with the checkout of
 commit 952b1cb. The excerpt of its report is ``runs/signoff/ll_port.txt``,
 written by ``runs/signoff/excerpt.py``. Its main figures: setup +0.6 ps and

@@ -87,3 +87,4 @@ stadel_ll_ir_ff7b871,ff7b871,sign-off --only power ir (layout of 3e65d34) stoppe
 ll_port_rebuild_c4fd27b,c4fd27b,partition final and views from an empty build folder (eight threads),not timed,not timed,not timed,0,0 (router),10863.3,first build after the skew schedule's comma was removed; 70650 cells; utilization 56.6%; CORE_CLK insertion 176.5 ps; skew 18.1 ps; hold buffers 6.19%; SLVT 10.3%: the figures of ll_port_defects
 stadel_ll_rebuild_c4fd27b,c4fd27b,top final and views from an empty build folder (eight threads; about 83 minutes),-0.0117 (SS flat func on the flow's final extraction),not timed,+0.0089 (FF flat func),0,0 (router),13276.8 own cells,make checks-top gives every figure of stadel_ll_clock_eco: 104545 cells; SLVT 2.74%; hold buffers 8.11%; utilization 43.07%; insertion 689.3 ps; skew 49.8 ps; flat func SS -11.7 ps on 1531 ends
 ll_port_signoff_36e62b7,36e62b7 (layout of ll_port_rebuild_c4fd27b),whole sign-off run,+0.0138 (sign-off every mode and corner),0,+0.0061,0,drc pass (19668 markers in 12 rules not judged),10863.3,SIGNOFF PASS: 27 checks passed; 26.6 mW; IR 0.34%; 55357 synthesized cells; mutants 28 of 30 (survivor 0 on rx_lanes.sv line 507 and survivor 29) and 20 of 20; bench 46 s; record 38 of 38 against runs/signoff.csv
+ll_port_signoff_f15125a,f15125a (layout of ll_port_rebuild_c4fd27b),whole sign-off run,+0.0138 (sign-off every mode and corner),0,+0.0061,0,drc pass (19668 markers in 12 rules not judged),10863.3,SIGNOFF PASS: 27 checks passed; 26.6 mW; IR 0.34%; 55357 synthesized cells; mutants 29 of 30 (survivor 29 on rx_link.sv line 72) and 20 of 20; bench 44 s; record 38 of 38 against runs/signoff.csv
